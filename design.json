@@ -1,0 +1,49 @@
+{
+  "top": "edpb_chip",
+  "files": [
+    "rtl/edpb_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/mbist_collar.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/tmds_rx.sv",
+    "rtl/pixel_fifo.sv",
+    "rtl/line_crc.sv",
+    "rtl/line_buffer.sv",
+    "rtl/lane_tx.sv",
+    "rtl/sr_ctrl.sv",
+    "rtl/spi_port.sv",
+    "rtl/csr.sv",
+    "rtl/jtag_tap.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/edpb_phy.sv",
+    "rtl/edpb_core.sv",
+    "rtl/edpb_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "phy_refclk", "period_ns": 8.230, "target_ns": 8.230},
+    {"port": "hdmi_clk_p", "period_ns": 6.060, "target_ns": 6.060},
+    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "edpb_tb",
+    "files": ["tb/edpb_tb_pkg.sv", "tb/edpb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload4"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/edpb_tb_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "edpb_phy"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_min_pixels_per_tmds_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,467 @@
+Interface specification
+=======================
+
+HEADWATER-EDPB takes DVI-mode TMDS video from the HDMI receive PHY, keeps
+four lines of it, and sends it to an eDP panel over two or four DisplayPort
+lanes at 2.43 Gbit/s. While the picture is still, it lets the panel refresh
+itself from its own memory and stops the lanes. This page gives everything
+that can be seen at the chip's ports, at the PHY's pins and in the registers.
+A testbench is written from this page alone.
+
+Chip ports
+----------
+
+All digital ports use sg13g2 I/O cells at 3.3 V. The PHY's pads belong to
+the PHY macro and are wired to the chip ports of the same name.
+
+=============== ===== =============================================== =========
+Port            Dir   Function                                        Scan role
+=============== ===== =============================================== =========
+rst_n           in    chip reset, active low
+tck             in    JTAG clock, scan clock in test mode
+tms             in    JTAG mode select
+tdi             in    JTAG data in
+trst_n          in    JTAG reset, active low
+tdo             out   JTAG data out, changes on the falling TCK edge
+scan_en         in    scan enable, used only in test mode
+irq_n           out   interrupt, active low
+spi_sclk        in    SPI clock                                       scan in 0
+spi_cs_n        in    SPI chip select, active low                     scan in 1
+spi_mosi        in    SPI data in                                     scan in 2
+edp_hpd         in    panel hot-plug, high while a panel is attached  scan in 3
+hdmi_5v         in    source present, high while the source drives    scan in 4
+sr_inhibit      in    high holds self-refresh off                     scan in 5
+spi_miso        out   SPI data out                                    scan out 0
+hdmi_hpd        out   hot-plug to the source                          scan out 1
+panel_vdd_en    out   panel supply enable                             scan out 2
+panel_bl_en     out   backlight enable                                scan out 3
+sr_active       out   high while the panel refreshes itself           scan out 4
+link_ready      out   high while the link is trained and sends video  scan out 5
+phy_refclk      in    121.5 MHz link reference, to the PHY
+hdmi_clk_p      in    HDMI clock, to the PHY
+hdmi_clk_n      anlg  HDMI clock, to the PHY
+hdmi_d0_p ..    anlg  HDMI data pairs 0 to 2, to the PHY
+hdmi_d2_n
+edp_l0_p ..     anlg  eDP lane pairs 0 to 3, from the PHY
+edp_l3_n
+phy_rext        anlg  PHY bias resistor
+=============== ===== =============================================== =========
+
+In functional mode the scan roles have no effect. Test mode is entered only
+through the TAP (see JTAG).
+
+PHY pins
+--------
+
+The PHY (``edpb_phy``) is a hard macro. Its core-side pins are listed below.
+All times are at the PHY's pins.
+
+============== ===== ===========================================================
+Pin            Dir   Function
+============== ===== ===========================================================
+TMDS_CLK       out   HDMI clock divided by two, 12.5 to 82.5 MHz
+TMDS_D[59:0]   out   two characters per channel per TMDS_CLK cycle
+RX_LOCK        out   high while the receiver is locked and characters are valid
+LINK_CLK       out   121.5 MHz link clock, from phy_refclk
+LANE_D[79:0]   in    two 10-bit symbols per lane per LINK_CLK cycle
+LANE_EIDLE[3:0] in   one bit per lane, high holds the lane in electrical idle
+TX_LOCK        out   high while the transmit PLL is locked
+============== ===== ===========================================================
+
+The HDMI clock here is the character rate, 25 to 165 MHz, so one TMDS_CLK
+cycle carries two characters of each channel, that is two pixels.
+
+Character layout. ``TMDS_D[20*c + 9 : 20*c]`` is the earlier character of
+channel c and ``TMDS_D[20*c + 19 : 20*c + 10]`` the later one. Channel 0
+carries blue with HSYNC and VSYNC, channel 1 green, channel 2 red. Bit 0 of
+a character is the first bit on the wire (q_out[0] of the DVI encoder).
+
+Symbol layout. ``LANE_D[20*l + 9 : 20*l]`` is the earlier symbol of lane l
+and ``LANE_D[20*l + 19 : 20*l + 10]`` the later one. Bit 0 is bit 'a' of the
+8b/10b code, the first bit on the wire, and bits 0 to 9 are 'abcdeifghj'.
+
+PHY timing at its pins:
+
+================================================ =========================
+Figure                                           Value
+================================================ =========================
+TMDS_D and RX_LOCK valid after TMDS_CLK rises    at most 4.2 ns
+TMDS_D and RX_LOCK held after TMDS_CLK rises     at least 0 ns
+LANE_D and LANE_EIDLE setup to LINK_CLK rising   2.9 ns
+LANE_D and LANE_EIDLE hold after LINK_CLK rising 0 ns
+================================================ =========================
+
+RX_LOCK and TX_LOCK may change at any time and are treated as asynchronous.
+
+Video input
+-----------
+
+The front end accepts DVI-mode TMDS: video data periods and control periods.
+HDMI data islands and guard bands are not decoded. A character is a control
+character if it is one of 0x354, 0x0AB, 0x154 and 0x2AB (C1C0 = 00, 01, 10,
+11 in that order), and a data character otherwise. Data characters are
+decoded as in DVI 1.0. On channel 0, C0 is HSYNC and C1 is VSYNC.
+
+The three channels may be skewed against each other by up to two characters.
+The front end aligns them at every change from control to data, so that the
+first data character of each channel starts the line. The skew must stay
+fixed during a line.
+
+An active line is the run of data characters between two control periods.
+Its length must be a multiple of 8 pixels, from 16 to 1920. The first
+active line after a vertical sync starts a frame. A vertical sync is any
+control period in which VSYNC differs from its level during the last active
+line, so either polarity works.
+
+The input must keep these bounds:
+
+=========================== ============================================
+Item                        Bound
+=========================== ============================================
+TMDS_CLK                    12.5 to 82.5 MHz
+horizontal blanking         at least 16 characters
+vertical blanking           at least LAG + 2 lines
+input line period           within 0.1% of LINE_CYCLES link cycles
+active width                H_ACTIVE, a multiple of 8, at most 1920
+active lines                V_ACTIVE, at most 2047
+=========================== ============================================
+
+A line that is shorter than H_ACTIVE is sent with black after its last
+pixel, and pixels past H_ACTIVE are dropped.
+
+Link output
+-----------
+
+The link runs at one symbol rate, 2.43 Gbit/s per lane (121.5 MHz times two
+symbols). Lanes 0 to 3 are used with four lanes and lanes 0 and 1 with two.
+Lanes that are not used stay in electrical idle, with their LANE_D bits 0.
+
+Pixel mapping. Pixels are numbered from 0 in each line. With four lanes,
+pixel p goes to lane p mod 4, and with two lanes to lane p mod 2. Each pixel
+is three symbols on its lane, red, green and blue in that order.
+
+Symbols. Data symbols are scrambled and 8b/10b-encoded. Control symbols are
+the K codes below and are not scrambled.
+
+====== ======== ===== ===================================
+Name   Code     Byte  Use
+====== ======== ===== ===================================
+BS     K28.5    0xBC  blanking start
+SR     K28.0    0x1C  scrambler reset, in place of every 512th BS
+BE     K27.7    0xFB  blanking end, active data follows
+FS     K30.7    0xFE  fill start
+FE     K23.7    0xF7  fill end
+SS     K28.2    0x5C  secondary data start (MSA)
+SE     K29.7    0xFD  secondary data end
+====== ======== ===== ===================================
+
+8b/10b. Each lane has its own running disparity, carried from the earlier
+to the later symbol of a cycle and from cycle to cycle. It is negative at
+the first symbol after electrical idle. The encoding is the usual one of
+Widmer and Franaszek, with K28.x, K23.7, K27.7, K29.7 and K30.7.
+
+Scrambler. One 16-bit LFSR serves all lanes, since they carry control
+symbols at the same times. It is set to 0xFFFF by every SR symbol, and the
+first symbol after SR uses that value. Every other symbol, data or control,
+advances it by eight steps. A data byte D is sent as D xor K, where K is
+taken from the LFSR as follows::
+
+    for i in 0..7:
+        K[i] = lfsr[15]
+        lfsr = ((lfsr << 1) & 0xFFFF) ^ (0x0039 if K[i] else 0)
+
+Bits 0 to 7 of D are the 8b/10b input bits A to H. The scrambler runs in
+normal operation only, never during training.
+
+Line structure. In normal operation the lanes carry one panel line every
+LINE_CYCLES link cycles, starting at the panel timing generator's line
+start. Every used lane carries the same control symbols at the same symbol
+times.
+
+- An active line (panel line number below V_ACTIVE) starts with BE at the
+  earlier symbol of its first cycle. Transfer units of 64 symbols follow.
+  Each has TU_VALID data symbols, then FS, then 62 - TU_VALID fill bytes of
+  0x00, then FE. When TU_VALID is 62 the FS and FE stand side by side. The
+  unit in which the line's data ends holds the remaining data symbols and is
+  followed straight away by the blanking sequence.
+- A blanking line (panel line number V_ACTIVE or above) starts with the
+  blanking sequence at the earlier symbol of its first cycle.
+- The blanking sequence is BS (or SR), VB-ID, Mvid7:0 (MVID[7:0]) and
+  Maud7:0 (0x00). In the blanking line that follows the last active line it
+  is followed by the MSA: SS, SS, the 16 bytes of the table below, and SE.
+  Dummy bytes of 0x00 fill the rest of the line.
+
+An active line carries 3 x H_ACTIVE / lanes data symbols on each lane. It
+fits in its line when 64 x ceil(3 x H_ACTIVE / (lanes x TU_VALID)) + 24 is at
+most 2 x LINE_CYCLES, and software must choose TU_VALID so.
+
+VB-ID bits: bit 0 is 1 when the BS starts or continues vertical blanking,
+that is when the next panel line is a blanking line. Bit 3 (NoVideoStream)
+is 1 in the idle pattern. Bit 4 (AudioMute) is always 1. Bit 6 is 1 only in
+the self-refresh entry line. The other bits are 0.
+
+MSA bytes, the same on every used lane:
+
+==== ================ ==== ================
+Byte Content          Byte Content
+==== ================ ==== ================
+0    0x00             8    H_ACTIVE[7:0]
+1    MVID[15:8]       9    V_ACTIVE[15:8]
+2    MVID[7:0]        10   V_ACTIVE[7:0]
+3    H_TOTAL[15:8]    11   0x00
+4    H_TOTAL[7:0]     12   NVID[15:8]
+5    V_TOTAL[15:8]    13   NVID[7:0]
+6    V_TOTAL[7:0]     14   0x20 (MISC0: RGB, 8 bits)
+7    H_ACTIVE[15:8]   15   0x00 (MISC1)
+==== ================ ==== ================
+
+Every 512th blanking sequence, counted from the first one after training,
+starts with SR in place of BS. The first one after training is an SR.
+
+Idle pattern. The same as blanking lines, with VB-ID 0x19, no MSA and no
+active lines.
+
+Video, black and idle frames. A video frame carries the input's pixels. A
+black frame has the same structure with every pixel 0x000000. The idle
+pattern carries no stream.
+
+Training. TPS1 is D10.2 on every used lane in every symbol. TPS2 is the
+ten-symbol sequence K28.5, D11.6, K28.5, D11.6 and six D10.2, repeated,
+starting at the earlier symbol of its first cycle. Neither is scrambled.
+TPS1 lasts 16 x TPS1_CYCLES link cycles. TPS2 lasts at least
+16 x TPS2_CYCLES link cycles and ends at a panel line start, where the idle
+pattern begins.
+
+Panel timing and lag
+--------------------
+
+The panel timing generator counts LINE_CYCLES link cycles per line and
+V_TOTAL lines per frame, and runs in every state. It follows the input:
+each input frame start sets it so that its own frame start comes LAG line
+periods later. Panel line n is therefore sent about LAG lines after input
+line n arrived. The line buffer holds LINES = 4 lines, so LAG must be 1, 2
+or 3.
+
+A panel line whose input line has not been written whole when it is read is
+sent black from the first missing word, and so is the rest of that panel
+frame. Black frames then follow until an input frame has arrived whole from
+its start, and the next panel frame start after that sends video again.
+
+Panel requirements
+------------------
+
+The panel must support eDP panel self-refresh, two or four lanes at
+2.43 Gbit/s, and training with fixed TPS1 and TPS2 times, all set over AUX
+by the system before the bridge is enabled. The AUX channel is not part of
+this chip. In self-refresh the panel scans from its own memory on its own
+timing. After the exit training it must keep refreshing from its memory
+until it has received a frame start (the BE of line 0 after a blanking line
+with VB-ID bit 0 set), and only then show the received frames. The bridge
+does not know the panel's phase, and this rule is what keeps the resume
+free of tearing.
+
+Self-refresh
+------------
+
+The controller is in one of these states (STATUS.state):
+
+===== =========== ===========================================================
+Code  State       Lanes
+===== =========== ===========================================================
+0     OFF         electrical idle, lane clock stopped
+1     TPS1        training pattern 1
+2     TPS2        training pattern 2
+3     WAIT        idle pattern until the panel's next frame start
+4     ACTIVE      video or black frames
+5     ENTRY       the entry line, then electrical idle
+6     SELF        electrical idle, lane clock stopped (self-refresh)
+7     HOLD        electrical idle while TX_LOCK is low
+===== =========== ===========================================================
+
+Normal operation. Setting CTRL.enable with a panel attached (edp_hpd high)
+starts TPS1, TPS2 and WAIT, and ACTIVE follows at the next panel frame
+start. In ACTIVE every panel frame is a video frame or a black frame, as
+the panel timing section says.
+
+Counting. A panel frame counts as identical when it was sent whole as a
+video frame in ACTIVE, and line CRC found every one of its input lines equal
+to the same line of the input frame before. Each identical frame adds one
+to the count, and any other panel frame clears it. The count is also cleared
+by every exit, training, reset and source loss.
+
+Entry. When the count reaches SR_FRAMES with CTRL.sr_enable set and
+sr_inhibit low, the next blanking line after the last active line is the
+entry line (VB-ID bit 6 set). The lanes go to electrical idle at its end,
+the lane clock stops, and the state is SELF.
+
+Exit. In SELF, any of these starts the exit: a changed input line, source
+loss, CTRL.sr_enable cleared, or sr_inhibit high. The lane clock starts,
+then TPS1, TPS2 and WAIT follow, and video resumes at the next panel frame
+start. After a source loss the frames sent are black, as above.
+
+Source loss. The source is lost when hdmi_5v is low, when RX_LOCK is low, or
+when no input frame start has come for two whole panel frames.
+
+Two-lane rate limit. Two lanes carry at most 162 Mpixel/s. With
+CTRL.lanes4 clear, when TMDS_RATE is above RATE_LIMIT, every frame is sent
+black, STATUS.refused is set and IRQ.refused is raised.
+
+Changes of CTRL.enable to 0, or edp_hpd going low, go to OFF from any state.
+Loss of TX_LOCK goes to HOLD from TPS1, TPS2, WAIT, ACTIVE and ENTRY, and
+its return trains again. In SELF and OFF it only sets the status and the
+interrupt.
+
+Registers
+---------
+
+Registers are 16 bits wide at 7-bit addresses. Unlisted addresses read 0
+and ignore writes. Bits not listed read 0.
+
+==== ============ ==== ======== ==============================================
+Addr Name         Acc  Reset    Content
+==== ============ ==== ======== ==============================================
+0x00 CHIP_ID      RO   0xED9B   identifies the bridge
+0x01 CTRL         RW   0x0002   [0] enable, [1] lanes4, [2] sr_enable,
+                                [3] panel_vdd_en, [4] panel_bl_en,
+                                [5] hdmi_hpd
+0x02 STATUS       RO            [2:0] state, [3] rx_lock, [4] tx_lock,
+                                [5] source present (hdmi_5v), [6] panel
+                                present (edp_hpd), [7] refused, [8] source
+                                lost, [9] video (current panel frame is video)
+0x03 IRQ          W1C  0x0000   [0] tx_lock_lost, [1] source_lost,
+                                [2] sr_entered, [3] sr_exited, [4] refused,
+                                [5] changed_line
+0x04 IRQ_ENABLE   RW   0x0000   one enable per IRQ bit
+0x05 SR_FRAMES    RW   0x0004   [7:0] identical frames before entry, 1 to 255
+0x06 TPS1_CYCLES  RW   0x0100   TPS1 length in units of 16 link cycles
+0x07 TPS2_CYCLES  RW   0x0100   TPS2 minimum length in units of 16 cycles
+0x08 H_ACTIVE     RW   0x0780   pixels per line (1920)
+0x09 V_ACTIVE     RW   0x0438   active lines (1080)
+0x0A LINE_CYCLES  RW   0x0708   link cycles per panel line (1800)
+0x0B V_TOTAL      RW   0x0465   lines per panel frame (1125)
+0x0C LAG          RW   0x0002   [1:0] panel lag in lines, 1 to 3
+0x0D TU_VALID     RW   0x001E   [5:0] data symbols per transfer unit, 1 to 62
+0x0E H_TOTAL      RW   0x0898   for the MSA only (2200)
+0x0F MVID         RW   0x0000   for Mvid7:0 and the MSA
+0x10 NVID         RW   0x8000   for the MSA
+0x11 RATE_LIMIT   RW   0x02AB   largest TMDS_RATE allowed on two lanes (683)
+0x12 TMDS_RATE    RO            TMDS_CLK cycles in the last 1024 link cycles
+0x13 FRAME_COUNT  RO            panel frames started, modulo 65536
+0x14 CHANGED_LINE RO            number of the last changed input line
+0x15 SR_COUNT     RO            [7:0] identical frames counted
+==== ============ ==== ======== ==============================================
+
+IRQ bits are set by the events named. Writing 1 to a bit clears it, and a
+set and a clear in the same cycle leave it set. irq_n is low while any IRQ
+bit is set whose IRQ_ENABLE bit is set. panel_vdd_en, panel_bl_en and
+hdmi_hpd follow their CTRL bits. sr_active is high in ENTRY and SELF.
+link_ready is high in ACTIVE while the current panel frame is a video frame.
+
+A register write lands at the end of the SPI transfer. Settings that shape a
+line (H_ACTIVE, LINE_CYCLES, TU_VALID, LAG, lanes4) are taken at each panel
+frame start. Write them only with CTRL.enable clear, or accept one frame
+that mixes old and new.
+
+SPI
+---
+
+The port is an SPI slave in mode 0 (CPOL 0, CPHA 0) with SCLK up to 10 MHz,
+sampled by the link clock. Each transfer is 24 bits, most significant bit
+first, inside one spi_cs_n low period. The first byte is the command, bit 7
+high for a read and bits 6 to 0 the address. The next 16 bits are the write
+data, or on a read the register's value, which spi_miso drives from the
+falling SCLK edge after the command byte. The value is taken when the
+command's last bit has been sampled. spi_miso is low outside a read's data
+phase. Bits past the 24th are ignored, and a transfer that ends early
+writes nothing.
+
+Timing at the pins: SCLK high and low at least 50 ns, spi_cs_n low at least
+100 ns before the first rising SCLK edge and high at least 100 ns between
+transfers, MOSI set up 20 ns before and held 20 ns after each rising edge.
+spi_miso is valid at most 60 ns after the falling edge.
+
+JTAG
+----
+
+The TAP follows the IEEE 1149.1 state machine, with a 4-bit instruction
+register that captures 0b0001. TDO changes on the falling TCK edge and is
+driven only in Shift-IR and Shift-DR; elsewhere it is low. There is no
+boundary scan register, so EXTEST and SAMPLE are not offered.
+
+=========== ====== ===== ======================================================
+Instruction Code   DR    Content
+=========== ====== ===== ======================================================
+IDCODE      0b0001 32    0x1ED9B001, selected by Test-Logic-Reset
+BIST        0b0100 8     capture: [0] done, [1] pass (all macros), [7:2] 0;
+                         update: [0] start
+BIST_RESULT 0b0101 72    capture: [6:0] fail per macro, [69:7] seven 9-bit
+                         first failing addresses, macro 0 lowest, [71:70] 0
+SCAN_MODE   0b1000 1     the test mode bit (1 = test mode)
+BYPASS      0b1111 1     and every other code
+=========== ====== ===== ======================================================
+
+Data registers shift from TDI into their top bit and out of bit 0 to TDO.
+Macro numbers: 0 to 5 are the line buffer macros and 6 the CRC macro.
+
+BIST. Writing 1 to BIST[0] in Update-DR starts a March C- test on all seven
+macros at once at the link clock. During it the line buffer and the CRC
+unit make no requests, and the panel receives black frames. BIST[0] done is
+set when all macros have finished, about 5,200 link cycles later, and stays
+set until the next start. Video resumes with the next whole input frame.
+
+Test mode. SCAN_MODE = 1 switches every core clock to TCK, drives every
+asynchronous reset from rst_n, opens every clock gate, and turns the twelve
+scan ports to their scan roles. The TAP and SCAN_MODE are reset only by
+trst_n and Test-Logic-Reset, never by rst_n.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released in step with the clock
+of the logic it resets. While a reset is asserted, and for the release time
+after it, the port behind it accepts no transfer.
+
+=========== =========== =================================== =================
+Reset       Min length  Resets                              Port closed
+=========== =========== =================================== =================
+rst_n       1 us        TMDS and link logic, registers,     SPI, video input
+                        SPI, pad outputs, pixel FIFO
+RX_LOCK low 1 us        TMDS front end, pixel FIFO          video input
+TX_LOCK low 100 ns      lane datapath only (goes to HOLD)   lanes
+trst_n      100 ns      TAP, SCAN_MODE                      JTAG
+=========== =========== =================================== =================
+
+The release time is 4 cycles of the clock concerned. A reset shorter than
+its minimum may be missed by a slow clock.
+
+rst_n alone. Registers return to their reset values, the state goes to OFF,
+the line buffer and FIFO empty, and outputs return to their reset levels:
+irq_n high, spi_miso low, hdmi_hpd, panel_vdd_en, panel_bl_en, sr_active
+and link_ready low. The TAP and SCAN_MODE keep their state.
+
+RX_LOCK low alone. The front end and both FIFO pointers are cleared. The
+FIFO writer then drops pixels until the next input frame start. The link
+side sees a source loss, and registers, state and SPI are untouched.
+
+TX_LOCK low alone. The lane datapath is held in reset, in step with the
+link clock, while its clock runs. Registers, the panel timing generator,
+the line buffer, SPI and the pad outputs are untouched. STATUS.tx_lock
+clears and IRQ.tx_lock_lost is raised.
+
+trst_n alone. The TAP goes to Test-Logic-Reset with IDCODE selected and
+SCAN_MODE cleared. A BIST run in progress finishes.
+
+Requests that meet
+------------------
+
+- SPI write and hardware event on one IRQ bit in one cycle: the bit stays
+  set.
+- SPI write to a frame-start setting and the panel frame start in one
+  cycle: the old value is used for that frame.
+- Read and write to one line buffer macro in one cycle: the read goes first
+  and the write waits in a four-entry queue. The queue never overflows at
+  the input's highest rate.
+- BIST start while a BIST run is in progress: ignored.
+- SCAN_MODE written while BIST runs: the BIST result is undefined.
+- Exit event and entry decision in one cycle: the exit wins, and the entry
+  line is not sent.
