@@ -302,6 +302,7 @@ module edpb_core
   line_crc u_line_crc (
     .clock            (link_clock),
     .reset_n          (link_reset_n),
+    .test_mode        (test_mode),
     .v_active         (v_active),
     .pixel_valid      (pixel_valid),
     .pixel_pair       (pixel_pair),
@@ -335,6 +336,7 @@ module edpb_core
   line_buffer u_line_buffer (
     .clock            (link_clock),
     .reset_n          (link_reset_n),
+    .test_mode        (test_mode),
     .lanes4           (lanes4),
     .h_active         (h_active),
     .v_active         (v_active),

@@ -6,6 +6,19 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# the I/O cells' views at each locked corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -17,3 +30,36 @@ model = ["tb/edpb_phy_model.sv"]
 
 [power]
 workload = "test=workload4"
+
+# one SDC set for each mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/jtag.sdc"]
+
+# the PHY's pads, which the PHY drives and receives itself
+[[timing.analog_port]]
+name = ["hdmi_clk_n", "hdmi_d0_p", "hdmi_d0_n", "hdmi_d1_p", "hdmi_d1_n", "hdmi_d2_p", "hdmi_d2_n", "edp_l0_p", "edp_l0_n", "edp_l1_p", "edp_l1_n", "edp_l2_p", "edp_l2_n", "edp_l3_p", "edp_l3_n", "phy_rext"]
+reason = "differential and bias pads of the PHY macro, wired straight to its pins"
+
+# asynchronous pins, each entering through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi", "edp_hpd", "hdmi_5v", "sr_inhibit"]
+reason = "board pins with no clock relation; the SPI pins are oversampled by the link clock"
+modes = ["func", "mbist", "jtag"]

@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by engineers who had no part
+in writing it. They worked concrete cases through it and reported each fault
+with the case that shows it. A second reading of the plan added cases R1 to
+R4. The table keeps each finding, its fix, and the test or run that must show
+the fix holds. The last section says which of those have been run.
+
+======= ================================================ ======== ===================================== ==============================
+Finding Failing case                                     Severity Fix, or reason for none               Covered by
+======= ================================================ ======== ===================================== ==============================
+1       TDO launches on TCK's falling edge (20 ns) and   high     TDO is built to IEEE 1149.1 and       setup slack of tdo in every
+        is sampled on the rising edge. With 16 ns                 timed against the rising edge. The    mode at the slow corner
+        output delay and 1.2 ns uncertainty it must               miss is listed with its figure.
+        reach the pad by 22.8 ns, and the 30 mA pad
+        alone takes 4.1 ns into 10 pF.
+2       No AUX channel: link rate, lane count and the    high     AUX is outside the chip. The system   bench run sr (TPS1, TPS2, idle
+        panel's self-refresh enable are set over AUX.             sets up the panel first, and the      and video sequence and times)
+                                                                  chip trains with fixed TPS1 and TPS2
+                                                                  times.
+3       rst_n cleared the scan-mode register, so a       medium   The TAP and its scan-mode register    bench run regs (scan mode
+        capture pattern that pulses rst_n drops test              are reset only by trst_n and          read back after rst_n), scan
+        mode in mid-pattern.                                      Test-Logic-Reset.                     shift simulation
+4       BIST handover: the macro forbids any access in   medium   Each collar drives A_BIST_EN from a   assertion in sram_512x64 on
+        the cycle before and after A_BIST_EN changes,             link-clock flop, with both enables    every macro, bench run bist
+        and A_BIST_EN came from a TCK flop.                       low and an idle cycle around the      started in mid-video
+                                                                  change. Line buffer and CRC make no
+                                                                  requests during BIST.
+5       A lag of three lines with three buffered lines   low      The lag is one to LINES-1 lines.      bench run sr (lag at resume)
+        puts writer and reader in the same slot.
+6       TX_LOCK reset the whole link domain, so a PLL    high     TX_LOCK low resets only the lane      bench run resets (TX_LOCK in
+        unlock cleared the registers and toggled the              datapath and forces a retrain, with   mid-frame)
+        panel power.                                              a status bit and an interrupt.
+7       A TMDS reset with the write pointer at 13 moves  high     Either reset clears both pointers     bench run resets (RX_LOCK in
+        three Gray bits at once, and with the source              through synchronizers and the writer  mid-line, source stopped)
+        gone the reader overtakes the writer.                     drops pixels to the next frame
+                                                                  start. On underflow the frame is
+                                                                  black, then black frames until a
+                                                                  whole input frame arrives.
+8       Self-refresh counted input frames, so a late     medium   Only frames sent whole with the link  bench run sr (late-line change
+        change with a slow retrain is never sent and              up count, and the count clears on     with a slow retrain)
+        the old picture stays.                                    every exit, training, reset and
+                                                                  source loss.
+9       Rotated macros can't be strapped: turned R90,    medium   All macros are R0 or MX.              floorplan check in CI, grid and
+        their Metal4 supply pins lie parallel to the                                                    macros items of sign-off
+        Metal5 straps.
+10      March C- on seven macros draws about 63 mW in    medium   Macro straps are sized for BIST, and  an IR run on the BIST workload,
+        the macros, 7.5 times the workload's current              the BIST-mode drop is reported as an  reported as an estimate
+        in each macro's straps.                                   estimate.
+11      In shift the scan port registers sit behind the  low      Balance the TCK tree with the muxed   clocks item of sign-off in
+        muxed link tree (about 3.3 ns) and the TAP's              trees in test modes, or list the      shift
+        behind its own (about 1.1 ns), 2 ns apart                 TAP's port registers as an offset.
+        against a 0.8 to 1.2 ns window.
+12      Two lanes at 82.5 MHz: 165 Mpixel/s is above     low      The input is refused on two lanes     bench run tmds (two lanes at
+        the 162 Mpixel/s that two lanes carry.                    above the limit, with a status bit    82.5 MHz)
+                                                                  and an interrupt.
+R1      After a long self-refresh the panel has drifted  high     The panel must keep refreshing from   bench run sr (free-running
+        (100 ppm gives 1 ms in 10 s), and the bridge              its memory after the exit until it    panel at arbitrary phase and
+        resumes at its own frame start while the panel            receives a frame start, stated as a   drift, tear check)
+        is in mid-scan, so the picture tears.                     panel requirement of the interface.
+R2      TX_LOCK reset lane_tx asynchronously while the   high     TX_LOCK is synchronized and resets    bench run resets (TX_LOCK in
+        line buffer it drives keeps running, so a read            lane_tx synchronously with its clock  mid-frame); crossings item of
+        request can drop inside the buffer's setup                gate open.                            sign-off
+        window and corrupt its queue.
+R3      Scan enable is constant in shift and in          medium   Scan enable is left free in shift,    setup and hold at every scan
+        capture, so its switching is never timed and a            timed 0 to 18 ns against TCK.         flop in shift
+        near flop can load functional data at the last
+        shift edge.
+R4      Source loss during self-refresh had two          medium   Source loss in self-refresh starts    bench run srloss
+        readings: a frozen picture or black.                      the exit, and black frames follow
+                                                                  until a whole input frame arrives.
+======= ================================================ ======== ===================================== ==============================
+
+What has been run
+-----------------
+
+Nothing in the last column has been run yet on the complete design. Each row
+is updated with the run that shows it once that run passes.
