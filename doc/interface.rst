@@ -160,6 +160,10 @@ to the later symbol of a cycle and from cycle to cycle. It is negative at
 the first symbol after electrical idle. The encoding is the usual one of
 Widmer and Franaszek, with K28.x, K23.7, K27.7, K29.7 and K30.7.
 
+Every byte that is not a K code is scrambled: pixel data, fill, VB-ID, Mvid,
+Maud, the MSA bytes and dummies. When a line's data ends exactly at the end
+of a transfer unit's data, no FS and FE follow and BS comes straight after.
+
 Scrambler. One 16-bit LFSR serves all lanes, since they carry control
 symbols at the same times. It is set to 0xFFFF by every SR symbol, and the
 first symbol after SR uses that value. Every other symbol, data or control,
@@ -378,7 +382,9 @@ writes nothing.
 Timing at the pins: SCLK high and low at least 50 ns, spi_cs_n low at least
 100 ns before the first rising SCLK edge and high at least 100 ns between
 transfers, MOSI set up 20 ns before and held 20 ns after each rising edge.
-spi_miso is valid at most 60 ns after the falling edge.
+spi_miso is valid at most 45 ns after the falling edge, so a master can
+sample it at the next rising edge. A write lands within 5 link cycles after
+spi_cs_n rises at the end of a transfer of 24 bits or more.
 
 JTAG
 ----

@@ -294,9 +294,10 @@ module sr_ctrl (
       current <= STATE_OFF;
       mode <= MODE_EIDLE;
       timer <= 20'd0;
-      drain <= 4'hF;
+      // gate open through reset, so the lane datapath clocks in its idle state
+      drain <= 4'd0;
       warm <= 2'd0;
-      lane_clock_enable <= 1'b0;
+      lane_clock_enable <= 1'b1;
       lane_reset <= 1'b1;
       exit_pending <= 1'b0;
       video_frame <= 1'b0;

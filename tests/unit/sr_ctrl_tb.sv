@@ -263,7 +263,7 @@ module sr_ctrl_tb;
     end
 
     warm_run = (lane_clock_enable && (link_mode == MODE_EIDLE)) ? warm_run + 1 : 0;
-    eidle_run = (link_mode == MODE_EIDLE) ? eidle_run + 1 : 0;
+    eidle_run = (reset_n && (link_mode == MODE_EIDLE)) ? eidle_run + 1 : 0;
     mode_run = (link_mode == last_mode) ? mode_run + 1 : 1;
     last_mode = link_mode;
     last_gate = lane_clock_enable;
