@@ -1,51 +1,55 @@
 // Line buffer between the pixel FIFO and the lane transmitter. Input line n is packed in lane order into
-// slot n mod 4 of six SRAMs, word g of the buffer going to macro g mod 6, and a tag per slot records
-// which line it holds and how many of its words are written. The transmitter reads a panel line word by
-// word with a fixed latency of three cycles, and a word the tag does not cover comes back as missing.
-module line_buffer (
-  input  logic        clock,
-  input  logic        reset_n,
-  input  logic        test_mode,
-  input  logic        lanes4,
-  input  logic [10:0] h_active,
-  input  logic [10:0] v_active,
-  input  logic        pixel_valid,
-  input  logic [47:0] pixel_pair,
-  input  logic        pixel_sof,
-  input  logic        pixel_sol,
-  input  logic        pixel_eol,
-  input  logic        bist_active,
-  output logic        input_frame_start,
-  output logic        input_frame_whole,
-  input  logic        read_line_start,
-  input  logic [10:0] read_line,
-  input  logic        read_request,
-  output logic        read_valid,
-  output logic [63:0] read_word,
-  output logic        read_missing,
-  input  logic        bist_mode,
-  input  logic        bist_op_valid,
-  input  logic        bist_op_write,
-  input  logic        bist_op_read,
-  input  logic [8:0]  bist_address,
-  input  logic        bist_data,
-  output logic [5:0]  bist_fail,
-  output logic [53:0] bist_fail_address
+// slot n mod LINES of LINE_MACROS SRAMs, word g of the buffer going to macro g mod LINE_MACROS, and a tag
+// per slot records which line it holds and how many of its words are written. The transmitter reads a
+// panel line word by word with a fixed latency of three cycles, and a word the tag does not cover comes
+// back as missing.
+module line_buffer
+  import edpb_pkg::*;
+#(
+  localparam int SLOT_BITS = $clog2(LINES),
+  localparam int TAG_BITS = $clog2((2048 + LINES - 1) / LINES)
+) (
+  input  logic                     clock,
+  input  logic                     reset_n,
+  input  logic                     test_mode,
+  input  logic                     lanes4,
+  input  logic [10:0]              h_active,
+  input  logic [10:0]              v_active,
+  input  logic                     pixel_valid,
+  input  logic [47:0]              pixel_pair,
+  input  logic                     pixel_sof,
+  input  logic                     pixel_sol,
+  input  logic                     pixel_eol,
+  input  logic                     bist_active,
+  output logic                     input_frame_start,
+  output logic                     input_frame_whole,
+  input  logic                     read_line_start,
+  input  logic [10:0]              read_line,
+  input  logic                     read_request,
+  output logic                     read_valid,
+  output logic [63:0]              read_word,
+  output logic                     read_missing,
+  input  logic                     bist_mode,
+  input  logic                     bist_op_valid,
+  input  logic                     bist_op_write,
+  input  logic                     bist_op_read,
+  input  logic [8:0]               bist_address,
+  input  logic                     bist_data,
+  output logic [LINE_MACROS-1:0]   bist_fail,
+  output logic [9*LINE_MACROS-1:0] bist_fail_address
 );
 
-  import edpb_pkg::*;
-
   // input side
-  logic        line_begin;
-  logic [1:0]  line_slot;
-  logic [8:0]  line_tag;
-  logic        line_close;
-  logic        line_last;
-  logic        word_push;
-  logic [63:0] word_data;
-  logic [5:0]  word_macro;
-  logic [8:0]  word_address;
-  logic [1:0]  word_slot;
+  logic                   line_begin;
+  logic [SLOT_BITS-1:0]   line_slot;
+  logic [TAG_BITS-1:0]    line_tag;
+  logic                   line_close;
+  logic                   line_last;
+  logic                   word_push;
+  logic [63:0]            word_data;
+  logic [LINE_MACROS-1:0] word_macro;
+  logic [8:0]             word_address;
+  logic [SLOT_BITS-1:0]   word_slot;
 
   line_packer u_packer (
     .clock       (clock),
@@ -73,47 +77,54 @@ module line_buffer (
   );
 
   // read position
-  logic [8:0]  read_tag;
-  logic [1:0]  read_slot;
-  logic [9:0]  read_index;
-  logic [5:0]  read_macro;
-  logic [8:0]  read_address;
-  logic        read_lost;
-  logic [5:0]  read_hit;
+  localparam int ROWS = LINE_WORDS / LINE_MACROS;
+
+  logic [TAG_BITS-1:0]    read_line_tag;
+  logic [SLOT_BITS-1:0]   read_line_slot;
+  logic [TAG_BITS-1:0]    read_tag;
+  logic [SLOT_BITS-1:0]   read_slot;
+  logic [9:0]             read_index;
+  logic [LINE_MACROS-1:0] read_macro;
+  logic [8:0]             read_address;
+  logic                   read_lost;
+  logic [LINE_MACROS-1:0] read_hit;
+
+  assign read_line_tag = TAG_BITS'(read_line / 11'(LINES));
+  assign read_line_slot = SLOT_BITS'(read_line % 11'(LINES));
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       read_tag <= '0;
       read_slot <= '0;
       read_index <= '0;
-      read_macro <= 6'b000001;
+      read_macro <= LINE_MACROS'(1);
       read_address <= '0;
     end else if (read_line_start) begin
-      read_tag <= read_line[10:2];
-      read_slot <= read_line[1:0];
+      read_tag <= read_line_tag;
+      read_slot <= read_line_slot;
       read_index <= '0;
-      read_macro <= 6'b000001;
-      read_address <= 9'd120 * 9'(read_line[1:0]);
+      read_macro <= LINE_MACROS'(1);
+      read_address <= 9'(ROWS) * 9'(read_line_slot);
     end else if (read_request) begin
       read_index <= read_index + 10'd1;
-      read_macro <= {read_macro[4:0], read_macro[5]};
-      if (read_macro[5]) begin
+      read_macro <= {read_macro[LINE_MACROS-2:0], read_macro[LINE_MACROS-1]};
+      if (read_macro[LINE_MACROS-1]) begin
         read_address <= read_address + 9'd1;
       end
     end
   end
 
-  assign read_hit = read_macro & {6{read_request & ~bist_active}};
+  assign read_hit = read_macro & {LINE_MACROS{read_request & ~bist_active}};
 
   // write queue
-  logic [5:0]  write_select;
-  logic [8:0]  write_address;
-  logic [63:0] write_data;
-  logic        retire_first;
-  logic [1:0]  retire_first_slot;
-  logic        retire_second;
-  logic [1:0]  retire_second_slot;
-  logic        queue_empty;
+  logic [LINE_MACROS-1:0] write_select;
+  logic [8:0]             write_address;
+  logic [63:0]            write_data;
+  logic                   retire_first;
+  logic [SLOT_BITS-1:0]   retire_first_slot;
+  logic                   retire_second;
+  logic [SLOT_BITS-1:0]   retire_second_slot;
+  logic                   queue_empty;
 
   line_write_queue u_queue (
     .clock             (clock),
@@ -138,13 +149,13 @@ module line_buffer (
   // slot tags
   // A slot is complete once its eol has come and every word before it is in the RAM. Words past the count
   // of a complete slot read as black without missing, as a short input line is padded.
-  logic [8:0]  tag_line [LINES];
-  logic [9:0]  tag_count [LINES];
-  logic [3:0]  tag_valid;
-  logic [3:0]  tag_closing;
-  logic [3:0]  tag_complete;
-  logic        drained;
-  logic        whole_pending;
+  logic [TAG_BITS-1:0] tag_line [LINES];
+  logic [9:0]          tag_count [LINES];
+  logic [LINES-1:0]    tag_valid;
+  logic [LINES-1:0]    tag_closing;
+  logic [LINES-1:0]    tag_complete;
+  logic                drained;
+  logic                whole_pending;
 
   assign drained = queue_empty & ~word_push;
 
@@ -157,15 +168,15 @@ module line_buffer (
         tag_complete[s] <= 1'b0;
       end else if (bist_active) begin
         tag_valid[s] <= 1'b0;
-      end else if (line_begin && line_slot == 2'(s)) begin
+      end else if (line_begin && line_slot == SLOT_BITS'(s)) begin
         tag_valid[s] <= 1'b1;
         tag_count[s] <= '0;
         tag_closing[s] <= 1'b0;
         tag_complete[s] <= 1'b0;
       end else begin
-        tag_count[s] <= tag_count[s] + 10'(retire_first && retire_first_slot == 2'(s))
-                                     + 10'(retire_second && retire_second_slot == 2'(s));
-        if (line_close && line_slot == 2'(s)) begin
+        tag_count[s] <= tag_count[s] + 10'(retire_first && retire_first_slot == SLOT_BITS'(s))
+                                     + 10'(retire_second && retire_second_slot == SLOT_BITS'(s));
+        if (line_close && line_slot == SLOT_BITS'(s)) begin
           tag_closing[s] <= 1'b1;
         end else if (drained) begin
           tag_complete[s] <= tag_complete[s] | tag_closing[s];
@@ -174,7 +185,7 @@ module line_buffer (
     end
 
     always_ff @(posedge clock) begin
-      if (line_begin && line_slot == 2'(s)) begin
+      if (line_begin && line_slot == SLOT_BITS'(s)) begin
         tag_line[s] <= line_tag;
       end
     end
@@ -217,10 +228,10 @@ module line_buffer (
   end
 
   // read pipeline: request, macro, capture, output
-  logic [1:0]  stage_valid;
-  logic [1:0]  stage_missing;
-  logic [1:0]  stage_black;
-  logic [5:0]  stage_macro [2];
+  logic [1:0]             stage_valid;
+  logic [1:0]             stage_missing;
+  logic [1:0]             stage_black;
+  logic [LINE_MACROS-1:0] stage_macro [2];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -1,29 +1,34 @@
 // Lane-order packer of the line buffer. Every four pixel pairs (eight pixels) fill three 64-bit words
 // whose bytes are already in lane order, and each word is handed on with its macro, address and slot as
 // soon as its last byte has arrived. Line starts and ends are reported for the slot tags.
-module line_packer (
-  input  logic        clock,
-  input  logic        reset_n,
-  input  logic        lanes4,
-  input  logic [10:0] h_active,
-  input  logic [10:0] v_active,
-  input  logic        pixel_valid,
-  input  logic [47:0] pixel_pair,
-  input  logic        pixel_sof,
-  input  logic        pixel_sol,
-  input  logic        pixel_eol,
-  input  logic        bist_active,
-  output logic        frame_start,
-  output logic        line_begin,
-  output logic [1:0]  line_slot,
-  output logic [8:0]  line_tag,
-  output logic        line_close,
-  output logic        line_last,
-  output logic        word_push,
-  output logic [63:0] word_data,
-  output logic [5:0]  word_macro,
-  output logic [8:0]  word_address,
-  output logic [1:0]  word_slot
+module line_packer
+  import edpb_pkg::*;
+#(
+  localparam int SLOT_BITS = $clog2(LINES),
+  localparam int TAG_BITS = $clog2((2048 + LINES - 1) / LINES)
+) (
+  input  logic                   clock,
+  input  logic                   reset_n,
+  input  logic                   lanes4,
+  input  logic [10:0]            h_active,
+  input  logic [10:0]            v_active,
+  input  logic                   pixel_valid,
+  input  logic [47:0]            pixel_pair,
+  input  logic                   pixel_sof,
+  input  logic                   pixel_sol,
+  input  logic                   pixel_eol,
+  input  logic                   bist_active,
+  output logic                   frame_start,
+  output logic                   line_begin,
+  output logic [SLOT_BITS-1:0]   line_slot,
+  output logic [TAG_BITS-1:0]    line_tag,
+  output logic                   line_close,
+  output logic                   line_last,
+  output logic                   word_push,
+  output logic [63:0]            word_data,
+  output logic [LINE_MACROS-1:0] word_macro,
+  output logic [8:0]             word_address,
+  output logic [SLOT_BITS-1:0]   word_slot
 );
 
   // byte b of a group of three words, for two (four = 0) or four lanes
@@ -153,8 +158,9 @@ module line_packer (
     end
   end
 
-  assign line_slot = line_number[1:0];
-  assign line_tag = line_number[10:2];
+  // plain bit fields for LINES = 4, a small divider by a constant otherwise
+  assign line_slot = SLOT_BITS'(line_number % 11'(LINES));
+  assign line_tag = TAG_BITS'(line_number / 11'(LINES));
 
   // gather
   logic [7:0] gather [24];
@@ -216,23 +222,26 @@ module line_packer (
   assign word_push = |ready;
 
   // write position
-  // Slot s starts at macro 0, address 120 s, since 720 words make a whole number of macro rows.
-  logic [5:0] macro;
-  logic [8:0] address;
-  logic [1:0] slot;
+  // Slot s starts at macro 0, address s LINE_WORDS / LINE_MACROS, since a line fills a whole number of
+  // macro rows (720 words make 144, 120 or 90 rows of 5, 6 or 8 macros).
+  localparam int ROWS = LINE_WORDS / LINE_MACROS;
+
+  logic [LINE_MACROS-1:0] macro;
+  logic [8:0]             address;
+  logic [SLOT_BITS-1:0]   slot;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      macro <= 6'b000001;
+      macro <= LINE_MACROS'(1);
       address <= '0;
       slot <= '0;
     end else if (line_begin) begin
-      macro <= 6'b000001;
-      address <= 9'd120 * 9'(line_number[1:0]);
-      slot <= line_number[1:0];
+      macro <= LINE_MACROS'(1);
+      address <= 9'(ROWS) * 9'(line_slot);
+      slot <= line_slot;
     end else if (word_push) begin
-      macro <= {macro[4:0], macro[5]};
-      if (macro[5]) begin
+      macro <= {macro[LINE_MACROS-2:0], macro[LINE_MACROS-1]};
+      if (macro[LINE_MACROS-1]) begin
         address <= address + 9'd1;
       end
     end

@@ -1,24 +1,28 @@
 // Four-entry write queue of the line buffer. Reads win every macro they hit, and the queue writes its
 // oldest word, or the second oldest when a read holds the macro of the oldest. Words leave in order, so
 // the written counts stay contiguous.
-module line_write_queue (
-  input  logic        clock,
-  input  logic        reset_n,
-  input  logic        flush,
-  input  logic        push,
-  input  logic [63:0] push_data,
-  input  logic [5:0]  push_macro,
-  input  logic [8:0]  push_address,
-  input  logic [1:0]  push_slot,
-  input  logic [5:0]  read_hit,
-  output logic [5:0]  write_select,
-  output logic [8:0]  write_address,
-  output logic [63:0] write_data,
-  output logic        retire_first,
-  output logic [1:0]  retire_first_slot,
-  output logic        retire_second,
-  output logic [1:0]  retire_second_slot,
-  output logic        empty
+module line_write_queue
+  import edpb_pkg::*;
+#(
+  localparam int SLOT_BITS = $clog2(LINES)
+) (
+  input  logic                   clock,
+  input  logic                   reset_n,
+  input  logic                   flush,
+  input  logic                   push,
+  input  logic [63:0]            push_data,
+  input  logic [LINE_MACROS-1:0] push_macro,
+  input  logic [8:0]             push_address,
+  input  logic [SLOT_BITS-1:0]   push_slot,
+  input  logic [LINE_MACROS-1:0] read_hit,
+  output logic [LINE_MACROS-1:0] write_select,
+  output logic [8:0]             write_address,
+  output logic [63:0]            write_data,
+  output logic                   retire_first,
+  output logic [SLOT_BITS-1:0]   retire_first_slot,
+  output logic                   retire_second,
+  output logic [SLOT_BITS-1:0]   retire_second_slot,
+  output logic                   empty
 );
 
   // Reads are sequential, so a read that holds the oldest word's macro is followed by one of the next
@@ -26,25 +30,25 @@ module line_write_queue (
   // two or more waiting one of them is written every cycle. At any input rate up to one word per cycle the
   // queue then holds at most three words, and three only for the cycle after a held one.
 
-  logic [63:0] entry_data [4];
-  logic [5:0]  entry_macro [4];
-  logic [8:0]  entry_address [4];
-  logic [1:0]  entry_slot [4];
-  logic [3:0]  entry_done;
-  logic [1:0]  head;
-  logic [1:0]  tail;
-  logic [2:0]  level;
+  logic [63:0]            entry_data [4];
+  logic [LINE_MACROS-1:0] entry_macro [4];
+  logic [8:0]             entry_address [4];
+  logic [SLOT_BITS-1:0]   entry_slot [4];
+  logic [3:0]             entry_done;
+  logic [1:0]             head;
+  logic [1:0]             tail;
+  logic [2:0]             level;
 
-  logic [1:0]  second;
-  logic [5:0]  first_macro;
-  logic [5:0]  second_macro;
-  logic        have_first;
-  logic        have_second;
-  logic        first_held;
-  logic        second_free;
-  logic        write_second;
-  logic [2:0]  retired;
-  logic        taken;
+  logic [1:0]             second;
+  logic [LINE_MACROS-1:0] first_macro;
+  logic [LINE_MACROS-1:0] second_macro;
+  logic                   have_first;
+  logic                   have_second;
+  logic                   first_held;
+  logic                   second_free;
+  logic                   write_second;
+  logic [2:0]             retired;
+  logic                   taken;
 
   // second is kept as its own register, so the late choice between the two words is a plain 2:1 mux
   assign first_macro = entry_macro[head];
@@ -55,7 +59,7 @@ module line_write_queue (
   assign second_free = have_second & ~entry_done[second] & ~|(read_hit & second_macro);
   assign write_second = have_first & first_held & second_free;
 
-  assign write_select = write_second ? second_macro : (first_macro & {6{have_first & ~first_held}});
+  assign write_select = write_second ? second_macro : (first_macro & {LINE_MACROS{have_first & ~first_held}});
   assign write_address = write_second ? entry_address[second] : entry_address[head];
   assign write_data = write_second ? entry_data[second] : entry_data[head];
 

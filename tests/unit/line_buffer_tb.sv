@@ -3,6 +3,8 @@
 
 module line_buffer_tb;
 
+  import edpb_pkg::*;
+
   logic        clock = 1'b0;
   logic        reset_n = 1'b0;
   logic        lanes4 = 1'b1;
@@ -22,8 +24,8 @@ module line_buffer_tb;
   logic        read_valid;
   logic [63:0] read_word;
   logic        read_missing;
-  logic [5:0]  bist_fail;
-  logic [53:0] bist_fail_address;
+  logic [LINE_MACROS-1:0]   bist_fail;
+  logic [9*LINE_MACROS-1:0] bist_fail_address;
 
   always #4.115 clock = ~clock;
 
@@ -256,7 +258,7 @@ module line_buffer_tb;
     reset_n = 1'b1;
     repeat (5) @(negedge clock);
 
-    // four lanes, one frame of six lines, then read it back; slots 0 and 1 now hold lines 4 and 5
+    // four lanes, one frame of six lines, then read it back; the last LINES lines are still held
     lanes4 = 1'b1;
     h_active = 11'd64;
     v_active = 11'd6;
@@ -264,11 +266,11 @@ module line_buffer_tb;
     repeat (10) @(negedge clock);
     check(frame_starts == 1, "one frame start");
     check(frame_wholes == 1, "one whole frame");
-    for (int n = 2; n < 6; n++) begin
+    for (int n = 6 - LINES; n < 6; n++) begin
       read_panel_line(n, 24, 0);
       check_line(0, n, 64, 1'b1, 24, 24, $sformatf("four lanes line %0d", n));
     end
-    for (int n = 0; n < 2; n++) begin
+    for (int n = 0; n < 6 - LINES; n++) begin
       read_panel_line(n, 24, 2);
       check_line(0, n, 64, 1'b1, 24, 0, $sformatf("overwritten line %0d", n));
     end
