@@ -74,7 +74,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload4"
+      "+test=workload4",
+      "+test=workload2",
+      "+test=selfrefresh",
+      "+test=sourceloss",
+      "+test=registers",
+      "+test=bist",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=tmds"
     ]
   },
   "spec": "doc/interface.rst",

@@ -295,7 +295,8 @@ by every exit, training, reset and source loss.
 
 Entry. When the count reaches SR_FRAMES with CTRL.sr_enable set and
 sr_inhibit low, the next blanking line after the last active line is the
-entry line (VB-ID bit 6 set). The lanes go to electrical idle at its end,
+entry line. It is that frame's first blanking line, MSA included, with VB-ID
+bit 6 set. The lanes go to electrical idle at its end,
 the lane clock stops, and the state is SELF.
 
 Exit. In SELF, any of these starts the exit: a changed input line, source
@@ -339,10 +340,10 @@ Addr Name         Acc  Reset    Content
 0x05 SR_FRAMES    RW   0x0004   [7:0] identical frames before entry, 1 to 255
 0x06 TPS1_CYCLES  RW   0x0100   TPS1 length in units of 16 link cycles
 0x07 TPS2_CYCLES  RW   0x0100   TPS2 minimum length in units of 16 cycles
-0x08 H_ACTIVE     RW   0x0780   pixels per line (1920)
-0x09 V_ACTIVE     RW   0x0438   active lines (1080)
+0x08 H_ACTIVE     RW   0x0780   [10:0] pixels per line (1920)
+0x09 V_ACTIVE     RW   0x0438   [10:0] active lines (1080)
 0x0A LINE_CYCLES  RW   0x0708   link cycles per panel line (1800)
-0x0B V_TOTAL      RW   0x0465   lines per panel frame (1125)
+0x0B V_TOTAL      RW   0x0465   [10:0] lines per panel frame (1125)
 0x0C LAG          RW   0x0002   [1:0] panel lag in lines, 1 to 3
 0x0D TU_VALID     RW   0x001E   [5:0] data symbols per transfer unit, 1 to 62
 0x0E H_TOTAL      RW   0x0898   for the MSA only (2200)
@@ -363,8 +364,8 @@ link_ready is high in ACTIVE while the current panel frame is a video frame.
 
 A register write lands at the end of the SPI transfer. Settings that shape a
 line (H_ACTIVE, LINE_CYCLES, TU_VALID, LAG, lanes4) are taken at each panel
-frame start. Write them only with CTRL.enable clear, or accept one frame
-that mixes old and new.
+frame start, and in every cycle while CTRL.enable is clear. Write them only
+with CTRL.enable clear, or accept one frame that mixes old and new.
 
 SPI
 ---
