@@ -63,3 +63,31 @@ scheme = "synchroniser"
 from = ["spi_sclk", "spi_cs_n", "spi_mosi", "edp_hpd", "hdmi_5v", "sr_inhibit"]
 reason = "board pins with no clock relation; the SPI pins are oversampled by the link clock"
 modes = ["func", "mbist", "jtag"]
+
+# tester timing of the pins that the locked budgets leave out in the scan modes
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = ["spi_sclk", "spi_cs_n", "spi_mosi", "edp_hpd", "hdmi_5v", "sr_inhibit"]
+modes = ["capture"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = ["irq_n"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 16.0]
+load_ff = 10000
+
+[[timing.port]]
+name = ["spi_miso", "hdmi_hpd", "panel_vdd_en", "panel_bl_en", "sr_active", "link_ready"]
+modes = ["capture"]
+output_ns = [0.0, 16.0]
+load_ff = 10000
+
+# the board's clock buffers into the PHY's clock pads
+[[timing.port]]
+name = ["phy_refclk", "hdmi_clk_p"]
+driver = "sg13g2_buf_4"

@@ -1,0 +1,50 @@
+# edpb_chip physical design: synthesis to global placement, and its checks
+
+.DEFAULT_GOAL := place
+include flow/flow.mk
+
+.PHONY: synth floorplan place image congestion views check-views check-views-bad \
+  check-floorplan check-floorplan-bad ci-flow ci clean-flow
+
+synth: $(FLOW_BUILD)/1_synth.v
+
+floorplan: $(FLOW_BUILD)/3_pdn.odb
+
+place: $(FLOW_BUILD)/4_place.odb
+
+image: $(FLOW_BUILD)/place.png
+
+congestion: $(FLOW_BUILD)/5_congestion.log
+
+# Everything CI runs for the flow, in order. Any stage or check that fails,
+# or cannot run, stops it with an error.
+ci-flow:
+	@rm -f $(FLOW_BUILD)/times.txt
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-views-bad
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
+	@cat $(FLOW_BUILD)/times.txt 2>/dev/null || true
+
+# RTL, bench and unit tests
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/edpb_chip.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci-function ci-early unit
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function
+
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_OUT)/ci_early
+
+unit:
+	@for script in tests/unit/run_*.sh; do echo "== $$script"; bash $$script || exit 1; done
+
+# entry point of the landing check
+ci: ci-function unit ci-flow ci-early
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/*.sum $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/rotated

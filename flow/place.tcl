@@ -1,0 +1,53 @@
+# Global placement, routability driven
+source flow/common.tcl
+
+load_stage 3_pdn.odb
+read_constraints
+source $platform/setRC.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# routing resources as the router will see them
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock $min_signal_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
+
+global_placement -routability_driven -timing_driven -density $place_density
+
+# supply pins of the buffers that timing-driven placement added
+global_connect
+
+# figures
+estimate_parasitics -placement
+set report [open $build/4_place.rpt w]
+set hpwl 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  set box [$net getTermBBox]
+  set hpwl [expr {$hpwl + [$box dx] + [$box dy]}]
+}
+lassign [cell_area] cell_count cell_area
+set buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { incr buffers }
+}
+set lines [list \
+  [format "placed cells         %d (%d buffers)" $cell_count $buffers] \
+  [format "cell area            %.0f um2" $cell_area] \
+  [format "HPWL                 %.3f m" [expr {[microns $hpwl] * 1e-6}]]]
+foreach clock [all_clocks] {
+  set path [find_timing_paths -path_group [get_name $clock] -path_delay max]
+  if {[llength $path] > 0} {
+    lappend lines [format "worst slack %-8s %.3f ns" [get_name $clock] \
+      [get_property [lindex $path 0] slack]]
+  }
+}
+foreach line $lines {
+  puts $line
+  puts $report $line
+}
+close $report
+report_tns
+report_wns
+report_design_area
+
+save_stage 4_place.odb
