@@ -311,7 +311,7 @@ module lane_sequencer (
         remaining <= data_count;
         index <= '0;
         video_line <= (line_kind == LINE_VIDEO);
-        msa_line <= (line_kind == LINE_BLANK) && active_before;
+        msa_line <= ((line_kind == LINE_BLANK) || (line_kind == LINE_ENTRY)) && active_before;
         active_before <= (line_kind == LINE_VIDEO) || (line_kind == LINE_BLACK);
         if (line_kind == LINE_VIDEO || line_kind == LINE_BLACK) begin
           phase <= PHASE_DATA;

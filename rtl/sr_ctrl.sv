@@ -101,9 +101,11 @@ module sr_ctrl (
   panel_timing u_timing (
     .clock            (clock),
     .reset_n          (reset_n),
+    .hold             (!enable),
     .line_cycles      (line_cycles),
     .v_total          (v_total),
     .lag              (lag),
+    .active_lines     (frame_v_active),
     .input_frame_start(input_frame_start),
     .frame_load       (frame_load),
     .line_begin       (tick),
@@ -116,7 +118,7 @@ module sr_ctrl (
     if (!reset_n) begin
       frame_v_active <= 11'd0;
       frame_lanes4 <= 1'b0;
-    end else if (frame_load) begin
+    end else if (frame_load || !enable) begin
       frame_v_active <= v_active;
       frame_lanes4 <= lanes4;
     end

@@ -91,3 +91,37 @@ load_ff = 10000
 [[timing.port]]
 name = ["phy_refclk", "hdmi_clk_p"]
 driver = "sg13g2_buf_4"
+
+# two-flop synchronizers between the clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pixel_fifo.g_read_gray[*].u_sync.data_in", "u_core.u_pixel_fifo.g_write_gray[*].u_sync.data_in", "u_core.u_sr_ctrl.u_rate.g_sync[*].u_sync.data_in", "u_core.u_tmds_reset_sync.stage[1]", "u_core.u_link_reset_sync.stage[1]"]
+reason = "Gray pointers of the pixel FIFO, the Gray count of TMDS cycles, and each side's reset clearing the other side's pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.bist_done", "u_core.bist_start_toggle", "u_phy.TX_LOCK"]
+reason = "BIST start pulse into the link domain and done flag back to the TAP; TX_LOCK is asynchronous at the PHY"
+
+# words read under a synchronized flag
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pixel_fifo.memory"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.crc_bist_fail", "u_core.crc_bist_fail_address", "u_core.line_bist_fail_address", "u_core.u_line_buffer.u_line_ram[*].bist_fail"]
+reason = "BIST results, held steady once done is set and captured by the TAP only after its synchronized done flag"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist", "jtag"]
+reason = "chip reset, released in each domain by its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST resets the TAP asynchronously; the TAP leaves Test-Logic-Reset only on TMS low, which the tester holds high across the release"

@@ -316,7 +316,7 @@ module lane_tx_tb;
     end else if (kind == LINE_IDLE) begin
       put_blanking(8'h19, 1'b0);
     end else begin
-      put_blanking({1'b0, kind == LINE_ENTRY, 5'b01000, blank}, kind == LINE_BLANK && active_before);
+      put_blanking({1'b0, kind == LINE_ENTRY, 5'b01000, blank}, (kind == LINE_BLANK || kind == LINE_ENTRY) && active_before);
     end
     active_before = (kind == LINE_VIDEO || kind == LINE_BLACK);
   endtask

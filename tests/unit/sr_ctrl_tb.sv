@@ -157,6 +157,8 @@ module sr_ctrl_tb;
   logic last_tx_lock = 1'b1;
   logic [2:0] last_state = STATE_OFF;
   int last_line = -1;
+  int last_start = 0;
+  bit last_active = 1'b0;
   int tps1_runs = 0;
   int tps2_runs = 0;
   int entered = 0;
@@ -226,6 +228,15 @@ module sr_ctrl_tb;
       // lines
       if (line_start) begin
         if (link_mode != MODE_NORMAL) fail("line start outside normal mode");
+        if ((last_line >= 0) && (cycle - last_start < 16)) fail($sformatf("line start %0d cycles after the last", cycle - last_start));
+        if ((last_line >= 0) && last_active && (cycle - last_start != LINE_CYCLES)) begin
+          fail($sformatf("active line %0d lasted %0d cycles", last_line, cycle - last_start));
+        end
+        if ((last_line >= 0) && (last_line < V_ACTIVE - 1) && last_active && (line_number != last_line + 1)) begin
+          fail($sformatf("line %0d cut the active lines after line %0d", line_number, last_line));
+        end
+        last_start = cycle;
+        last_active = (line_kind == LINE_VIDEO) || (line_kind == LINE_BLACK);
         if ((last_line >= 0) && (line_number != (last_line + 1) % V_TOTAL) && (line_number != V_TOTAL - LAG)) begin
           fail($sformatf("line %0d followed line %0d", line_number, last_line));
         end
@@ -493,6 +504,13 @@ module sr_ctrl_tb;
     input_running = 1'b1;
     step(4 * FRAME_CYCLES);
     if (source_lost || !video_frame) fail("no recovery from missing input frames");
+
+    // input frame start in the middle of an active line
+    input_phase = (input_phase + FRAME_CYCLES / 2 + 7) % input_period;
+    step(FRAME_CYCLES / 2);
+    if (state != STATE_ACTIVE) fail("input shift left ACTIVE");
+    step(4 * FRAME_CYCLES);
+    if (!video_frame) fail("no video after an input shift");
 
     // drift of the input against the panel timing
     input_period = FRAME_CYCLES + 1;
