@@ -1,7 +1,11 @@
-# edpb_chip physical design: synthesis to global placement, and its checks
+# edpb_chip physical design: synthesis to the GDS, its checks and sign-off
 
 .DEFAULT_GOAL := place
 include flow/flow.mk
+include flow/backend.mk
+ifneq ($(wildcard flow/dft.mk),)
+  include flow/dft.mk
+endif
 
 .PHONY: synth floorplan place image congestion views check-views check-views-bad \
   check-floorplan check-floorplan-bad ci-flow ci clean-flow
@@ -13,6 +17,22 @@ floorplan: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
 
 image: $(FLOW_BUILD)/place.png
+
+.PHONY: cts grt route final gds handoff signoff images
+
+cts: $(FLOW_BUILD)/5_cts.odb
+
+grt: $(FLOW_BUILD)/6_grt.odb
+
+route: $(FLOW_BUILD)/7_route.odb
+
+final: $(FLOW_BUILD)/final.odb
+
+gds: $(FLOW_BUILD)/final.gds
+
+handoff: $(HANDOFF_FILES)
+
+images: $(FLOW_BUILD)/cts.png $(FLOW_BUILD)/route.png
 
 congestion: $(FLOW_BUILD)/5_congestion.log
 
@@ -42,6 +62,14 @@ ci-early: place
 
 unit:
 	@for script in tests/unit/run_*.sh; do echo "== $$script"; bash $$script || exit 1; done
+
+# The whole flow to the GDS, sign-off on it, and the project's own checks.
+# It takes hours.
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/edpb_chip
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-floorplan
+	$(if $(wildcard flow/dft.mk),$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb)
 
 # entry point of the landing check
 ci: ci-function unit ci-flow ci-early

@@ -9,3 +9,24 @@ source constraints/edpb_scan_ports.sdc
 # scan enable within the tester's window, as in shift
 set_input_delay -clock tck -max 18.0 [get_ports scan_en]
 set_input_delay -clock tck -min 0.0 [get_ports scan_en]
+
+# With the test mode free, TCK and the TMDS clock both reach the front end's
+# flops through the TMDS clock mux, and the scan enable arrives there on TCK.
+# On silicon only one of them clocks those flops at a time, so the pair is
+# bounded like the other crossings and its hold is left out.
+set_max_delay 8.0 -from [get_clocks tck] -to [get_clocks tmds_clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks tck] -to [get_clocks tmds_clk]
+
+# The scan enable reaches the flops through a gate that the test mode opens,
+# and with the test mode on those flops run on TCK. Its paths to flops on the
+# link or TMDS clock are never exercised.
+set_false_path -from [get_ports scan_en] -to [get_clocks {link_clk tmds_clk}]
+
+# The board pins that scan shares have no clock in functional mode, where each
+# is bounded to 8 ns between its pad and a synchronizer or flop. Here they also
+# carry the tester's delays against TCK, which count into these paths, so the
+# same bound reads 18 + 8 ns in and 16 + 8 ns out.
+set_max_delay 26.0 -from [get_ports {rst_n spi_sclk spi_cs_n spi_mosi edp_hpd hdmi_5v sr_inhibit}] \
+  -to [get_clocks {link_clk tmds_clk}] -ignore_clock_latency
+set_max_delay 24.0 -from [get_clocks {link_clk tmds_clk}] \
+  -to [get_ports {irq_n spi_miso hdmi_hpd panel_vdd_en panel_bl_en sr_active link_ready}] -ignore_clock_latency

@@ -362,10 +362,13 @@ bit is set whose IRQ_ENABLE bit is set. panel_vdd_en, panel_bl_en and
 hdmi_hpd follow their CTRL bits. sr_active is high in ENTRY and SELF.
 link_ready is high in ACTIVE while the current panel frame is a video frame.
 
-A register write lands at the end of the SPI transfer. Settings that shape a
-line (H_ACTIVE, LINE_CYCLES, TU_VALID, LAG, lanes4) are taken at each panel
-frame start, and in every cycle while CTRL.enable is clear. Write them only
-with CTRL.enable clear, or accept one frame that mixes old and new.
+A register write lands at the end of the SPI transfer. The panel timing
+settings (LINE_CYCLES, V_TOTAL, V_ACTIVE, LAG) are taken at each panel frame
+start. The line settings (H_ACTIVE, TU_VALID, lanes4) are taken by the line
+buffer at each input line start and by the lane datapath at each panel line
+start. All of them are also taken in every cycle while CTRL.enable is clear.
+Write them only with CTRL.enable clear, or accept one frame that mixes old
+and new.
 
 SPI
 ---

@@ -31,10 +31,43 @@ proc load_stage {name} {
   read_db $build/$name
 }
 
+# Liberty by corner, for the stages that repair and report more than one
+set corner_libs [dict create \
+  slow $slow_libs \
+  typ [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $::env(SRAM_TYP_LIB) \
+    $::env(PHY_TYP_LIB)] \
+  fast [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $::env(SRAM_FAST_LIB) \
+    $::env(PHY_FAST_LIB)]]
+
+proc load_stage_corners {name corners} {
+  global build tech_lef lefs corner_libs
+  read_lef $tech_lef
+  foreach lef $lefs { read_lef $lef }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] { read_liberty -corner $corner $lib }
+  }
+  read_db $build/$name
+}
+
 proc read_constraints {} {
   if {$::env(SDC_FILE) ne ""} {
     read_sdc $::env(SDC_FILE)
   }
+}
+
+# Timing after the tree: the SDC again, now that its budgets can follow the
+# built tree, and every clock propagated.
+proc read_constraints_built {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {name} {

@@ -15,8 +15,13 @@ OPENROAD ?= openroad
 
 PHY_LEF ?= views/edpb_phy.lef
 PHY_SLOW_LIB ?= views/edpb_phy_slow.lib
+PHY_TYP_LIB ?= views/edpb_phy_typ.lib
+PHY_FAST_LIB ?= views/edpb_phy_fast.lib
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_SLOW_LIB := $(FLOW_BUILD)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_TYP_LIB := $(FLOW_BUILD)/lib/$(SRAM)_typ_1p20V_25C.lib
+SRAM_FAST_LIB := $(FLOW_BUILD)/lib/$(SRAM)_fast_1p32V_m55C.lib
+SRAM_LIBS := $(SRAM_SLOW_LIB) $(SRAM_TYP_LIB) $(SRAM_FAST_LIB)
 
 # RTL files: the design's list, or the package and then every file in rtl/
 DESIGN_JSON ?= design.json
@@ -26,15 +31,17 @@ else
   RTL_FILES := rtl/edpb_pkg.sv $(filter-out rtl/edpb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-# constraints: the functional mode's, or a stand-in kept in the build folder
-ifneq ($(wildcard constraints/func.sdc),)
-  SDC_FILE ?= constraints/func.sdc
+# Constraints: the implementation's, which time functional and scan paths at
+# once, or a stand-in kept in the build folder. Sign-off times each mode apart.
+ifneq ($(wildcard constraints/flow.sdc),)
+  SDC_FILE ?= constraints/flow.sdc
 else
   SDC_FILE ?= $(wildcard $(FLOW_BUILD)/own.sdc)
 endif
 SDC_INPUTS := $(wildcard constraints/*.sdc) $(SDC_FILE)
 
 export FLOW_BUILD FLOW_SETTINGS PLATFORM_DIR THREADS PHY_LEF PHY_SLOW_LIB SRAM_SLOW_LIB
+export PHY_TYP_LIB PHY_FAST_LIB SRAM_TYP_LIB SRAM_FAST_LIB
 export SDC_FILE DESIGN_JSON
 export SYNTH_FILES := $(RTL_FILES)
 
@@ -61,10 +68,10 @@ endef
 
 .PHONY: FORCE
 
-# SRAM timing view at run time
-# The kit's view gives A_DOUT a max_capacitance of 6.4e-14 in a library whose
-# unit is 1 pF, which the resizer reads as zero. The copy states 0.064 pF.
-$(SRAM_SLOW_LIB): $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+# SRAM timing views at run time
+# The kit's views give A_DOUT a max_capacitance of 6.4e-14 in a library whose
+# unit is 1 pF, which the resizer reads as zero. The copies state 0.064 pF.
+$(FLOW_BUILD)/lib/$(SRAM)_%.lib: $(PLATFORM_DIR)/lib/$(SRAM)_%.lib
 	@mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@.tmp
 	grep -q 'max_capacitance  : 0.064' $@.tmp
