@@ -15,11 +15,11 @@ Finding Failing case                                     Severity Fix, or reason
         output delay and 1.2 ns uncertainty it must               miss is listed with its figure.
         reach the pad by 22.8 ns, and the 30 mA pad
         alone takes 4.1 ns into 10 pF.
-2       No AUX channel: link rate, lane count and the    high     AUX is outside the chip. The system   bench run sr (TPS1, TPS2, idle
+2       No AUX channel: link rate, lane count and the    high     AUX is outside the chip. The system   bench run selfrefresh (TPS1, TPS2, idle
         panel's self-refresh enable are set over AUX.             sets up the panel first, and the      and video sequence and times)
                                                                   chip trains with fixed TPS1 and TPS2
                                                                   times.
-3       rst_n cleared the scan-mode register, so a       medium   The TAP and its scan-mode register    bench run regs (scan mode
+3       rst_n cleared the scan-mode register, so a       medium   The TAP and its scan-mode register    bench run registers (scan mode
         capture pattern that pulses rst_n drops test              are reset only by trst_n and          read back after rst_n), scan
         mode in mid-pattern.                                      Test-Logic-Reset.                     shift simulation
 4       BIST handover: the macro forbids any access in   medium   Each collar drives A_BIST_EN from a   assertion in sram_512x64 on
@@ -27,7 +27,7 @@ Finding Failing case                                     Severity Fix, or reason
         and A_BIST_EN came from a TCK flop.                       low and an idle cycle around the      started in mid-video
                                                                   change. Line buffer and CRC make no
                                                                   requests during BIST.
-5       A lag of three lines with three buffered lines   low      The lag is one to LINES-1 lines.      bench run sr (lag at resume)
+5       A lag of three lines with three buffered lines   low      The lag is one to LINES-1 lines.      bench run selfrefresh (lag at resume)
         puts writer and reader in the same slot.
 6       TX_LOCK reset the whole link domain, so a PLL    high     TX_LOCK low resets only the lane      bench run resets (TX_LOCK in
         unlock cleared the registers and toggled the              datapath and forces a retrain, with   mid-frame)
@@ -38,7 +38,7 @@ Finding Failing case                                     Severity Fix, or reason
                                                                   start. On underflow the frame is
                                                                   black, then black frames until a
                                                                   whole input frame arrives.
-8       Self-refresh counted input frames, so a late     medium   Only frames sent whole with the link  bench run sr (late-line change
+8       Self-refresh counted input frames, so a late     medium   Only frames sent whole with the link  bench run selfrefresh (late-line change
         change with a slow retrain is never sent and              up count, and the count clears on     with a slow retrain)
         the old picture stays.                                    every exit, training, reset and
                                                                   source loss.
@@ -55,7 +55,7 @@ Finding Failing case                                     Severity Fix, or reason
 12      Two lanes at 82.5 MHz: 165 Mpixel/s is above     low      The input is refused on two lanes     bench run tmds (two lanes at
         the 162 Mpixel/s that two lanes carry.                    above the limit, with a status bit    82.5 MHz)
                                                                   and an interrupt.
-R1      After a long self-refresh the panel has drifted  high     The panel must keep refreshing from   bench run sr (free-running
+R1      After a long self-refresh the panel has drifted  high     The panel must keep refreshing from   bench run selfrefresh (free-running
         (100 ppm gives 1 ms in 10 s), and the bridge              its memory after the exit until it    panel at arbitrary phase and
         resumes at its own frame start while the panel            receives a frame start, stated as a   drift, tear check)
         is in mid-scan, so the picture tears.                     panel requirement of the interface.
@@ -67,7 +67,7 @@ R3      Scan enable is constant in shift and in          medium   Scan enable is
         capture, so its switching is never timed and a            timed 0 to 18 ns against TCK.         flop in shift
         near flop can load functional data at the last
         shift edge.
-R4      Source loss during self-refresh had two          medium   Source loss in self-refresh starts    bench run srloss
+R4      Source loss during self-refresh had two          medium   Source loss in self-refresh starts    bench run sourceloss
         readings: a frozen picture or black.                      the exit, and black frames follow
                                                                   until a whole input frame arrives.
 ======= ================================================ ======== ===================================== ==============================
@@ -75,5 +75,15 @@ R4      Source loss during self-refresh had two          medium   Source loss in
 What has been run
 -----------------
 
-Nothing in the last column has been run yet on the complete design. Each row
-is updated with the run that shows it once that run passes.
+All nine bench runs pass on the RTL at commit 8504631 (``signoff run
+--only design,bench``), so the bench rows of findings 2 to 8, 12, R1, R2 and
+R4 are shown on the RTL. The assertion of finding 4 sits in every SRAM
+wrapper and was active in those runs. The runs have not yet been repeated on
+the synthesized or the routed netlist.
+
+Finding 3's scan shift simulation, finding 10's BIST-mode IR run, and the
+timing rows of findings 1, 11 and R3 need the routed layout and have not been
+run. The early sign-off (constraints only, no parasitics) passes in all five
+modes, including shift with scan enable free, which is the constraint side of
+R3. The floorplan check of finding 9 runs in CI on the placed database and
+passes.

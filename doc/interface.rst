@@ -56,17 +56,17 @@ PHY pins
 The PHY (``edpb_phy``) is a hard macro. Its core-side pins are listed below.
 All times are at the PHY's pins.
 
-============== ===== ===========================================================
-Pin            Dir   Function
-============== ===== ===========================================================
-TMDS_CLK       out   HDMI clock divided by two, 12.5 to 82.5 MHz
-TMDS_D[59:0]   out   two characters per channel per TMDS_CLK cycle
-RX_LOCK        out   high while the receiver is locked and characters are valid
-LINK_CLK       out   121.5 MHz link clock, from phy_refclk
-LANE_D[79:0]   in    two 10-bit symbols per lane per LINK_CLK cycle
-LANE_EIDLE[3:0] in   one bit per lane, high holds the lane in electrical idle
-TX_LOCK        out   high while the transmit PLL is locked
-============== ===== ===========================================================
+=============== ===== ===========================================================
+Pin             Dir   Function
+=============== ===== ===========================================================
+TMDS_CLK        out   HDMI clock divided by two, 12.5 to 82.5 MHz
+TMDS_D[59:0]    out   two characters per channel per TMDS_CLK cycle
+RX_LOCK         out   high while the receiver is locked and characters are valid
+LINK_CLK        out   121.5 MHz link clock, from phy_refclk
+LANE_D[79:0]    in    two 10-bit symbols per lane per LINK_CLK cycle
+LANE_EIDLE[3:0] in    one bit per lane, high holds the lane in electrical idle
+TX_LOCK         out   high while the transmit PLL is locked
+=============== ===== ===========================================================
 
 The HDMI clock here is the character rate, 25 to 165 MHz, so one TMDS_CLK
 cycle carries two characters of each channel, that is two pixels.
