@@ -145,10 +145,8 @@ module line_crc (
   assign store = store_due & line_tracked;
   assign ram_request = (prefetch | store) & ~bist_active;
 
-  always_comb begin
-    ram_mask = '0;
-    ram_mask[16 * line_number[1:0] +: 16] = 16'hFFFF;
-  end
+  // Written as a shift: Yosys read the indexed part-select on the left-hand side as an empty mask.
+  assign ram_mask = {48'd0, 16'hFFFF} << {line_number[1:0], 4'd0};
 
   sram_512x64 u_crc_ram (
     .clock            (clock),
@@ -192,7 +190,7 @@ module line_crc (
 
   always_ff @(posedge clock) begin
     if (fetch_pending[1]) begin
-      old_crc <= ram_data[16 * line_number[1:0] +: 16];
+      old_crc <= 16'(ram_data >> {line_number[1:0], 4'd0});
     end
   end
 
