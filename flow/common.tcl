@@ -56,10 +56,13 @@ proc load_stage_corners {name corners} {
   read_db $build/$name
 }
 
+# Cells that the mode constraints name are kept, so that no repair removes them.
 proc read_constraints {} {
+  global constraint_cells
   if {$::env(SDC_FILE) ne ""} {
     read_sdc $::env(SDC_FILE)
   }
+  foreach name $constraint_cells { set_dont_touch [get_cells $name] }
 }
 
 # Timing after the tree: the SDC again, now that its budgets can follow the

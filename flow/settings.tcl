@@ -99,6 +99,10 @@ set sram_strap_offset 3.0
 # scan
 set scan_enable_gate u_core.u_scan_enable_gate
 
+# The test mode buffer carries the modes' case analysis: placement and repair
+# would otherwise remove it.
+set constraint_cells {u_core.u_test_mode_root}
+
 # routing
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_signal_layer Metal2

@@ -52,6 +52,12 @@ sdc = ["constraints/mbist.sdc"]
 name = "jtag"
 sdc = ["constraints/jtag.sdc"]
 
+# The board's 10 pF on each output lies beyond the output pads' own Liberty
+# limits (2.1 to 2.6 pF, 1.2 ns of slew), while their tables reach 10 to 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_tdo/pad", "u_pad_irq_n/pad", "u_pad_spi_miso/pad", "u_pad_hdmi_hpd/pad", "u_pad_panel_vdd_en/pad", "u_pad_panel_bl_en/pad", "u_pad_sr_active/pad", "u_pad_link_ready/pad"]
+reason = "output pads driving the board's 10 pF load, which their tables cover"
+
 # the PHY's pads, which the PHY drives and receives itself
 [[timing.analog_port]]
 name = ["hdmi_clk_n", "hdmi_d0_p", "hdmi_d0_n", "hdmi_d1_p", "hdmi_d1_n", "hdmi_d2_p", "hdmi_d2_n", "edp_l0_p", "edp_l0_n", "edp_l1_p", "edp_l1_n", "edp_l2_p", "edp_l2_n", "edp_l3_p", "edp_l3_n", "phy_rext"]
@@ -125,3 +131,15 @@ reason = "chip reset, released in each domain by its reset synchronizer"
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 TRST resets the TAP asynchronously; the TAP leaves Test-Logic-Reset only on TMS low, which the tester holds high across the release"
+
+# scan added after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["spi_miso", "hdmi_hpd", "panel_vdd_en", "panel_bl_en", "sr_active", "link_ready"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and their ends drive the scan-out muxes that the RTL ties low"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "scan lockup latches where a chain changes clock tree, open while the launching clock is low, reset tied inactive"

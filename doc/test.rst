@@ -1,0 +1,157 @@
+Scan test
+=========
+
+Every flip-flop of the core outside the TAP is a scan flop (sg13g2_sdfrbpq),
+and all of them sit on six chains that share the chip's functional pins. The
+chains are stitched after global placement, so each one runs through a
+compact region of the die in placement order. In test mode every core clock
+is TCK, so the chains shift together on its rising edge. The chain
+definitions (``scan_chains.txt``) come with the hand-off views and are the
+reference for the tester, since the order changes with every placement.
+
+Chains
+------
+
+Chain k starts at the p2c output of its scan-in pad and ends on input A1 of
+the scan-out mux ``u_core.g_scan_out[k].u_scan_out_mux``, which the test mode
+switches onto the pad. Scan enable is the scan_en pad gated by the test mode
+(``u_core.u_scan_enable_gate``), so it can never shift in functional mode.
+
+===== ========== ============ ====== ================ =======
+Chain Scan in    Scan out     Length Clock trees      Lockups
+===== ========== ============ ====== ================ =======
+0     spi_sclk   spi_miso     749    TMDS             0
+1     spi_cs_n   hdmi_hpd     749    link, TMDS       1
+2     spi_mosi   panel_vdd_en 749    TMDS, lane       1
+3     edp_hpd    panel_bl_en  749    link             0
+4     hdmi_5v    sr_active    749    link             0
+5     sr_inhibit link_ready   750    lane             0
+===== ========== ============ ====== ================ =======
+
+The figures are those of the current placement, with 4,495 flops in chains.
+Lengths differ by at most one, and the check allows 2%.
+
+The 98 TCK flops stay out: the TAP with its instruction and data registers,
+the test-mode bit and the BIST start toggle (held by the TAP), and tdo, which
+changes on the falling edge. Each of them keeps its own output on SCD, so it
+holds its value while scan_en is high. The definitions list them at the end.
+
+Stitching
+---------
+
+The stitching stage sorts the flops of each clock tree along a Hilbert curve
+over their placement, joins the three trees end to end in the order that
+gives the shortest jumps, and cuts the result into six equal pieces. A piece
+therefore holds one tree, or the tail of one and the head of the next. Pieces
+are given to the chains so that each starts near its scan-in pad and ends
+near its scan-out mux. Within a piece each tree is one path, built by nearest
+neighbour and then improved with 2-opt and or-opt moves, whose ends are fixed
+at the pad, at the handover to the next tree and at the mux. A synchronizer's
+first stage (an instance ``*_sync.stage[0]`` or ``*_alive.stage[0]``) may sit
+inside a chain but is never chosen as its last flop.
+
+After the edits the stage runs global_connect and a detailed placement of
+the new cells alone, with every other cell locked where global placement put
+it.
+
+Lockup latches
+--------------
+
+The three clock trees are the link tree (after ``u_core.u_link_clock_mux``),
+the lane subtree (after ``u_core.u_lane_clock_gate``) and the TMDS tree (after
+``u_core.u_tmds_clock_mux``). They carry the same TCK in test mode but are
+built and balanced apart, so their skew can exceed a shift path's hold
+margin. Wherever a chain passes from one tree to the next, a lockup latch
+(sg13g2_dllrq_1, RESET_B tied high by its own sg13g2_tiehi) follows the
+launching flop. Its GATE_N is that flop's clock, so it opens while the clock
+is low and holds the launched bit through the high phase. The capturing flop
+then sees the bit half a cycle late, whatever the skew, and the latch adds
+no shift cycle. Because each piece holds at most two trees, a chain changes
+tree at most once, and the design has two lockups.
+
+Production test
+---------------
+
+1. Hold trst_n low, then release it with TMS high, so the TAP is in
+   Test-Logic-Reset.
+2. Load instruction SCAN_MODE (0b1000) and shift a 1 into its data register.
+   Return to Run-Test/Idle and keep TMS low from then on.
+3. Hold rst_n high during shift, since in test mode every asynchronous reset
+   comes from it.
+4. Shift with scan_en high: apply each chain's bits at its scan-in pin and
+   read its scan-out pin, one bit per TCK cycle. The bit applied before
+   rising edge n appears at the scan-out pin after rising edge n + L - 1,
+   where L is the chain's length, and the first bit to come out is the last
+   flop's.
+5. Capture with scan_en low for one or more TCK cycles, then shift again.
+
+The tester timing of scan_en and the scan pins is given in the integration
+notes (Production test).
+
+Checks
+------
+
+``make check-scan`` reads the stitched database (or any later one, given as
+SCAN_DB) and traces each chain from its pad through the netlist, following
+SCD pins through buffers and inverters, not the chain definitions. It fails
+with the figure that missed on:
+
+- a chain that forks, inverts, loops, or does not reach its own scan-out mux;
+- a flop twice, a TAP flop, a flop whose clock is not one of the three trees,
+  or a tree flop in no chain;
+- lengths that differ by more than 2%;
+- a change of tree without exactly one lockup latch, a lockup that is not
+  clocked from the launching flop's tree or whose RESET_B is not tied high,
+  and a lockup with no change of tree;
+- a chain that ends on a synchronizer's first stage;
+- an SCE that does not come from the scan enable gate;
+- stitching wirelength of 5% of the signal wirelength or more.
+
+The stitching wirelength is what the scan pins add to their nets: for each
+net on a chain, its HPWL less the HPWL of its other pins, with the lockups'
+clock and tie nets counted too. On a routed database the check takes each
+such net's routed length in the same proportion, and the routed length of
+all signal nets as the reference. ``make check-scan-bad`` runs the check on a
+copy of the database in which one chain is cut after its 100th flop and one
+lockup is taken out, and passes only if the check fails and names both.
+
+Current figures:
+
+=================================== ==============================
+Figure                              Value
+=================================== ==============================
+signal HPWL                         1,466 mm
+stitching, HPWL added               46.1 mm (3.1%)
+stitching, pin to pin               107.6 mm (7.3%)
+=================================== ==============================
+
+The pin-to-pin sum adds up every new connection from driver pin to scan pin
+as if it were a wire of its own. It overstates the real routing, since most
+scan pins sit close to the functional loads of the flop before them, but it
+shows that the order is built on cell positions rather than on the Q and SCD
+pins.
+
+Shift simulation
+----------------
+
+``make scan-sim`` writes a Verilog netlist from the database, models the kit's
+cells from their Liberty functions (Yosys read_liberty), with the lockup latch
+and the clock gate written by hand and the SRAMs and the PHY as empty shells,
+and runs it in Verilator. The testbench resets the TAP with trst_n, loads
+SCAN_MODE = 1, holds TMS low and shifts, with scan_en high, 0011 repeated,
+random bits, and a flush of zeros and of ones through all six chains at
+once. Every chain's output must equal its input delayed by exactly the
+length that the definitions give. When a chain fails, the testbench looks
+for the delay that would match and names it. Building the model takes about
+two minutes and the run under a second. ``make scan-sim-bad`` runs the broken
+copy above and passes only if the simulation fails.
+
+What is not covered
+-------------------
+
+- The simulation has no delays, so it shows the chains' connectivity and
+  the test-mode setup, not shift timing. Hold across the lockups and along
+  the shift paths is for static timing in the shift mode.
+- Capture is not simulated, and no patterns are generated here.
+- The SRAMs and the PHY are not on any chain and are not observed.
+- The checks judge the chains' structure and wirelength, not their timing.
