@@ -10,6 +10,7 @@ Run                 Commit   Stage reached  WNS (ns)  TNS (ns) Hold (ns) Ovfl  R
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 lines_study         81dc721  synthesis      n/a       n/a      n/a       n/a   n/a            358,221 (LINES = 4)
 trial_placement     f23c827  global route   -0.50     n/a      n/a       0     n/a            484,922 placed
+first_mutants       78cf586  RTL checks     n/a       n/a      n/a       n/a   n/a            n/a
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
-Records: lines_study.rst, trial_placement.rst.
+Records: lines_study.rst, trial_placement.rst, first_mutants.rst.
