@@ -18,6 +18,7 @@ write_verilog $build/final.v
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/final.spef
+read_spef $build/final.spef
 report_tns
 report_wns
 report_worst_slack -min

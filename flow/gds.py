@@ -1,6 +1,4 @@
-"""Stream the final DEF to GDS with the kit's layouts of cells, pads and SRAMs."""
-# Run as: klayout -zz -r flow/gds.py -rd tech_file=... -rd map_file=... -rd lef_files="..."
-#   -rd def_file=... -rd gds_files="..." -rd top=... -rd black_boxes="..." -rd allow_empty=REGEX -rd output=...
+"""Final DEF to GDS, with the kit's layouts of cells, pads and SRAMs."""
 import re
 import sys
 
@@ -13,6 +11,9 @@ options.lefdef_config.map_file = map_file
 # The technology's LEF paths count from the DEF's folder, so they are given
 # here in full: without them the GDS loses its vias with only a warning.
 options.lefdef_config.lef_files = lef_files.split()
+# Every macro gets its LEF geometry, even with a FOREIGN cell named: the kit's
+# cells are replaced below, and the black box keeps it.
+options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -35,8 +36,9 @@ for cell in layout.each_cell():
 for path in gds_files.split():
     layout.read(path)
 
-# No fill over a black box: its own layout brings its own.
-nofill = [1, 5, 8, 10, 30, 50, 67, 126, 134]
+# No metal fill over a black box: its own layout brings its own. Activ and
+# poly get no marker there, since LVS reads any shape on them as a device.
+nofill = [8, 10, 30, 50, 67, 126, 134]
 for instance in layout.cell(top).each_inst():
     if instance.cell.name in boxes:
         for number in nofill:

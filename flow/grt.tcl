@@ -66,13 +66,8 @@ report_wns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 
-# electrical and timing repair on the routed parasitics
-repair_design -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/6_grt_congestion_design.rpt
-
-estimate_parasitics -global_routing
+# Timing repair on the routed parasitics. Slew and capacitance were repaired
+# at placement: repair_design on global-route parasitics took 20 minutes here.
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement

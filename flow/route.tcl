@@ -31,6 +31,8 @@ while {[check_antennas] > 0 && $rounds < 2} {
 }
 check_antennas -report_file $build/7_route_antennas.rpt
 
+save_stage 7_route.odb
+
 # figures
 set violations 0
 if {[file exists $build/7_route_drc.rpt]} {
@@ -38,22 +40,10 @@ if {[file exists $build/7_route_drc.rpt]} {
   set violations [llength [regexp -all -inline {violation type} [read $drc]]]
   close $drc
 }
-set wire 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  set wire_object [$net getWire]
-  if {$wire_object ne "NULL"} { set wire [expr {$wire + [$wire_object getLength]}] }
-}
-set lines [list \
-  "router violations    $violations" \
-  [format "signal wire          %.3f m" [expr {[microns $wire] * 1e-6}]] \
-  "antenna rounds       $rounds"]
 set report [open $build/7_route.rpt w]
-foreach line $lines {
+foreach line [list "router violations    $violations" "antenna rounds       $rounds"] {
   puts $line
   puts $report $line
 }
 close $report
 report_design_area
-
-save_stage 7_route.odb
