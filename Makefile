@@ -55,7 +55,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci-function ci-early unit
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_OUT)/ci_early
@@ -72,7 +72,7 @@ signoff: gds
 	$(if $(wildcard flow/dft.mk),$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb)
 
 # entry point of the landing check
-ci: ci-function unit ci-flow ci-early
+ci: ci-function unit ci-flow ci-dft ci-early
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.sum $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/rotated
