@@ -82,7 +82,9 @@
       "+test=bist",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=tmds"
+      "+test=tmds",
+      "+test=content",
+      "+test=testmode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -75,15 +75,21 @@ R4      Source loss during self-refresh had two          medium   Source loss in
 What has been run
 -----------------
 
-All nine bench runs pass on the RTL at commit 8504631 (``signoff run
---only design,bench``), so the bench rows of findings 2 to 8, 12, R1, R2 and
-R4 are shown on the RTL. The assertion of finding 4 sits in every SRAM
-wrapper and was active in those runs. The runs have not yet been repeated on
-the synthesized or the routed netlist.
+All bench runs pass on the RTL at commit 8504631 and after
+(``signoff run --only design,bench``), so the bench rows of findings 2 to 8,
+12, R1, R2 and R4 are shown on the RTL. The assertion of finding 4 sits in
+every SRAM wrapper and was active in those runs. The runs have not yet been
+repeated on the synthesized or the routed netlist (gate-level simulation).
 
-Finding 3's scan shift simulation, finding 10's BIST-mode IR run, and the
-timing rows of findings 1, 11 and R3 need the routed layout and have not been
-run. The early sign-off (constraints only, no parasitics) passes in all five
-modes, including shift with scan enable free, which is the constraint side of
-R3. The floorplan check of finding 9 runs in CI on the placed database and
-passes.
+On the routed layout of commit e2f27b4 (runs/first_route.rst), sign-off
+timing in shift mode passes setup and hold at every scan flop at the slow,
+typical and fast corners with scan enable free against TCK, which is R3's
+check. The port register skew of finding 11 passes in every mode and corner.
+TDO misses its output budget in every mode, as finding 1 expected: -4.13,
+-1.65 and -0.42 ns at the slow, typical and fast corners. The grid item,
+which joins the SRAMs' Metal4 supply pins, passes, and the floorplan check of
+finding 9 runs in CI and passes.
+
+Finding 3's scan shift simulation passes on the stitched netlist before the
+clock tree (``make scan-sim``), not yet on the routed one. Finding 10's
+BIST-mode IR run has not been run.

@@ -242,7 +242,10 @@ Panel timing and lag
 The panel timing generator counts LINE_CYCLES link cycles per line and
 V_TOTAL lines per frame, and runs in every state. It follows the input:
 each input frame start sets it so that its own frame start comes LAG line
-periods later. Panel line n is therefore sent about LAG lines after input
+periods later. It moves only in a blanking line. An input frame start that
+comes during the panel's active lines leaves that panel frame whole, and the
+generator moves one frame later unless the next input frame start comes
+first. Panel line n is therefore sent about LAG lines after input
 line n arrived. The line buffer holds LINES = 4 lines, so LAG must be 1, 2
 or 3.
 
@@ -286,6 +289,16 @@ Normal operation. Setting CTRL.enable with a panel attached (edp_hpd high)
 starts TPS1, TPS2 and WAIT, and ACTIVE follows at the next panel frame
 start. In ACTIVE every panel frame is a video frame or a black frame, as
 the panel timing section says.
+
+Line CRC. Each input line's CRC is the CRC-16 with polynomial 0x1021,
+initial value 0xFFFF, no reflection and no final inversion, over the red,
+green and blue bytes of its pixels in pixel order, most significant bit
+first. A line is changed when its CRC differs from that of the same line of
+the previous input frame, or when the previous frame did not have that line
+whole, and every line of the first frame after a reset or a BIST run is
+changed. CHANGED_LINE and IRQ.changed_line report each changed line in every
+state. Two different lines with one CRC are taken as equal, so a change is
+missed with a chance of about 1 in 65,536.
 
 Counting. A panel frame counts as identical when it was sent whole as a
 video frame in ACTIVE, and line CRC found every one of its input lines equal
@@ -350,7 +363,8 @@ Addr Name         Acc  Reset    Content
 0x0F MVID         RW   0x0000   for Mvid7:0 and the MSA
 0x10 NVID         RW   0x8000   for the MSA
 0x11 RATE_LIMIT   RW   0x02AB   largest TMDS_RATE allowed on two lanes (683)
-0x12 TMDS_RATE    RO            TMDS_CLK cycles in the last 1024 link cycles
+0x12 TMDS_RATE    RO            TMDS_CLK cycles in the last whole window of
+                                1024 link cycles
 0x13 FRAME_COUNT  RO            panel frames started, modulo 65536
 0x14 CHANGED_LINE RO            number of the last changed input line
 0x15 SR_COUNT     RO            [7:0] identical frames counted
@@ -411,7 +425,10 @@ BYPASS      0b1111 1     and every other code
 =========== ====== ===== ======================================================
 
 Data registers shift from TDI into their top bit and out of bit 0 to TDO.
-Macro numbers: 0 to 5 are the line buffer macros and 6 the CRC macro.
+Macro numbers: 0 to 5 are the line buffer macros and 6 the CRC macro. A
+macro that passed reads 0 as its first failing address. Each March C-
+element runs upward or downward as the algorithm defines, and the first
+failing address is the first one read wrong in that order.
 
 BIST. Writing 1 to BIST[0] in Update-DR starts a March C- test on all seven
 macros at once at the link clock. During it the line buffer and the CRC
@@ -421,7 +438,8 @@ set until the next start. Video resumes with the next whole input frame.
 
 Test mode. SCAN_MODE = 1 switches every core clock to TCK, drives every
 asynchronous reset from rst_n, opens every clock gate, and turns the twelve
-scan ports to their scan roles. The TAP and SCAN_MODE are reset only by
+scan ports to their scan roles, so SPI reads are not available in test
+mode. The TAP and SCAN_MODE are reset only by
 trst_n and Test-Logic-Reset, never by rst_n.
 
 Resets

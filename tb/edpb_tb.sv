@@ -170,6 +170,9 @@ module edpb_tb;
   int picture_base = 1;
   int line_picture [2048];
   int next_width = -1;
+  int next_lines = -1;
+  bit src_all_controls = 1'b0;
+  bit raw_seen [3][2][1024];
 
   // video source state
   int gen_line = 0;
@@ -185,6 +188,7 @@ module edpb_tb;
     bit hsync;
     bit vsync;
     logic [23:0] px;
+    logic [29:0] raw;
     int width;
     if (gen_char >= src_h_total) begin
       gen_char = 0;
@@ -200,9 +204,10 @@ module edpb_tb;
           gen_frame.whole = 1'b0;
       gen_video_frame = src_video;
       if (src_video) begin
-        gen_frame = new(gen_frames, next_width >= 0 ? next_width : src_width, src_v_active);
+        gen_frame = new(gen_frames, next_width >= 0 ? next_width : src_width, next_lines >= 0 ? next_lines : src_v_active);
         next_width = -1;
-        for (int n = 0; n < src_v_active; n++)
+        next_lines = -1;
+        for (int n = 0; n < gen_frame.lines; n++)
           gen_frame.picture[n] = (picture_mode == 1) ? picture_base + gen_frames : line_picture[n];
         gen_frame.start = $realtime + hdmi_ns + 1.0;
         inputs.push_back(gen_frame);
@@ -228,7 +233,7 @@ module edpb_tb;
     width = src_width;
     if (gen_video_frame)
       width = gen_frame.width;
-    de = gen_video_frame && gen_line < src_v_active && gen_char < width;
+    de = gen_video_frame && gen_line < gen_frame.lines && gen_char < width;
 
     // disturbances while the frame is in flight
     if (gen_video_frame && (!edpb_tb_pkg::rx_lock || !hdmi_5v))
@@ -242,21 +247,31 @@ module edpb_tb;
       end
 
     if (de) begin
-      px = gen_frame.pixel(gen_line, gen_char);
-      ch0 = encoders[0].data(px[7:0]);
-      ch1 = encoders[1].data(px[15:8]);
-      ch2 = encoders[2].data(px[23:16]);
+      if (gen_frame.picture[gen_line] >= RAW_PICTURE) begin
+        raw = raw_characters(gen_frame.picture[gen_line], gen_line, gen_char);
+        ch0 = raw[9:0];
+        ch1 = raw[19:10];
+        ch2 = raw[29:20];
+        raw_seen[0][gen_char % 2][ch0] = 1'b1;
+        raw_seen[1][gen_char % 2][ch1] = 1'b1;
+        raw_seen[2][gen_char % 2][ch2] = 1'b1;
+      end else begin
+        px = gen_frame.pixel(gen_line, gen_char);
+        ch0 = encoders[0].data(px[7:0]);
+        ch1 = encoders[1].data(px[15:8]);
+        ch2 = encoders[2].data(px[23:16]);
+      end
       if (gen_char == width - 1) begin
         gen_frame.line_end[gen_line] = $realtime + hdmi_ns + 1.0;
-        if (gen_line == src_v_active - 1)
+        if (gen_line == gen_frame.lines - 1)
           gen_frame.finished = 1'b1;
       end
     end else begin
       hsync = gen_char >= src_width + 4 && gen_char < src_width + 12;
       vsync = src_vsync_hold || (gen_line >= src_v_active + 1 && gen_line < src_v_active + 3);
       ch0 = encoders[0].control({vsync ^ src_vsync_low, hsync});
-      ch1 = encoders[1].control(2'b00);
-      ch2 = encoders[2].control(2'b00);
+      ch1 = encoders[1].control(src_all_controls ? 2'(gen_char + gen_line) : 2'b00);
+      ch2 = encoders[2].control(src_all_controls ? 2'(gen_char / 4 + 3 * gen_line) : 2'b00);
     end
     gen_char++;
   endfunction
@@ -976,10 +991,33 @@ module edpb_tb;
       line_picture[n] = picture;
   endfunction
 
+  // A picture whose given line differs from the one in 'previous' in the last pixel only, such that its
+  // line CRC differs in bit k alone
+  function automatic int crc_bit_picture(int previous, int line, int k);
+    int base;
+    int id;
+    logic [23:0] bits;
+    logic [15:0] difference;
+    base = previous;
+    bits = 24'h0;
+    if (changed_base.exists(previous)) begin
+      base = changed_base[previous];
+      bits = changed_bits[previous];
+    end
+    id = changed_picture(base, cfg_h_active - 1, bits ^ {8'h00, crc_flip(k)});
+    difference = line_crc(id, line, cfg_h_active) ^ line_crc(previous, line, cfg_h_active);
+    if (difference != 16'(1) << k)
+      fail($sformatf("bench: changed line %0d has a CRC difference of 0x%04h, meant to be bit %0d", line, difference, k));
+    if (pixel_value(id, line, cfg_h_active - 1) == 24'h0)
+      fail($sformatf("bench: changed line %0d ends in a black pixel", line));
+    return id;
+  endfunction
+
   // self-refresh entry, exit on a changed line, a slow retrain after a late change
   task automatic run_selfrefresh();
     realtime cause;
     int trainings_before;
+    int changed;
     logic [15:0] value;
     setup_small();
     fixed_picture(100);
@@ -1011,10 +1049,11 @@ module edpb_tb;
     if (parser.trainings.size() != 1)
       fail("lanes trained during self-refresh with no exit event");
 
-    // one changed line
+    // one changed line, whose CRC differs from the old one in bit 5 alone
     trainings_before = parser.trainings.size();
+    changed = crc_bit_picture(100, 5, 5);
     wait_input_frames(1);
-    line_picture[5] = 101;
+    line_picture[5] = changed;
     wait_input_frames(1);
     cause = inputs[$].start + (5.0 * cfg_h_total + cfg_h_active) * hdmi_ns;
     exit_expect(trainings_before, cause, "changed line");
@@ -1023,7 +1062,7 @@ module edpb_tb;
       fail($sformatf("SR_COUNT %0d while training after the exit, expected 0", value[7:0]));
     wait_video_start("changed line");
     wait_panel_frames(1, "changed line");
-    if (!last_frame_shows(5, 101))
+    if (!last_frame_shows(5, changed))
       fail("the changed picture did not reach the panel after the exit");
     reg_expect(A_CHANGED_LINE, 16'hFFFF, 16'd5, "changed line");
     irq_expect(I_CHANGED_LINE, 1'b1, "changed line");
@@ -1040,14 +1079,15 @@ module edpb_tb;
     reg_write(A_TPS1_CYCLES, 16'd64);
     reg_write(A_TPS2_CYCLES, 16'd64);
     trainings_before = parser.trainings.size();
+    changed = crc_bit_picture(100, 7, 12);
     wait_input_frames(1);
-    line_picture[7] = 102;
+    line_picture[7] = changed;
     wait_input_frames(1);
     cause = inputs[$].start + (7.0 * cfg_h_total + cfg_h_active) * hdmi_ns;
     exit_expect(trainings_before, cause, "late change");
     wait_video_start("late change");
     wait_panel_frames(1, "late change");
-    if (!last_frame_shows(7, 102))
+    if (!last_frame_shows(7, changed))
       fail("the late change did not reach the panel after the slow retrain");
     wait_entry(3, cfg_sr_frames + 4, "third entry");
     entry_expect(3, "third entry");
@@ -1406,7 +1446,66 @@ module edpb_tb;
   // BIST through the TAP in mid-video
   real bist_cycles;
 
-  task automatic bist_run(int restart_after, int trst_after, string what);
+  // faults in six of the seven macros, placed so that the first failing address of macros 2 and 4 depends
+  // on the direction of the two falling March C- elements, and that of macro 3 differs from its last one
+  task automatic add_fault(int macro, int kind, int address, int bit_index, bit value, int aggressor, int aggressor_bit);
+    memory_fault f;
+    f.macro = macro;
+    f.kind = kind;
+    f.address = address;
+    f.bit_index = bit_index;
+    f.value = value;
+    f.aggressor = aggressor;
+    f.aggressor_bit = aggressor_bit;
+    memory_faults.push_back(f);
+  endtask
+
+  task automatic switch_faults_on();
+    memory_faults.delete();
+    add_fault(1, FAULT_STUCK1, 'h0A5, 17, 1'b1, 0, 0);
+    add_fault(2, FAULT_COUPLING, 'h040, 9, 1'b1, 'h150, 3);
+    add_fault(2, FAULT_COUPLING, 'h133, 33, 1'b1, 'h1F0, 60);
+    add_fault(3, FAULT_STUCK1, 'h0F5, 40, 1'b1, 0, 0);
+    add_fault(3, FAULT_STUCK1, 'h1C3, 2, 1'b1, 0, 0);
+    add_fault(4, FAULT_COUPLING, 'h0C8, 50, 1'b0, 'h011, 5);
+    add_fault(4, FAULT_COUPLING, 'h1E7, 0, 1'b0, 'h12A, 63);
+    add_fault(5, FAULT_STUCK0, 'h07E, 31, 1'b0, 0, 0);
+    add_fault(6, FAULT_STUCK1, 'h1FF, 63, 1'b1, 0, 0);
+  endtask
+
+  // BIST_RESULT against March C- on the faults that are on
+  task automatic bist_result_expect(logic [71:0] captured, string what);
+    int expected [4];
+    int address;
+    bit any;
+    bit matched;
+    if (macro_models != 7)
+      fail($sformatf("%s: %0d SRAM models with a macro number, expected 7", what, macro_models));
+    any = 1'b0;
+    for (int m = 0; m < 7; m++) begin
+      for (int order = 0; order < 4; order++)
+        expected[order] = march_first_fail(m, order[0], order[1]);
+      address = int'(captured[7 + 9 * m +: 9]);
+      if (expected[0] >= 0)
+        any = 1'b1;
+      if (captured[m] != (expected[0] >= 0)) begin
+        fail($sformatf("%s: BIST_RESULT fail bit of macro %0d is %0b, expected %0b", what, m, captured[m], expected[0] >= 0));
+      end else if (expected[0] >= 0) begin
+        matched = 1'b0;
+        foreach (expected[order])
+          if (address == expected[order])
+            matched = 1'b1;
+        if (!matched)
+          fail($sformatf("%s: first failing address of macro %0d is 0x%03h, expected 0x%03h", what, m, address, expected[0]));
+      end
+    end
+    if (captured[71:70] != 0)
+      fail($sformatf("%s: BIST_RESULT bits 71:70 set", what));
+    if (!any && captured != 0)
+      fail($sformatf("%s: BIST_RESULT 0x%018h, expected zero", what, captured));
+  endtask
+
+  task automatic bist_run(int restart_after, int trst_after, bit faulty, string what);
     logic [71:0] captured;
     realtime started;
     realtime done;
@@ -1419,6 +1518,12 @@ module edpb_tb;
     wait_panel_line(3);
     jtag_dr(8, 72'h1, captured);
     started = $realtime - 20.0;
+
+    // the faults are on only while the BIST holds the macros
+    if (faulty) begin
+      wait_link(20);
+      switch_faults_on();
+    end
     if (restart_after > 0) begin
       wait_link(restart_after);
       jtag_dr(8, 72'h1, captured);
@@ -1449,16 +1554,16 @@ module edpb_tb;
     note($sformatf("%s: BIST done %0.0f link cycles after its start, BIST register 0x%02h", what, (done - started) / link_ns, captured[7:0]));
     if ((done - started) / link_ns > 8000.0)
       fail($sformatf("%s: BIST took %0.0f link cycles, expected under 8,000", what, (done - started) / link_ns));
-    if (!captured[1] || captured[7:2] != 0)
-      fail($sformatf("%s: BIST register 0x%02h, expected pass with bits 7:2 zero", what, captured[7:0]));
+    if (captured[1] == faulty || captured[7:2] != 0)
+      fail($sformatf("%s: BIST register 0x%02h, expected %s with bits 7:2 zero", what, captured[7:0], faulty ? "a failure" : "pass"));
     if (bist_cycles == 0.0)
       bist_cycles = (done - started) / link_ns;
     else if ((done - started) / link_ns > bist_cycles + 120.0 || (done - started) / link_ns < bist_cycles - 120.0)
       fail($sformatf("%s: BIST took %0.0f link cycles, the first run %0.0f", what, (done - started) / link_ns, bist_cycles));
     jtag_instruction(IR_BIST_RESULT);
     jtag_dr(72, 72'h0, captured);
-    if (captured != 0)
-      fail($sformatf("%s: BIST_RESULT 0x%018h, expected zero", what, captured));
+    bist_result_expect(captured, what);
+    memory_faults.delete();
     black_expect(started + 2.0 * cfg_line_ns(), done - 700.0, what);
     resume = done;
     wait_input_frames(2);
@@ -1488,9 +1593,11 @@ module edpb_tb;
     parser.steady = 1'b1;
     wait_panel_frames(2, "before BIST");
     bist_cycles = 0.0;
-    bist_run(0, 0, "BIST");
-    bist_run(2000, 0, "BIST started twice");
-    bist_run(0, 1500, "BIST with trst_n");
+    bist_run(0, 0, 1'b0, "BIST");
+    bist_run(2000, 0, 1'b0, "BIST started twice");
+    bist_run(0, 1500, 1'b0, "BIST with trst_n");
+    bist_run(0, 0, 1'b1, "BIST with faults");
+    bist_run(0, 0, 1'b0, "BIST after the faults");
   endtask
 
   // each reset alone in mid-traffic, then all together
@@ -1892,6 +1999,186 @@ module edpb_tb;
       fail($sformatf("STATUS 0x%04h with RATE_LIMIT above TMDS_RATE, expected refused clear and video set", value));
   endtask
 
+  // every data character, every control code, single-bit CRC changes and a panel re-phase
+  task automatic run_content();
+    logic [15:0] value;
+    int line;
+    int previous [2];
+    int missing;
+    realtime moved;
+    int in_phase;
+    real phase;
+    setup_small();
+    cfg_sr_enable = 1'b0;
+    src_all_controls = 1'b1;
+    fixed_picture(700);
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    start_link("content");
+    parser.steady = 1'b1;
+    wait_panel_frames(2, "still picture");
+
+    // every data character on every channel at both pixel parities, decoded as DVI 1.0
+    for (int c = 0; c < 3; c++)
+      for (int parity = 0; parity < 2; parity++)
+        for (int q = 0; q < 1024; q++)
+          raw_seen[c][parity][q] = 1'b0;
+    picture_mode = 1;
+    picture_base = RAW_PICTURE;
+    wait_input_frames(5);
+    picture_mode = 0;
+    wait_panel_frames(3, "raw characters");
+    missing = 0;
+    for (int c = 0; c < 3; c++)
+      for (int parity = 0; parity < 2; parity++)
+        for (int q = 0; q < 1024; q++)
+          if (!raw_seen[c][parity][q] && !is_control(10'(q)))
+            missing++;
+    if (missing != 0)
+      fail($sformatf("bench: %0d data characters not sent on some channel and pixel parity", missing));
+
+    // Changes whose line CRC differs from the line before in one bit, each bit once. Lines 6 and 7 take
+    // turns, so CHANGED_LINE names the line of the last change.
+    wait_input_frames(2);
+    previous = '{700, 700};
+    line_picture[6] = crc_bit_picture(700, 6, 0);
+    previous[0] = line_picture[6];
+    wait_input_frames(1);
+    for (int k = 0; k < 16; k++) begin
+      line = 6 + k % 2;
+      if (k < 15) begin
+        previous[(k + 1) % 2] = crc_bit_picture(previous[(k + 1) % 2], 6 + (k + 1) % 2, k + 1);
+        line_picture[6 + (k + 1) % 2] = previous[(k + 1) % 2];
+      end
+      wait_input_frames(1);
+      reg_expect(A_CHANGED_LINE, 16'hFFFF, 16'(line), $sformatf("line %0d changed with its CRC differing in bit %0d", line, k));
+    end
+    irq_expect(I_CHANGED_LINE, 1'b1, "single-bit CRC changes");
+    reg_write(A_IRQ, 16'h003F);
+    wait_input_frames(3);
+    irq_expect(I_CHANGED_LINE, 1'b0, "unchanged frames after the changes");
+
+    // An input frame two lines short: its two last lines have no counterpart in the next frame, which must
+    // report them as changed. The panel shows a frame cut to black and black frames meanwhile.
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    next_lines = cfg_v_active - 2;
+    wait_input_frames(3);
+    irq_expect(I_CHANGED_LINE, 1'b1, "lines missing from the frame before");
+    reg_expect(A_CHANGED_LINE, 16'hFFFF, 16'(cfg_v_active - 1), "lines missing from the frame before");
+    reg_write(A_IRQ, 16'h003F);
+    wait_video_frame($realtime, 4, "after a short input frame");
+
+    // An input frame start inside the panel's active lines, and then no further input frame start. The
+    // panel frame starts that follow must keep LAG lines after it, give or take whole panel frames.
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    wait_input_frames(1);
+    src_v_total = cfg_v_total + 5;
+    wait_input_frames(1);
+    src_v_total = cfg_v_total;
+    src_video = 1'b0;
+    moved = inputs[$].start;
+    wait_link(3 * frame_cycles() + 64);
+    in_phase = 0;
+    foreach (parser.frames[i])
+      if (parser.frames[i].start_time > moved) begin
+        phase = (parser.frames[i].start_time - moved) / cfg_line_ns() - cfg_lag;
+        phase = phase - cfg_v_total * $floor(phase / cfg_v_total + 0.5);
+        note($sformatf("panel frame %0d starts %0.3f lines after the input frame start in the active lines", parser.frames[i].index, (parser.frames[i].start_time - moved) / cfg_line_ns()));
+        if (phase < -0.1 || phase > 0.25 + 40.0 / cfg_line_cycles)
+          fail($sformatf("panel frame %0d starts %0.3f lines after the input frame start that came in its active lines, expected LAG %0d plus whole frames",
+                         parser.frames[i].index, (parser.frames[i].start_time - moved) / cfg_line_ns(), cfg_lag));
+        else
+          in_phase++;
+      end
+    if (in_phase < 2)
+      fail($sformatf("%0d panel frames within three frames after an input frame start in the active lines, expected 2 or more", in_phase));
+
+    // the source comes back
+    src_video = 1'b1;
+    moved = $realtime;
+    wait_video_frame(moved, 6, "source back after the re-phase");
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    wait_panel_frames(2, "source back after the re-phase");
+  endtask
+
+  // TMDS_RATE with every clock on TCK, rst_n in test mode, and the chip after test mode
+  task automatic run_testmode();
+    logic [15:0] value;
+    logic [71:0] captured;
+    real ratio;
+    real elapsed;
+    int lowest;
+    int expected;
+    setup_small();
+    cfg_sr_enable = 1'b0;
+    picture_mode = 1;
+    picture_base = 800;
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    start_link("before test mode");
+    parser.steady = 1'b1;
+    wait_panel_frames(1, "before test mode");
+    reg_write(A_SR_FRAMES, 16'h0055);
+
+    // test mode, then rst_n, then more than two windows of 1024 TCK cycles
+    jtag_instruction(IR_SCAN_MODE);
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    test_mode = 1'b1;
+    pads_checked = 1'b0;
+    miso_checked = 1'b0;
+    jtag_dr(1, 72'h1, captured);
+    wait_tmds(4);
+    rst_n = 1'b0;
+    #1000.0;
+    rst_n = 1'b1;
+    repeat (2100) @(posedge tck);
+
+    // Both domains ran on TCK, so the window read right after test mode counts one TMDS cycle per link
+    // cycle, except for the link cycles after the exit that it may already hold.
+    jtag_dr(1, 72'h0, captured);
+    test_mode = 1'b0;
+    miso_checked = 1'b1;
+    ctrl_shadow = 16'h0002;
+    taken_line_cycles = 1800;
+    taken_lag = 2;
+    reg_read(A_TMDS_RATE, value);
+    ratio = link_ns / (2.0 * hdmi_ns);
+    elapsed = (40.0 + 100.0 + 8 * 100.0) / link_ns + 8.0;
+    lowest = 1024 - $rtoi((1.0 - ratio) * elapsed + 1.0);
+    note($sformatf("TMDS_RATE %0d right after test mode", value));
+    if (value < lowest || value > 1024)
+      fail($sformatf("TMDS_RATE %0d right after test mode, expected %0d to 1024 from the window on TCK", value, lowest));
+
+    // rst_n in test mode reset the registers
+    pads_checked = 1'b1;
+    reg_expect(A_SR_FRAMES, 16'hFFFF, 16'h0004, "rst_n in test mode");
+    reg_expect(A_CTRL, 16'hFFFF, 16'h0002, "rst_n in test mode");
+    state_expect(S_OFF, "rst_n in test mode");
+    jtag_instruction(IR_SCAN_MODE);
+    jtag_dr(1, 72'h0, captured);
+    if (captured[0])
+      fail("SCAN_MODE still set after it was written 0");
+
+    // back to normal
+    wait_link(2100);
+    reg_read(A_TMDS_RATE, value);
+    expected = $rtoi(1024.0 * ratio);
+    if (value < expected || value > expected + 1)
+      fail($sformatf("TMDS_RATE %0d after test mode, expected %0d", value, expected));
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    start_link("after test mode");
+    parser.steady = 1'b1;
+    wait_panel_frames(2, "after test mode");
+  endtask
+
   // run selection
   initial begin
     string test;
@@ -1911,6 +2198,27 @@ module edpb_tb;
     hdmi_ns = 10.0;
     src_video = (test != "registers");
     fixed_picture(1);
+
+    // MVID and NVID patterns, so that every bit is seen as 0 and as 1
+    case (test)
+      "workload4": begin
+        cfg_mvid = 'hFFFF;
+        cfg_nvid = 'hFFFF;
+      end
+      "workload2": begin
+        cfg_mvid = 'h0000;
+        cfg_nvid = 'h0000;
+      end
+      "bist": begin
+        cfg_mvid = 'hD5A3;
+        cfg_nvid = 'h8ACE;
+      end
+      "content": begin
+        cfg_mvid = int'($urandom_range(0, 65535));
+        cfg_nvid = int'($urandom_range(0, 65535));
+      end
+      default: ;
+    endcase
     case (test)
       "workload4", "workload2": watchdog_us = 1500.0;
       "tmds": watchdog_us = 1500.0;
@@ -1936,6 +2244,8 @@ module edpb_tb;
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
       "tmds": run_tmds();
+      "content": run_content();
+      "testmode": run_testmode();
       default: fail($sformatf("unknown test %s", test));
     endcase
     panel.tick($realtime);

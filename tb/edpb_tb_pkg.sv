@@ -188,8 +188,68 @@ package edpb_tb_pkg;
     endfunction
   endclass
 
+  // DVI 1.0 decoding of a data character
+  function automatic logic [7:0] dvi_decode(logic [9:0] q);
+    logic [7:0] word;
+    logic [7:0] d;
+    word = q[9] ? ~q[7:0] : q[7:0];
+    d[0] = word[0];
+    for (int i = 1; i < 8; i++)
+      d[i] = q[8] ? (word[i] ^ word[i-1]) : ~(word[i] ^ word[i-1]);
+    return d;
+  endfunction
+
+  function automatic bit is_control(logic [9:0] q);
+    foreach (TMDS_CONTROL[c])
+      if (q == TMDS_CONTROL[c])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Pictures sent as raw characters rather than through the encoder. Each channel maps the index of a
+  // pixel one to one onto the 1024 codes, so two pictures of 64 x 8 carry every code once per channel,
+  // and the next two carry them again at the other pixel parity.
+  localparam int RAW_PICTURE = 2000000;
+  localparam int RAW_MULTIPLIER [3] = '{389, 733, 157};
+  localparam int RAW_OFFSET [3] = '{77, 501, 912};
+
+  function automatic logic [29:0] raw_characters(int picture, int line, int x);
+    logic [9:0] ch [3];
+    int index;
+    int y;
+    index = (((picture & 1) * 512) + line * 64 + x + ((picture >> 1) & 1)) & 1023;
+    for (int c = 0; c < 3; c++) begin
+      y = (index * RAW_MULTIPLIER[c] + RAW_OFFSET[c]) & 1023;
+      ch[c] = 10'(y ^ (y >> 3));
+      if (is_control(ch[c]))
+        ch[c] = ch[c] ^ 10'h001;
+    end
+
+    // keep the pixel from being black
+    if (dvi_decode(ch[0]) == 8'h0 && dvi_decode(ch[1]) == 8'h0 && dvi_decode(ch[2]) == 8'h0)
+      ch[0] = ch[0] ^ 10'h003;
+    return {ch[2], ch[1], ch[0]};
+  endfunction
+
+  // Pictures that differ from a base picture in one pixel of every line by an XOR pattern
+  localparam int CHANGED_PICTURE = 1000000;
+  int changed_base [int];
+  int changed_x [int];
+  logic [23:0] changed_bits [int];
+  int changed_count = 0;
+
+  function automatic int changed_picture(int base, int x, logic [23:0] bits);
+    int id;
+    id = CHANGED_PICTURE + changed_count;
+    changed_count++;
+    changed_base[id] = base;
+    changed_x[id] = x;
+    changed_bits[id] = bits;
+    return id;
+  endfunction
+
   // picture content: a hash of picture, line and pixel, never black
-  function automatic logic [23:0] pixel_value(int picture, int line, int x);
+  function automatic logic [23:0] hashed_pixel(int picture, int line, int x);
     logic [31:0] h;
     h = 32'(picture) * 32'h9E3779B1 + 32'(line) * 32'h85EBCA77 + 32'(x) * 32'hC2B2AE3D + 32'h165667B1;
     h = h ^ (h >> 15);
@@ -200,6 +260,63 @@ package edpb_tb_pkg;
     if (h[23:0] == 24'h0)
       return 24'h800000;
     return h[23:0];
+  endfunction
+
+  // what the bench sent for a pixel
+  function automatic logic [23:0] pixel_value(int picture, int line, int x);
+    logic [29:0] raw;
+    logic [23:0] value;
+    if (picture >= RAW_PICTURE) begin
+      raw = raw_characters(picture, line, x);
+      return {dvi_decode(raw[29:20]), dvi_decode(raw[19:10]), dvi_decode(raw[9:0])};
+    end
+    if (picture >= CHANGED_PICTURE && changed_base.exists(picture)) begin
+      value = hashed_pixel(changed_base[picture], line, x);
+      if (x == changed_x[picture])
+        value = value ^ changed_bits[picture];
+      return value;
+    end
+    return hashed_pixel(picture, line, x);
+  endfunction
+
+  // Line CRC as the bench reads it: CRC-16 with polynomial 0x1021, start value 0xFFFF, no reflection,
+  // over red, green and blue of each pixel in pixel order
+  function automatic logic [15:0] crc16_byte(logic [15:0] crc, logic [7:0] b);
+    bit feedback;
+    for (int i = 7; i >= 0; i--) begin
+      feedback = crc[15] ^ b[i];
+      crc = {crc[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] line_crc(int picture, int line, int width);
+    logic [15:0] crc;
+    logic [23:0] px;
+    crc = 16'hFFFF;
+    for (int x = 0; x < width; x++) begin
+      px = pixel_value(picture, line, x);
+      crc = crc16_byte(crc16_byte(crc16_byte(crc, px[23:16]), px[15:8]), px[7:0]);
+    end
+    return crc;
+  endfunction
+
+  // The CRC is linear in the data, so a change D of the last two bytes of a line changes the CRC by the
+  // CRC of D from zero. That map of 16 bits onto 16 bits is one to one, and its inverse gives for each
+  // CRC bit the change of green and blue in the last pixel that flips exactly that bit.
+  logic [15:0] crc_inverse [65536];
+  bit crc_inverse_ready = 1'b0;
+
+  function automatic logic [15:0] crc_flip(int k);
+    logic [15:0] image;
+    if (!crc_inverse_ready) begin
+      for (int d = 0; d < 65536; d++) begin
+        image = crc16_byte(crc16_byte(16'h0000, 8'(d >> 8)), 8'(d));
+        crc_inverse[image] = 16'(d);
+      end
+      crc_inverse_ready = 1'b1;
+    end
+    return crc_inverse[16'(1) << k];
   endfunction
 
   // one input frame as the bench sent it
@@ -247,6 +364,83 @@ package edpb_tb_pkg;
   endclass
 
   input_frame inputs [$];
+
+  // SRAM faults, applied by the macro model to the macro whose number matches
+  localparam int FAULT_STUCK0 = 0;
+  localparam int FAULT_STUCK1 = 1;
+  localparam int FAULT_COUPLING = 2;
+
+  // a coupling fault forces the victim bit to 'value' when the aggressor bit is written from 0 to 1
+  typedef struct {
+    int macro;
+    int kind;
+    int address;
+    int bit_index;
+    bit value;
+    int aggressor;
+    int aggressor_bit;
+  } memory_fault;
+
+  memory_fault memory_faults [$];
+  string macro_paths [7];
+  int macro_models = 0;
+
+  function automatic void register_macro(int number, string path);
+    if (number < 0 || number > 6) begin
+      fail($sformatf("SRAM model %s: no macro number in the instance name", path));
+      return;
+    end
+    if (macro_paths[number] != "")
+      fail($sformatf("SRAM models %s and %s both take macro number %0d", macro_paths[number], path, number));
+    macro_paths[number] = path;
+    macro_models++;
+  endfunction
+
+  function automatic logic [63:0] faulty_word(int macro, int address, logic [63:0] word);
+    foreach (memory_faults[i])
+      if (memory_faults[i].macro == macro && memory_faults[i].kind != FAULT_COUPLING && memory_faults[i].address == address)
+        word[memory_faults[i].bit_index] = (memory_faults[i].kind == FAULT_STUCK1);
+    return word;
+  endfunction
+
+  // March C- on one macro with its faults: the first failing address, or -1. The first and last elements
+  // may run either way, so both are given.
+  function automatic int march_first_fail(int macro, bit first_down, bit last_down);
+    logic [63:0] cells [512];
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] seen;
+    bit down [6];
+    int reads [6];
+    int writes [6];
+    int first;
+    int a;
+    down = '{first_down, 1'b0, 1'b0, 1'b1, 1'b1, last_down};
+    reads = '{-1, 0, 1, 0, 1, 0};
+    writes = '{0, 1, 0, 1, 0, -1};
+    first = -1;
+    for (int i = 0; i < 512; i++)
+      cells[i] = '0;
+    for (int e = 0; e < 6; e++)
+      for (int step = 0; step < 512; step++) begin
+        a = down[e] ? 511 - step : step;
+        if (reads[e] >= 0) begin
+          seen = faulty_word(macro, a, cells[a]);
+          if (seen != {64{reads[e] == 1}} && first < 0)
+            first = a;
+        end
+        if (writes[e] >= 0) begin
+          old_word = cells[a];
+          new_word = faulty_word(macro, a, {64{writes[e] == 1}});
+          foreach (memory_faults[i])
+            if (memory_faults[i].macro == macro && memory_faults[i].kind == FAULT_COUPLING && memory_faults[i].aggressor == a)
+              if (!old_word[memory_faults[i].aggressor_bit] && new_word[memory_faults[i].aggressor_bit])
+                cells[memory_faults[i].address][memory_faults[i].bit_index] = memory_faults[i].value;
+          cells[a] = new_word;
+        end
+      end
+    return first;
+  endfunction
 
   // the picture a received line shows: -1 black, -3 none known
   function automatic int identify_line(int n, logic [23:0] px [], int count);
@@ -1242,7 +1436,7 @@ package edpb_tb_pkg;
             if (px[x] != 24'h0)
               rest_black = 1'b0;
         if (k < 0) begin
-          line.kind = LINE_VIDEO;
+          line.kind = (n < source.lines) ? LINE_VIDEO : LINE_BLACK;
         end else if (rest_black) begin
           line.kind = (k == 0) ? LINE_BLACK : LINE_CUT;
           if (source.cut_line == n && k > source.cut_pixels)
