@@ -230,3 +230,64 @@ What is open
   stream script now marks metal only; the GDS and LVS have to be rerun.
 * DRC with density was still running when this record was written.
 * Not checked: the stricter antenna deck on the GDS, power and IR drop.
+
+ECO round on the routed database
+--------------------------------
+
+The GDS was streamed again with metal-only no-fill markers over the PHY, and
+LVS rerun on it. It still fails the same item, so the Activ and GatPoly
+markers were not its cause. The new GDS has no shape on Activ or GatPoly at
+that point, only the boundary layers and the metal no-fill markers:
+
+.. code-block:: text
+
+   FAIL  lvs          25 of 26 items passed, 1027 s
+           fail devices: 1 devices or device layers are drawn outside the netlist's
+           cells: diffusion or poly over a cell at (683.60, 683.60)
+
+The ECO stage (make -f Makefile -f flow/eco.mk eco) reads final.odb with the
+slow and fast corners and the flow's extraction scaled per corner, takes the
+fill out, runs repair_design, then repair_timing for setup and hold, and
+legalizes only new and resized cells with the rest locked. The wires of each
+net whose pins changed or moved are destroyed, the global route is closed
+incrementally and the detailed router runs with the route stage's antenna
+rounds. The tdo output is left out of repair and figures, as above.
+
+repair_design took 7 s (41 buffers, 7 resized) and repair_timing 21 s (11
+resized, 1 hold buffer), and both reported every miss repaired. They saw no
+parasitics on the nets that they built (EST-0027, wire load models), so the
+new buffers were sized for no wire at all. Once routed and extracted, one of
+them (a buf_1) drives 0.39 pF into A_DIN[31] of u_line_ram[4] with 2.4 ns of
+slew, and link_clk setup is much worse than before:
+
+======================================== =============== ===============
+Figure (tdo left out)                    final           ECO
+======================================== =============== ===============
+link_clk setup WNS / TNS, slow (ns)      -1.331 / -7.59  -3.456 / -75.6
+link_clk setup endpoints failing, slow   19              31
+tck setup WNS, slow (ns)                 +0.552          +0.561
+tmds_clk setup WNS, slow (ns)            +5.338          +5.338
+link_clk hold WNS, fast (ns)             -0.032          +0.096
+tck hold WNS, fast (ns)                  -0.032          +0.076
+hold WNS, slow (ns)                      +0.286          +0.285
+slew violations, slow / fast             214 / 67        171 / 72
+capacitance violations, slow / fast      37 / 12         43 / 13
+router violations                        0               0
+antenna nets after routing               0               19, 5, then 0
+======================================== =============== ===============
+
+The route converged: 130 nets were touched (88 wires destroyed), the first
+detailed route ended clean in 9.6 minutes on 4 threads, and two antenna rounds
+(54 and 7 diodes) rerouted in about 9 minutes each. The whole stage ran 34
+minutes. So the stage works as a mechanism, but this database must not
+replace final.odb.
+
+What is open:
+
+* repair on real parasitics. The next round should estimate the new nets
+  after an incremental global route (estimate_parasitics -global_routing
+  before repair, or a second repair pass on the global route), or set a
+  max_wire_length, so that the resizer sees the wires that it creates.
+* the LVS devices item, whose cause is still unknown.
+* sign-off on the ECO GDS (make -f Makefile -f flow/eco.mk eco-gds, 6
+  minutes), which was streamed but not checked.

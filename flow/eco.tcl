@@ -1,0 +1,220 @@
+# ECO round on the routed database: slew, capacitance, setup and hold repair
+# on the extracted parasitics, then incremental placement and routing
+source flow/common.tcl
+source flow/backend.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+
+set corners {slow fast}
+load_stage_corners final.odb $corners
+read_constraints_built
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Corner parasitics from a nominal SPEF, scaled as sign-off scales them
+proc read_corner_parasitics {nominal stem} {
+  global capacitance_scale corners
+  foreach corner $corners {
+    set scale [dict get $capacitance_scale $corner]
+    set in [open $nominal]
+    set text [read $in]
+    close $in
+    regsub -line {^\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text
+    set scaled ${stem}_$corner.spef
+    set out [open $scaled w]
+    puts -nonewline $out $text
+    close $out
+    read_spef -corner $corner $scaled
+  }
+}
+
+# Setup and hold by clock and corner, with the electrical misses
+proc endpoint_slacks {clock corner delay} {
+  set paths [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach path $paths { set total [expr {$total + [get_property $path slack]}] }
+  set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner]
+  if {[llength $worst] == 0} { return [list 0.0 0.0 0] }
+  return [list [get_property [lindex $worst 0] slack] $total [llength $paths]]
+}
+
+proc check_violators {corner check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators -scenes $corner -max_count 100000
+  set text [sta::redirect_string_end]
+  return [llength [regexp -all -inline {\(VIOLATED\)} $text]]
+}
+
+proc timing_summary {label} {
+  global corners build
+  set lines {}
+  foreach corner $corners {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      lassign [endpoint_slacks $name $corner max] setup_wns setup_tns setup_count
+      lassign [endpoint_slacks $name $corner min] hold_wns hold_tns hold_count
+      lappend lines [format "%-6s %-5s %-9s setup %8.3f %9.3f %5d   hold %8.3f %9.3f %5d" \
+        $label $corner $name $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count]
+    }
+  }
+  foreach corner $corners {
+    lappend lines [format "%-6s %-5s slew violations %d, capacitance violations %d" $label $corner \
+      [check_violators $corner -max_slew] [check_violators $corner -max_capacitance]]
+  }
+  set report [open $build/final_eco_timing.rpt a]
+  puts $report [join $lines "\n"]
+  close $report
+  puts [join $lines "\n"]
+}
+
+file delete -force $build/final_eco_timing.rpt
+read_corner_parasitics $build/final.spef $build/final_eco_before
+foreach corner $corners {
+  report_check_types -max_slew -max_capacitance -violators -scenes $corner
+}
+
+# tdo misses by the pad's own delay and needs a change of launch edge, pad or
+# budget, so it is left out of this round's repair and figures.
+report_checks -to [get_ports tdo] -scenes slow -format end
+set_false_path -to [get_ports tdo]
+timing_summary before
+
+# The fill goes back after the router, as in the route stage.
+remove_fillers
+
+# Placement and connections before repair, to find what the repair touched
+proc cell_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_snapshot {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [$iterm getName] }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+set cells_before [cell_snapshot $block]
+set nets_before [net_snapshot $block]
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# repair on the extracted parasitics
+set start [clock seconds]
+repair_design -verbose
+puts "repair_design: [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+puts "repair_timing: [expr {[clock seconds] - $start}] s"
+
+# Only new and resized cells move: the rest is locked for the legalizer.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} { continue }
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are rerouted from scratch.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name pins} [net_snapshot $block] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO nets: [dict size $touched], wires destroyed: $destroyed"
+global_route -end_incremental -congestion_report_file $build/final_eco_congestion.rpt
+write_db $build/final_eco_placed.odb
+
+# detailed route, with antenna rounds as in the route stage
+set route_args [list -output_drc $build/final_eco_drc.rpt -output_maze $build/final_eco_maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+set start [clock seconds]
+detailed_route {*}$route_args
+puts "detailed_route: [expr {[clock seconds] - $start}] s"
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 2} {
+  repair_antennas $diode_cell -iterations 1
+  detailed_placement
+  global_connect
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $build/final_eco_antennas.rpt
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+save_stage final_eco.odb
+write_def $build/final_eco.def
+write_verilog $build/final_eco.v
+
+# figures on the new extraction
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/final_eco.spef
+read_corner_parasitics $build/final_eco.spef $build/final_eco
+timing_summary after
+foreach corner $corners {
+  report_check_types -max_slew -max_capacitance -violators -scenes $corner
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
+
+set violations 0
+if {[file exists $build/final_eco_drc.rpt]} {
+  set drc [open $build/final_eco_drc.rpt]
+  set violations [llength [regexp -all -inline {violation type} [read $drc]]]
+  close $drc
+}
+lassign [cell_area] cell_count cell_area
+set report [open $build/final_eco.rpt w]
+foreach line [list \
+  [format "cells                %d" $cell_count] \
+  [format "cell area            %.0f um2" $cell_area] \
+  "ECO nets             [dict size $touched]" \
+  "router violations    $violations" \
+  "antenna rounds       $rounds"] {
+  puts $line
+  puts $report $line
+}
+close $report

@@ -36,6 +36,8 @@ the floorplan in runs/trial_placement.rst.
 | SRAMs | seven | seven (LINES = 4) | lines_study |
 | Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both | bench runs workload4, workload2 |
 | BIST | under 8,000 link cycles | about 5,200 | bench run bist |
+| Coverage | 90% of lines and branches | passes | `make ci` at commit e9fc744 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | `make ci` at commit e9fc744 |
 | Scan chains | six within 2%, lockups, stitching under 5% | 749 to 750 flops, two lockups, 3.1% of signal HPWL added (7.3% summed pin to pin) | `make ci-dft` at commit bf4c11c |
 | Routing | no violation, Metal1 to Metal5 | 0 router violations, 0 antennas, 2.04 m | first_route |
 | TDO | 16 ns output delay into 10 pF | -4.13 / -1.65 / -0.42 ns slow / typical / fast | first_route |
@@ -58,6 +60,8 @@ Closed:
   and the scan shift simulation.
 
 Open, each listed in signoff/pending where sign-off or CI reports it:
+- The mutant check catches 25 of 30 mutants against a bar of 26; the five
+  survivors are explained in doc/verification.rst.
 - Link-clock setup into the south SRAM stack after routing, and slew at the
   SRAM inputs there: an ECO round, and a register per macro on the line
   buffer's write port.
