@@ -282,7 +282,7 @@ module sr_ctrl_tb;
     last_state = state;
   end
 
-  // helpers
+  // checks and drivers
   task automatic step(input int count);
     repeat (count) @(negedge clock);
   endtask
