@@ -17,7 +17,7 @@ quadrant at the lower left; the SRAMs line the arms of the L.
 stitching, clock trees and routing to a filled GDS with seal ring, and the
 sign-off has been run on it piece by piece. It fails at link-clock setup on
 the south SRAM stack, TDO, slew at SRAM inputs, the PHY view's missing supply
-pins and LVS of the first GDS. What is closed and what is open is listed
+pins and one LVS item. What is closed and what is open is listed
 below.
 
 ## Targets and results
@@ -43,7 +43,7 @@ the floorplan in runs/trial_placement.rst.
 | TDO | 16 ns output delay into 10 pF | -4.13 / -1.65 / -0.42 ns slow / typical / fast | first_route |
 | Hold buffers | under 8% of cell area | not measured yet | |
 | Static IR drop | 1.6% per rail at the workload | not run | |
-| DRC, LVS | clean | LVS fails on one item of the first GDS; DRC not finished | first_route |
+| DRC, LVS | clean | LVS fails on one item (devices, inside the PHY quadrant, cause not found); DRC not finished | first_route |
 
 ## Closed and open
 
