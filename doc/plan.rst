@@ -94,6 +94,17 @@ so each DOUT bit goes straight into a capture flop placed at the macro's pin
 edge, with about 1 ns left for wire and setup. The BIST compare and the line
 buffer's word select use the captured word one cycle later.
 
+The write side of the line macros has the opposite problem. Three of them
+are stacked in the south arm with their pins in 60 um channels, so the
+address and data wires from the buffer logic run up to 1.3 mm round the
+other macros. The first routed run missed setup there by 1.33 ns (run
+first_route). Each line macro therefore has an input register on its
+address, data and enables, placed in the macro's channel at its pins, and a
+line buffer read takes four cycles from request to data. The lane
+transmitter's prefetch holds seven words, since a word's credit now takes seven
+cycles from pop to refill. The CRC macro keeps its direct inputs, since its
+read-compare-write runs on a fixed schedule and its paths met timing.
+
 PHY interface budget: TMDS data is valid 4.2 ns after the TMDS_CLK edge at
 the PHY pins, which leaves 12.121 - 0.364 - 4.2 = 7.6 ns, less the TMDS tree,
 for the first flop. Lane data must be at the PHY pins 2.9 ns before the

@@ -1,5 +1,7 @@
 // One 512 x 64 SRAM macro with its capture register and BIST collar.
-module sram_512x64 (
+module sram_512x64 #(
+  parameter bit INPUT_REGISTER = 1'b0
+) (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        test_mode,
@@ -31,19 +33,46 @@ module sram_512x64 (
   logic        pin_bist_men;
   logic [63:0] macro_dout;
   logic [63:0] captured;
+  logic        pin_request;
+  logic        pin_write;
+  logic [8:0]  pin_address;
+  logic [63:0] pin_data;
+
+  // Optional input register, placed at the macro's pins. A far macro's address and data wires then get a cycle
+  // of their own, and every access reaches the macro one cycle later.
+  if (INPUT_REGISTER) begin : g_input_register
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        pin_request <= 1'b0;
+      end else begin
+        pin_request <= request;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      pin_write <= write;
+      pin_address <= address;
+      pin_data <= write_data;
+    end
+  end else begin : g_input_direct
+    assign pin_request = request;
+    assign pin_write = write;
+    assign pin_address = address;
+    assign pin_data = write_data;
+  end
 
   // scan holds the macro idle, since its enables come from scan flops then
-  assign macro_men = request & functional_allowed & ~test_mode;
+  assign macro_men = pin_request & functional_allowed & ~test_mode;
   assign pin_bist_en = macro_bist_en & ~test_mode;
   assign pin_bist_men = macro_bist_men & ~test_mode;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK      (clock),
     .A_MEN      (macro_men),
-    .A_WEN      (write),
-    .A_REN      (~write),
-    .A_ADDR     (address),
-    .A_DIN      (write_data),
+    .A_WEN      (pin_write),
+    .A_REN      (~pin_write),
+    .A_ADDR     (pin_address),
+    .A_DIN      (pin_data),
     .A_DLY      (1'b1),
     .A_DOUT     (macro_dout),
     .A_BM       (bit_mask),
@@ -58,8 +87,9 @@ module sram_512x64 (
   );
 
   // output capture
-  // A read requested in cycle c is taken by the macro at the edge ending c, drives A_DOUT about 6.4 ns
-  // later in cycle c + 1, is captured at the edge ending c + 1 and shows in read_data in cycle c + 2.
+  // A read requested in cycle c (c + 1 behind the input register) is taken by the macro at the edge ending
+  // c, drives A_DOUT about 6.4 ns later in cycle c + 1, is captured at the edge ending c + 1 and shows in
+  // read_data in cycle c + 2 (c + 3).
   // Nothing may sit between A_DOUT and these flops, since only about 1 ns of the cycle is left.
   always_ff @(posedge clock) begin
     captured <= macro_dout;

@@ -199,8 +199,8 @@ module lane_tx_tb;
   int          request_count = 0;
   int          request_limit = 0;
   logic        request_check = 1'b0;
-  logic [2:0]  request_pipe = '0;
-  logic [63:0] word_pipe [3];
+  logic [3:0]  request_pipe = '0;
+  logic [63:0] word_pipe [4];
 
   function automatic logic [63:0] pattern_word(input int line, input int word);
     logic [63:0] value;
@@ -235,14 +235,15 @@ module lane_tx_tb;
         errors++;
       end
     end
-    request_pipe <= {request_pipe[1:0], read_request};
+    request_pipe <= {request_pipe[2:0], read_request};
     word_pipe[0] <= pattern_word(line_number, request_count);
     word_pipe[1] <= word_pipe[0];
     word_pipe[2] <= word_pipe[1];
+    word_pipe[3] <= word_pipe[2];
   end
 
-  assign read_valid = request_pipe[2];
-  assign read_word = request_pipe[2] ? word_pipe[2] : 64'hDEAD_BEEF_0BAD_F00D;
+  assign read_valid = request_pipe[3];
+  assign read_word = request_pipe[3] ? word_pipe[3] : 64'hDEAD_BEEF_0BAD_F00D;
 
   // line layout reference
   logic [8:0] line_symbols [4][MAX_SYMBOLS];

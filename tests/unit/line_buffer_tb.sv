@@ -128,7 +128,7 @@ module line_buffer_tb;
       end else begin
         int requested;
         requested = request_cycles.pop_front();
-        check(cycle == requested + 3, $sformatf("latency %0d", cycle - requested));
+        check(cycle == requested + 4, $sformatf("latency %0d", cycle - requested));
       end
       got_word.push_back(read_word);
       got_missing.push_back(read_missing);
