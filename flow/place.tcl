@@ -16,6 +16,40 @@ global_placement -routability_driven -timing_driven -density $place_density
 # supply pins of the buffers that timing-driven placement added
 global_connect
 
+# SRAM pin cells
+# A cell whose signal pins, other than its inputs, serve one SRAM pin alone
+# (an input register, the gate behind it, a capture flop) is moved beside
+# that pin, just outside the halo, and legalized later. The placer sees no
+# reason to, since its two nets are equally long wherever it sits between
+# the logic and the macro, but the macro's pin edge is slow to reach round
+# the other macros.
+set block [ord::get_db_block]
+set moved 0
+foreach sram [instances_of $sram_master] {
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} { continue }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $sram || ![[$cell getMaster] isCore]} { continue }
+      if {[string match sg13g2_tie* [[$cell getMaster] getName]]} { continue }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { continue }
+      set height [[$cell getMaster] getHeight]
+      set gap [dbu [expr {$macro_halo + 1.0}]]
+      if {$y - [$box yMin] > [$box yMax] - $y} {
+        set y [expr {[$box yMax] + $gap}]
+      } else {
+        set y [expr {[$box yMin] - $gap - $height}]
+      }
+      $cell setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "SRAM pin cells moved: $moved"
+
 # figures
 estimate_parasitics -placement
 set report [open $build/4_place.rpt w]

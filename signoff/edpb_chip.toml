@@ -97,7 +97,7 @@ load_ff = 10000
 # the board's clock buffers into the PHY's clock pads
 [[timing.port]]
 name = ["phy_refclk", "hdmi_clk_p"]
-driver = "sg13g2_buf_4"
+driver = "sg13g2_buf_8"
 
 # two-flop synchronizers between the clock domains
 [[crossing]]
