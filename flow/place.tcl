@@ -16,39 +16,57 @@ global_placement -routability_driven -timing_driven -density $place_density
 # supply pins of the buffers that timing-driven placement added
 global_connect
 
-# SRAM pin cells
-# A cell whose signal pins, other than its inputs, serve one SRAM pin alone
-# (an input register, the gate behind it, a capture flop) is moved beside
-# that pin, just outside the halo, and legalized later. The placer sees no
-# reason to, since its two nets are equally long wherever it sits between
-# the logic and the macro, but the macro's pin edge is slow to reach round
-# the other macros.
+# SRAM input drivers
+# A cell that drives one SRAM input pin alone (an input register, or the gate
+# behind one) is moved beside that pin, just outside the halo, and legalized
+# later. Up to two other cells that read it go along, such as the gate that
+# holds a register's value while it is not enabled, but no buffer tree.
+# The placer sees no reason to, since the cell's nets are about as long
+# wherever it sits between the logic and the macro, but the macro's pin edge
+# is slow to reach round the other macros. The capture flops on A_DOUT stay
+# where the placer put them: moved to the pins, they spread the BIST compare
+# along the macro and its paths missed by 3.7 ns at global route.
 set block [ord::get_db_block]
 set moved 0
 foreach sram [instances_of $sram_master] {
   set box [$sram getBBox]
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} { continue }
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    set driver NULL
+    set others {}
     foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell eq $sram || ![[$cell getMaster] isCore]} { continue }
-      if {[string match sg13g2_tie* [[$cell getMaster] getName]]} { continue }
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} { continue }
-      set height [[$cell getMaster] getHeight]
-      set gap [dbu [expr {$macro_halo + 1.0}]]
-      if {$y - [$box yMin] > [$box yMax] - $y} {
-        set y [expr {[$box yMax] + $gap}]
-      } else {
-        set y [expr {[$box yMin] - $gap - $height}]
+      if {[$other getInst] eq $sram} { continue }
+      if {[$other isOutputSignal]} { set driver [$other getInst] } else { lappend others [$other getInst] }
+    }
+    if {$driver eq "NULL" || ![[$driver getMaster] isCore]} { continue }
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { continue }
+    set group [list $driver]
+    foreach cell [lsort -unique $others] {
+      if {$cell eq $driver} { continue }
+      if {![[$cell getMaster] isCore] || [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        set group {}
+        break
       }
-      $cell setLocation $x $y
+      lappend group $cell
+    }
+    if {[llength $group] == 0 || [llength $group] > 3} { continue }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { continue }
+    set gap [dbu [expr {$macro_halo + 1.0}]]
+    foreach cell $group {
+      set height [[$cell getMaster] getHeight]
+      if {$y - [$box yMin] > [$box yMax] - $y} {
+        set cell_y [expr {[$box yMax] + $gap}]
+      } else {
+        set cell_y [expr {[$box yMin] - $gap - $height}]
+      }
+      $cell setLocation $x $cell_y
       incr moved
     }
   }
 }
-puts "SRAM pin cells moved: $moved"
+puts "SRAM input drivers moved: $moved"
 
 # figures
 estimate_parasitics -placement

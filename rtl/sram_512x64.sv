@@ -39,7 +39,8 @@ module sram_512x64 #(
   logic [63:0] pin_data;
 
   // Optional input register, placed at the macro's pins. A far macro's address and data wires then get a cycle
-  // of their own, and every access reaches the macro one cycle later.
+  // of their own, and every access reaches the macro one cycle later. The data loads only on this macro's
+  // writes, which also keeps synthesis from merging the macros' data registers into one set.
   if (INPUT_REGISTER) begin : g_input_register
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
@@ -50,9 +51,13 @@ module sram_512x64 #(
     end
 
     always_ff @(posedge clock) begin
-      pin_write <= write;
-      pin_address <= address;
-      pin_data <= write_data;
+      if (request) begin
+        pin_write <= write;
+        pin_address <= address;
+      end
+      if (request && write) begin
+        pin_data <= write_data;
+      end
     end
   end else begin : g_input_direct
     assign pin_request = request;
