@@ -46,12 +46,27 @@ about 2% before that bound is reached.
 The PHY quadrant
 ----------------
 
-The PHY is 1335 x 1335 um, placed at the die origin in R0. Its own pad ring,
-seal ring and corner lie inside it, so the south-west corner cell and the
-I/O fill along its two half-sides are left out of our ring. Its 18 chip
-ports land on Metal5 pins at the die edge, centred on its pad slots (eight
+The PHY is 1264.44 x 1264.44 um, placed in R0 at (70.56, 70.56) so that it
+reaches the die's centre and stays inside the seal ring, which runs round
+the whole die. The origin is a point of both the site grid and the track
+grid, so its core-side pins lie on tracks. Its own pad ring and corner lie
+inside it, so the south-west corner cell and the I/O fill along its two
+half-sides are left out of our ring. Its 18 pad-side pins are 10 x 3 um
+Metal5 pins at its outer edges, centred on its pad slots (eight
 HDMI pads and four supply pads on the west, eight eDP pads, the bias
 resistor, the reference clock and two supply pads on the south).
+
+The chip port of each pad-side pin is a 10 x 1 um Metal5 pin 1 um inside it,
+in a 6 um strip along the PHY's outer edges that it keeps free on Metal5. The
+router joins the two with a Metal5 stub, which gives the net a wire for
+extraction to see. A port drawn on the pin itself leaves the net with no
+wire and no parasitics. A trial route of these 18 nets alone on the placed
+database drew stubs of 3.4 um on the west edge and 1.3 to 5.8 um on the
+south edge, where they run against the layer's direction, with 0.09 to 0.45
+fF each. The stub crosses the edge rather than running along it, because the
+global router takes the whole PHY as blocked. With both pins in one routing
+cell (7.2 um) the net needs no track, while stubs along the edge overflowed
+on all 18 nets.
 
 The core-side pins sit 30 um short of the inner corner, so that the logic
 that serves them can gather there:
@@ -69,6 +84,25 @@ east           LANE_D, LINK_CLK, Metal3,      y 1233.12 to 1304.52 um
 A placement blockage covers the quadrant and a 20 um margin around it, and
 no rows run there. The blockage also keeps the placer's cells off the pin
 faces, while the router can still reach every pin from outside.
+
+The PHY's digital interface takes VDD and VSS from our grid. Each net is a
+5 um bar along each pin face, on TopMetal2 along the north face and on
+TopMetal1 along the east face. The core's TopMetal1 stripes come down
+across the north bars and its TopMetal2 stripes come in across the east
+bars, and the power grid stage drops vias where they cross a bar of their
+own net. The abstract leaves TopMetal1 free over the north strip and
+TopMetal2 over the east strip, and blocks the north-east corner, so the
+stripes next to the corner stop outside the PHY.
+
+===== ============================= =============================
+Net   North face, TopMetal2 (um)    East face, TopMetal1 (um)
+===== ============================= =============================
+VDD   y 1330 to 1335, x 320 to 1320 x 1330 to 1335, y 320 to 1320
+VSS   y 1322 to 1327, x 320 to 1320 x 1322 to 1327, y 320 to 1320
+===== ============================= =============================
+
+With the present stripes, 13 VDD and 14 VSS crossings land on each face,
+those of the core ring included.
 
 The timing views give the figures of the interface specification (PHY pins
 section) at the pins. The TMDS_D and RX_LOCK arcs start at the output

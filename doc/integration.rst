@@ -11,7 +11,8 @@ Board
 - Core supply 1.2 V on the six VDD and six VSS pads, one pair on each
   half-side of the die that the PHY does not hold. I/O supply 3.3 V on the
   four IOVDD and four IOVSS pads. The PHY's six pads are its own analog
-  supplies and follow the PHY's data sheet.
+  supplies and follow the PHY's data sheet. Its digital interface draws on
+  the core supply through the chip's own grid.
 - phy_refclk is the 121.5 MHz reference of the PHY. The PHY passes it to the
   core as the link clock, so the link runs only while it is present.
 - Every output drives up to 10 pF. tdo and the six outputs that double as
@@ -64,3 +65,9 @@ Liberty views at the three corners, the scan netlist with its chain
 definitions, SPEF at each corner, and the SDC of each mode into
 ``build/handoff``. Which of these have been built and signed off is stated in
 the README.
+
+The PHY is a black box in the GDS, with its pins and nothing else. Its own
+layout has to be merged in before tape-out. It sits inside the chip's seal
+ring, and must keep clear what its abstract leaves free: the 6 um Metal5
+strip along its outer edges with our ports, TopMetal1 over its north supply
+strip and TopMetal2 over its east one.

@@ -70,7 +70,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # PHY in the south-west quadrant
 set phy [lindex [instances_of edpb_phy] 0]
 $phy setOrient R0
-$phy setOrigin 0 0
+$phy setOrigin [dbu $phy_origin] [dbu $phy_origin]
 $phy setPlacementStatus FIRM
 
 # keep-out over the PHY quadrant: no rows and no cells

@@ -137,8 +137,9 @@ views: FORCE
 check-views:
 	$(PYTHON) scripts/check_phy_views.py --settings $(FLOW_SETTINGS)
 
-# The broken view (wrong setup time, no TX_LOCK) must fail the check with
-# exit status 1, naming both faults.
+# The broken views (a wrong setup time and no TX_LOCK in the Liberty, a
+# supply pin as signal and none for ground in the abstract) must fail the
+# check with exit status 1, naming each fault.
 check-views-bad:
 	@mkdir -p $(FLOW_BUILD)
 	@$(PYTHON) scripts/check_phy_views.py --slow tests/cases/edpb_phy_bad_slow.lib \
@@ -147,6 +148,12 @@ check-views-bad:
 	grep -q "LANE_D.* setup 2.750 ns" $(FLOW_BUILD)/check_views_bad.log && \
 	grep -q "pin TX_LOCK of the RTL is missing" $(FLOW_BUILD)/check_views_bad.log && \
 	echo "check-views-bad: the check rejected the broken view, as it must"
+	@$(PYTHON) scripts/check_phy_views.py --lef tests/cases/edpb_phy_bad.lef \
+	  > $(FLOW_BUILD)/check_views_bad_lef.log 2>&1; status=$$?; cat $(FLOW_BUILD)/check_views_bad_lef.log; \
+	if [ $$status -ne 1 ]; then echo "expected the check to fail with status 1, got $$status"; exit 1; fi; \
+	grep -q "supply pin VDD has USE SIGNAL" $(FLOW_BUILD)/check_views_bad_lef.log && \
+	grep -q "supply pin VSS is missing" $(FLOW_BUILD)/check_views_bad_lef.log && \
+	echo "check-views-bad: the check rejected the broken abstract, as it must"
 
 check-floorplan: $(FLOW_BUILD)/4_place.odb $(SRAM_SLOW_LIB)
 	CHECK_FLOORPLAN_DB=$(FLOW_BUILD)/2_1_floorplan.odb CHECK_DB=$(FLOW_BUILD)/4_place.odb \

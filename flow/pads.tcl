@@ -73,13 +73,12 @@ remove_io_rows
 
 # Ports
 # place_bondpad puts every port on TopMetal2. Signal ports move down to
-# Metal5, the top signal layer, on the same bond pad. The PHY's ports sit on
-# its own pad-side pins at the die edge.
-proc add_port_pin {name layer box} {
+# Metal5, the top signal layer, on the same bond pad.
+proc add_port_pin {name layer x0 y0 x1 y1} {
   set bterm [[ord::get_db_block] findBTerm $name]
   foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
   set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
   $pin setPlacementStatus FIRM
 }
 set metal5 [[[ord::get_db] getTech] findLayer Metal5]
@@ -87,13 +86,29 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "bondpad_70x70"} { continue }
   set net [[$inst findITerm pad] getNet]
   if {$net eq "NULL"} { continue }
+  set box [$inst getBBox]
   foreach bterm [$net getBTerms] {
-    add_port_pin [$bterm getName] $metal5 [$inst getBBox]
+    add_port_pin [$bterm getName] $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
+
+# PHY ports
+# Each port is a 1 um strip 1 um inside its pad-side pin, so that the router
+# draws a short Metal5 stub between them. A port on the pin itself leaves the
+# net without a wire, and extraction then gives it nothing. The stub runs
+# across the edge rather than along it: the global router blocks the whole
+# PHY, and only with both pins in one routing cell does it need no track.
+set gap [dbu 1.0]
+set depth [dbu 1.0]
 foreach {pin port} $phy_port_of_pin {
-  set iterm [$phy findITerm $pin]
-  add_port_pin $port $metal5 [$iterm getBBox]
+  set box [[$phy findITerm $pin] getBBox]
+  if {[$box xMin] == [$phy_box xMin]} {
+    set x0 [expr {[$box xMax] + $gap}]
+    add_port_pin $port $metal5 $x0 [$box yMin] [expr {$x0 + $depth}] [$box yMax]
+  } else {
+    set y0 [expr {[$box yMax] + $gap}]
+    add_port_pin $port $metal5 [$box xMin] $y0 [$box xMax] [expr {$y0 + $depth}]
+  }
 }
 
 save_stage 2_2_pads.odb

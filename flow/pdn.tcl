@@ -46,6 +46,13 @@ add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_st
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
+# PHY grid
+# The PHY's VDD and VSS bars lie along its north and east faces, TopMetal2
+# on the north and TopMetal1 on the east. The core's TopMetal1 stripes come
+# down across the north bars and its TopMetal2 stripes across the east ones.
+define_pdn_grid -name phy -macro -cells edpb_phy -voltage_domains CORE
+add_pdn_connect -grid phy -layers {TopMetal1 TopMetal2}
+
 pdngen
 
 # every supply shape, SRAM pins included, joined to the grid

@@ -12,8 +12,8 @@ proc snap_down {value pitch} {
   return [expr {floor($value / $pitch + 1e-9) * $pitch}]
 }
 
-set side [expr {$die_side / 2.0}]
-set ring_depth [expr {$seal_ring + $bond_pad + $pad_depth}]
+set side [expr {$die_side / 2.0 - $phy_origin}]
+set ring_depth [expr {$seal_ring + $bond_pad + $pad_depth - $phy_origin}]
 
 # core-side pin rows
 # North face, west to east, on Metal2 at every second 0.48 um column. East
@@ -101,7 +101,7 @@ foreach pin $east_pins {
   incr index
 }
 
-# pad-side pins at the die edge, centred on their pad slots
+# pad-side pins at the PHY's outer edges, centred on their pad slots
 set slot_pitch [expr {($side - $ring_depth) / 12.0}]
 set index 0
 foreach pin $phy_pads_west {
@@ -120,15 +120,53 @@ foreach pin $phy_pads_south {
   incr index
 }
 
+# core-side supply
+# VDD and VSS run as two bars along each pin face, on TopMetal2 along the
+# north face and on TopMetal1 along the east face, so that the core's
+# TopMetal1 and TopMetal2 stripes cross them at right angles and drop vias
+# onto them. The bars start at the PHY's own pad ring and stop short of the
+# north-east corner, which stays blocked.
+set supply_width 5.0
+set supply_gap 3.0
+set supply_depth 15.0
+set supply_end [expr {$side - $supply_depth}]
+set supply_bars [list VDD POWER 0.0 VSS GROUND [expr {$supply_width + $supply_gap}]]
+foreach {pin use inset} $supply_bars {
+  set outer [expr {$side - $inset}]
+  set inner [expr {$outer - $supply_width}]
+  puts $lef "  PIN $pin"
+  puts $lef "    DIRECTION INOUT ;"
+  puts $lef "    USE $use ;"
+  puts $lef "    PORT"
+  puts $lef "      LAYER TopMetal2 ;"
+  puts $lef "        RECT [fmt $ring_depth] [fmt $inner] [fmt $supply_end] [fmt $outer] ;"
+  puts $lef "      LAYER TopMetal1 ;"
+  puts $lef "        RECT [fmt $inner] [fmt $ring_depth] [fmt $outer] [fmt $supply_end] ;"
+  puts $lef "    END"
+  puts $lef "  END $pin"
+}
+
 # obstructions
-# Every layer is blocked except short slots in front of the pin rows and a
-# 4 um strip along the die edges that holds the pad-side pins.
+# Every layer is blocked except short slots in front of the pin rows, the
+# supply strips, and a 6 um Metal5 strip along the die edges that holds the
+# pad-side pins and the chip's ports just inside them. TopMetal1 is open
+# over the north supply strip and TopMetal2 over the east one, where the
+# core's stripes come in.
 set s [fmt $side]
+set e [fmt $supply_end]
+set r [fmt $ring_depth]
 set open_depth [expr {$side - 2.0}]
 puts $lef "  OBS"
-foreach layer {Metal1 Metal4 TopMetal1 TopMetal2} {
+foreach layer {Metal1 Metal4} {
   puts $lef "    LAYER $layer ;"
   puts $lef "      RECT 0 0 $s $s ;"
+}
+foreach layer {TopMetal1 TopMetal2} {
+  puts $lef "    LAYER $layer ;"
+  puts $lef "      RECT 0 0 $e $e ;"
+  puts $lef "      RECT 0 $e $r $s ;"
+  puts $lef "      RECT $e 0 $s $r ;"
+  puts $lef "      RECT $e $e $s $s ;"
 }
 puts $lef "    LAYER Metal2 ;"
 puts $lef "      RECT 0 0 $s [fmt $open_depth] ;"
@@ -139,7 +177,7 @@ puts $lef "      RECT 0 0 [fmt $open_depth] $s ;"
 puts $lef "      RECT [fmt $open_depth] 0 $s [fmt [expr {$east_last - 1.0}]] ;"
 puts $lef "      RECT [fmt $open_depth] [fmt [expr {$east_first + 1.0}]] $s $s ;"
 puts $lef "    LAYER Metal5 ;"
-puts $lef "      RECT 4.000 4.000 $s $s ;"
+puts $lef "      RECT 6.000 6.000 $s $s ;"
 puts $lef "  END"
 puts $lef "END edpb_phy\n"
 puts $lef "END LIBRARY"

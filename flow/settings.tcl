@@ -14,6 +14,11 @@ set bond_pad 70.0
 set pad_depth 180.0
 set pad_width 80.0
 
+# The PHY sits inside the seal ring and reaches the die's centre. Its origin
+# is a point of both the 0.48 um site grid and the 0.42 um track grid, so
+# that its core-side pins lie on tracks.
+set phy_origin 70.56
+
 # core
 # The core edge is 96 rows in, on the grid of both the site width and the
 # row height, so that rows and tracks line up with it.

@@ -80,8 +80,12 @@ if {[llength $phys] != 1} {
   set phy [lindex $phys 0]
   set phy_box [box_um [$phy getBBox]]
   set half [expr {$die_side / 2.0}]
-  if {[$phy getOrient] ne "R0" || $phy_box ne [list 0.0 0.0 $half $half]} {
-    fail "PHY at $phy_box [$phy getOrient], expected the south-west quadrant in R0"
+  set expected [list $phy_origin $phy_origin $half $half]
+  foreach have $phy_box want $expected {
+    if {abs($have - $want) > 1e-6} { set phy_box_wrong 1 }
+  }
+  if {[$phy getOrient] ne "R0" || [info exists phy_box_wrong]} {
+    fail "PHY at $phy_box [$phy getOrient], expected $expected in R0, inside the seal ring"
   }
 }
 

@@ -20,6 +20,8 @@ LANE_SETUP_NS = 2.9
 LANE_HOLD_NS = 0.0
 
 CORE_PIN_LAYERS = {"Metal2", "Metal3", "Metal4"}
+SUPPLY_PIN_LAYERS = {"TopMetal1", "TopMetal2"}
+SUPPLY_PINS = {"VDD": "power", "VSS": "ground"}
 PAD_PIN_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 PAD_SIDE_PINS = {
     "REFCLK", "HDMI_CLK_P", "HDMI_CLK_N", "HDMI_D0_P", "HDMI_D0_N", "HDMI_D1_P",
@@ -69,8 +71,10 @@ def lef_pins(path):
     pins = {}
     for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
         direction = re.search(r"DIRECTION\s+(\w+)", body)
+        use = re.search(r"USE\s+(\w+)", body)
         layers = set(re.findall(r"LAYER\s+(\w+)\s*;", body.split("PORT", 1)[-1]))
-        pins[name] = (direction.group(1).lower() if direction else None, layers)
+        pins[name] = (direction.group(1).lower() if direction else None,
+                      use.group(1).lower() if use else "signal", layers)
     if not pins:
         raise CannotRun(f"no pins in {path}")
     return (float(size.group(1)), float(size.group(2))) if size else None, pins
@@ -230,22 +234,40 @@ def check(arguments):
         if name not in pins:
             failures.append(f"LEF: pin {name} of the RTL is missing")
             continue
-        lef_direction, layers = pins[name]
+        lef_direction, use, layers = pins[name]
         if lef_direction != direction:
             failures.append(f"LEF: pin {name} is {lef_direction}, the RTL has {direction}")
+        if use != "signal":
+            failures.append(f"LEF: pin {name} has USE {use.upper()}, expected SIGNAL")
         allowed = PAD_PIN_LAYERS if name in PAD_SIDE_PINS else CORE_PIN_LAYERS
         if not layers or not layers <= allowed:
             failures.append(f"LEF: pin {name} on {sorted(layers)}, allowed {sorted(allowed)}")
-    for name in pins:
-        if name not in ports:
-            failures.append(f"LEF: pin {name} is not in the RTL")
+
+    # The core's grid reaches the supply pins only on the top metals.
+    for name, expected in SUPPLY_PINS.items():
+        if name not in pins:
+            failures.append(f"LEF: supply pin {name} is missing")
+            continue
+        _, use, layers = pins[name]
+        if use != expected:
+            failures.append(f"LEF: supply pin {name} has USE {use.upper()}, expected {expected.upper()}")
+        if not layers or not layers <= SUPPLY_PIN_LAYERS:
+            failures.append(f"LEF: supply pin {name} on {sorted(layers)}, "
+                            f"allowed {sorted(SUPPLY_PIN_LAYERS)}")
+    for name, (_, use, _) in pins.items():
+        if name not in ports and name not in SUPPLY_PINS:
+            failures.append(f"LEF: pin {name} ({use}) is neither in the RTL nor a supply pin")
     if arguments.settings:
-        die = re.search(r"set\s+die_side\s+([\d.]+)", read_text(arguments.settings))
-        if not die or size is None or not same(size[0], float(die.group(1)) / 2) \
-                or not same(size[1], float(die.group(1)) / 2):
-            failures.append(f"LEF: size {size} is not half the die side in {arguments.settings}")
-    print(f"LEF {arguments.lef}: {len(pins)} pins, size {size[0]:.3f} x {size[1]:.3f} um"
-          if size else f"LEF {arguments.lef}: no SIZE")
+        settings = read_text(arguments.settings)
+        die = re.search(r"set\s+die_side\s+([\d.]+)", settings)
+        origin = re.search(r"set\s+phy_origin\s+([\d.]+)", settings)
+        side = float(die.group(1)) / 2 - float(origin.group(1)) if die and origin else None
+        if side is None or size is None or not same(size[0], side) or not same(size[1], side):
+            failures.append(f"LEF: size {size} does not reach from the PHY's origin to the die's "
+                            f"centre in {arguments.settings}")
+    supplies = len([name for name in pins if name in SUPPLY_PINS])
+    print(f"LEF {arguments.lef}: {len(pins) - supplies} signal and {supplies} supply pins, "
+          f"size {size[0]:.3f} x {size[1]:.3f} um" if size else f"LEF {arguments.lef}: no SIZE")
 
     # timing views
     for corner in CORNERS:
