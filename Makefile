@@ -6,6 +6,7 @@ include flow/backend.mk
 ifneq ($(wildcard flow/dft.mk),)
   include flow/dft.mk
 endif
+include flow/checks.mk
 
 .PHONY: synth floorplan place image congestion views check-views check-views-bad \
   check-floorplan check-floorplan-bad ci-flow ci clean-flow

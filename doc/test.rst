@@ -146,6 +146,112 @@ for the delay that would match and names it. Building the model takes about
 two minutes and the run under a second. ``make scan-sim-bad`` runs the broken
 copy above and passes only if the simulation fails.
 
+Target checks
+-------------
+
+Some targets of the specification are outside what sign-off measures, so we
+check them with short scripts of our own. ``make check-targets`` runs them
+all on the databases and netlists in the build folder (FLOW_BUILD). It builds
+no stage, so a missing file fails a check instead of starting the flow. Each
+check prints its figures and exits with status 1 on a miss and 2 when it
+cannot run. Each has a ``-bad`` target that runs it on a broken input from
+``tests/cases`` and passes only if the check fails for the expected reason,
+and ``make check-targets-bad`` runs all of these.
+
+================================ ======================= ========================== ================================
+Target                           Make target             Reads                      Bad case
+================================ ======================= ========================== ================================
+hold buffers under 8% of the     check-hold-buffers      final.odb, 5_cts.log,      2,500 more hold buffers
+standard-cell area                                       6_grt.log
+link clock insertion at most     check-insertion         final.odb,                 slow parasitics with 5 times the
+2.7 ns at every corner                                   final_<corner>.spef        wire resistance and 5 pF a unit
+L at 52% +-1 at the floorplan,   check-floorplan-targets 2_1_floorplan.odb,         one cell in ten and the
+64 pad sites, 12 shared with                             4_place.odb                link_ready pad taken out
+scan
+BIST under 8,000 link cycles     check-bist-cycles       the bench's bist run       a log with one run at 8,350
+no control output X or Z after   reset-sim               the RTL                    CTRL without its reset value
+reset
+all seven macros pass BIST on    bist-sim                final.v                    bit 40 of macro 3 stuck at 1 at
+the routed netlist                                                                  address 0x0F5
+six chains shift on the routed   scan-sim-routed         final.odb,                 chain 0 cut after its 100th
+netlist                                                  scan_chains.txt            flop
+================================ ======================= ========================== ================================
+
+Hold buffers. Repair names each buffer that it inserts for hold ``hold``
+and a number, and keeps the name when it resizes the buffer, so the check
+finds them by name. Their area is counted against every standard cell but
+fill (sg13g2_fill and sg13g2_decap) and tie cells (sg13g2_tiehi and
+sg13g2_tielo). Antenna diodes are counted, and the kit places no tap cells.
+When the stage logs report hold buffers and no instance carries the name,
+the check stops with status 2, since the naming has changed.
+
+Insertion. ``flow/clock_report.tcl`` takes the latest rising arrival at any
+clock pin of a link clock register, the SRAMs' A_CLK and A_BIST_CLK among
+them, less the arrival at u_phy/LINK_CLK, with the test mode held at 0. Each
+corner runs in an OpenROAD session of its own on the routed database with
+that corner's parasitics, the nominal extraction with the corner's
+capacitance scale (``final_slow.spef`` and so on, which the hand-off rules
+make). ``make clock-report`` runs the same script on earlier stages with
+estimated parasitics, and now fails too when the limit is missed.
+
+Floorplan. The floorplan check measures the utilization on the floorplan
+database, as standard cells and SRAMs over the area of the L (the core less
+the PHY quadrant and its keep-out). On the placed database it counts the
+pads, and it counts as shared with scan the six scan inputs, each an input
+pad that drives logic, and the output pads that the six scan-out muxes reach
+through buffers.
+
+BIST length. ``scripts/check_bist_cycles.py`` builds the bench in Verilator
+with the kit's cells from their Liberty functions, runs ``+test=bist`` and
+reads the length of each of its five BIST runs from the bench's notes, or
+reads them from the log of a run made elsewhere (BIST_LOG). The bench counts
+from the start scan to the poll that first sees done, so the figure includes
+up to one poll of TAP traffic, about 60 link cycles. The bench compiles at
+-O0, since its main process is one function of 23 MB of C++ that takes the
+compiler over half an hour to optimize. The build then takes about four
+minutes and the run ten seconds.
+
+Reset simulation. ``scripts/reset_sim.sh`` compiles the RTL in Icarus
+(``iverilog -g2012``), with the kit's cell, I/O and SRAM models and a small
+PHY model that gives the link clock, both locks and control characters.
+Icarus 13 reads all of the RTL. Both resets are held for 1.2 us with the
+clocks running. From 200 ns after their release, the eight output pads,
+LANE_EIDLE and LANE_D are checked for X and Z at every link clock edge and
+every change, over about 35 us. In that time the outputs must show their
+reset levels, an IDCODE scan drives tdo, a CHIP_ID read drives spi_miso, and
+the link is enabled on four lanes and must be in TPS1 20 us later.
+
+BIST simulation. ``scripts/bist_sim.sh`` reads the routed netlist less its
+fill, corner and bond pad cells, models the cells as the shift simulation
+does, and uses the bench's SRAM and PHY models. Every flop and memory word
+starts from a random value. The testbench resets the chip, starts BIST
+through the TAP, polls the BIST register until done is set and reads
+BIST_RESULT. It passes when done comes within 8,000 link cycles, every fail
+bit is clear, every first failing address is 0 and the pass bit agrees. We
+run it in Verilator rather than Icarus because the kit's flop models change
+Q with no delay, so in Icarus a flop at the end of a longer branch of the
+clock tree can take its neighbour's new value. The build takes about 75 s
+and the run under a second. ``make scan-sim-routed`` runs the shift
+simulation above on the routed database in the same way.
+
+Current figures, on the first routed database:
+
+=================================== ======================================
+Figure                              Value
+=================================== ======================================
+hold buffers                        465 (sg13g2_dlygate4sd3_1), 7,593 um2,
+                                    1.46% of 520,012 um2
+link clock insertion                2.179 ns slow, 1.463 ns typical,
+                                    1.050 ns fast
+L utilization at the floorplan      51.92%
+pads                                64 sites: PHY 24, VDD 6, VSS 6, I/O
+                                    supply 8, signal 20, 12 shared
+BIST length, bench                  5,266 to 5,310 link cycles in the
+                                    five runs
+BIST length, routed netlist         5,310 link cycles, all macros pass
+reset simulation                    no output X or Z in 4,336 samples
+=================================== ======================================
+
 What is not covered
 -------------------
 
@@ -155,3 +261,8 @@ What is not covered
 - Capture is not simulated, and no patterns are generated here.
 - The SRAMs and the PHY are not on any chain and are not observed.
 - The checks judge the chains' structure and wirelength, not their timing.
+- The reset and BIST simulations have no delays either. The BIST simulation
+  runs no video around the test, so the hand-over of the macros between the
+  BIST and the line buffer is left to the bench.
+- The insertion check needs the corner parasitics of the hand-off, and does
+  not make them.

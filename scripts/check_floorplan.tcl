@@ -213,6 +213,60 @@ foreach {what have want} [list "pad sites" $pad_count 64 "PHY pads" $phy_pad_cou
   if {$have != $want} { fail "$have $what, expected $want" }
 }
 
+# pads shared with scan: six inputs that also reach logic, and the six
+# outputs that the scan-out muxes drive
+set scan_in_pads {u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_edp_hpd u_pad_hdmi_5v u_pad_sr_inhibit}
+set scan_out_mux {u_core.g_scan_out\[%d\].u_scan_out_mux}
+
+proc output_pad_of {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 8} { return "" }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPadOut* $master] && [[$iterm getMTerm] getName] eq "c2p"} {
+      return [$inst getName]
+    }
+    if {[regexp {^sg13g2_buf_} $master]} {
+      set pad [output_pad_of [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+      if {$pad ne ""} { return $pad }
+    }
+  }
+  return ""
+}
+
+set shared_in {}
+foreach name $scan_in_pads {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_IOPadIn"} {
+    fail "scan input $name is not an input pad"
+    continue
+  }
+  set net [[$inst findITerm p2c] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+    fail "scan input $name drives no logic"
+    continue
+  }
+  lappend shared_in $name
+}
+set shared_out {}
+for {set chain 0} {$chain < 6} {incr chain} {
+  set mux [$block findInst [format $scan_out_mux $chain]]
+  if {$mux eq "NULL"} {
+    fail "no scan-out mux for chain $chain"
+    continue
+  }
+  set pad [output_pad_of [[$mux findITerm X] getNet]]
+  if {$pad eq ""} {
+    fail "the scan-out mux of chain $chain reaches no output pad"
+    continue
+  }
+  lappend shared_out $pad
+}
+set shared [lsort -unique [concat $shared_in $shared_out]]
+note "signal pads shared with scan [llength $shared]: in $shared_in, out $shared_out"
+if {[llength $shared] != 12} { fail "[llength $shared] signal pads shared with scan, expected 12" }
+
 set ring [expr {$seal_ring + $bond_pad + $pad_depth}]
 set middle [expr {$die_side / 2.0}]
 set listed {}

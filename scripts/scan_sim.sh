@@ -32,7 +32,7 @@ openroad -no_init -threads "$threads" -exit "$out/netlist.tcl" > "$out/netlist.l
   give_up "no netlist from $database (see $out/netlist.log)"
 
 # Cell models from the Liberty functions. The latch and the clock gate are
-# written by hand in the testbench; the SRAMs and the PHY are empty shells.
+# written by hand (netlist_cells.sv); the SRAMs and the PHY are empty shells.
 yosys -q -l "$out/cells.log" -p "
   read_liberty -ignore_miss_func $lib/sg13g2_stdcell_typ_1p20V_25C.lib
   read_liberty -ignore_miss_func $lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
@@ -51,7 +51,7 @@ lengths=$(awk '$1 == "chain" { chain = $2 } $1 == "length" { printf "+length%d=%
 verilator --binary --timing -j "$threads" -O1 --x-assign fast --x-initial fast \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   --top-module scan_sim -Mdir "$out/obj" \
-  scripts/scan_sim.sv "$out/cells.v" "$out/shells.v" "$out/netlist.v" \
+  scripts/scan_sim.sv scripts/netlist_cells.sv "$out/cells.v" "$out/shells.v" "$out/netlist.v" \
   > "$out/build.log" 2>&1 || give_up "verilator failed (see $out/build.log)"
 built=$(date +%s)
 
