@@ -53,7 +53,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/edpb_chip.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci-function ci-early unit
+.PHONY: ci-function ci-early ci-reset unit
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
@@ -66,14 +66,19 @@ unit:
 
 # The whole flow to the GDS, sign-off on it, and the project's own checks.
 # It takes hours.
-signoff: gds
+signoff: gds handoff views-built
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/edpb_chip
 	$(MAKE) --no-print-directory check-views
-	$(MAKE) --no-print-directory check-floorplan
-	$(if $(wildcard flow/dft.mk),$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb)
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb
+	$(MAKE) --no-print-directory check-targets
+
+# four-state reset simulation of the RTL, and its bad case
+ci-reset:
+	$(MAKE) --no-print-directory reset-sim
+	$(MAKE) --no-print-directory reset-sim-bad
 
 # entry point of the landing check
-ci: ci-function unit ci-flow ci-dft ci-early
+ci: ci-function unit ci-reset ci-flow ci-dft ci-early
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.sum $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/rotated

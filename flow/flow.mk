@@ -129,9 +129,16 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.sum
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/4_place.odb flow/image.tcl flow/common.tcl
 	$(call run_stage,xvfb-run -a $(RUN_OPENROAD) flow/image.tcl,$(FLOW_BUILD)/image.log)
 
-# PHY views from the settings
+# PHY views from the settings. The committed copies in views/ are what the
+# flow reads; views-built writes a fresh set for sign-off to compare.
+VIEWS_BUILD ?= build/views
+
 views: FORCE
 	tclsh flow/phy_views.tcl $(FLOW_SETTINGS) views
+
+views-built: FORCE
+	@mkdir -p $(VIEWS_BUILD)
+	tclsh flow/phy_views.tcl $(FLOW_SETTINGS) $(VIEWS_BUILD)
 
 # checks
 check-views:

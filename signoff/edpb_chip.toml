@@ -1,10 +1,18 @@
 include = "signoff/edpb_chip.limits.toml"
 design = "design.json"
 
+# a whole run of this design takes hours
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
+
+# the PHY's abstract and timing views, written by flow/phy_views.tcl
+[[rebuilt]]
+committed = "views/edpb_phy*"
+built = "build/views/edpb_phy*"
 
 # the I/O cells' views at each locked corner
 [[corner]]
