@@ -46,7 +46,7 @@ about 2% before that bound is reached.
 The PHY quadrant
 ----------------
 
-The PHY is 1264.44 x 1264.44 um, placed in R0 at (70.56, 70.56) so that it
+The PHY is 1261.08 x 1261.08 um, placed in R0 at (73.92, 73.92) so that it
 reaches the die's centre and stays inside the seal ring, which runs round
 the whole die. The origin is a point of both the site grid and the track
 grid, so its core-side pins lie on tracks. Its own pad ring and corner lie

@@ -16,8 +16,11 @@ set pad_width 80.0
 
 # The PHY sits inside the seal ring and reaches the die's centre. Its origin
 # is a point of both the 0.48 um site grid and the 0.42 um track grid, so
-# that its core-side pins lie on tracks.
-set phy_origin 70.56
+# that its core-side pins lie on tracks. It is also chosen so that each
+# pad-side pin and the port 1 um inside it fall in one 7.2 um global-routing
+# cell (72 to 79.2 um from the die edge): at 70.56 the pins straddled two
+# cells, and the router overflowed on all 18 stubs.
+set phy_origin 73.92
 
 # core
 # The core edge is 96 rows in, on the grid of both the site width and the

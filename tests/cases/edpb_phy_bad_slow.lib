@@ -58,7 +58,7 @@ library (edpb_phy_slow_1p08V_125C) {
   }
 
   cell (edpb_phy) {
-    area : 1598808.5;
+    area : 1590322.8;
     dont_touch : true;
     dont_use : true;
     interface_timing : true;
