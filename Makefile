@@ -53,7 +53,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/edpb_chip.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci-function ci-early ci-reset unit
+.PHONY: ci-function ci-early ci-reset unit signoff-bist
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
@@ -68,6 +68,7 @@ unit:
 # It takes hours.
 signoff: gds handoff views-built
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/edpb_chip
+	$(MAKE) --no-print-directory signoff-bist
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb
 	$(MAKE) --no-print-directory check-targets
@@ -76,6 +77,11 @@ signoff: gds handoff views-built
 ci-reset:
 	$(MAKE) --no-print-directory reset-sim
 	$(MAKE) --no-print-directory reset-sim-bad
+
+# Power and IR drop with BIST running on all seven macros, an estimate for
+# the macro straps (design review finding 10)
+signoff-bist:
+	$(SIGNOFF) run signoff/edpb_chip_bist.toml --only power,ir --out $(SIGNOFF_OUT)/edpb_chip_bist
 
 # entry point of the landing check
 ci: ci-function unit ci-reset ci-flow ci-dft ci-early
