@@ -180,7 +180,8 @@ normal operation only, never during training.
 Line structure. In normal operation the lanes carry one panel line every
 LINE_CYCLES link cycles, starting at the panel timing generator's line
 start. Every used lane carries the same control symbols at the same symbol
-times.
+times. LINE_CYCLES must be at least 16, so that the longest blanking
+sequence fits in a line and the lanes start each line before the next.
 
 - An active line (panel line number below V_ACTIVE) starts with BE at the
   earlier symbol of its first cycle. Transfer units of 64 symbols follow.

@@ -25,7 +25,7 @@ module lane_fetch #(
   logic [COUNT_BITS-1:0] reserved;
   logic                  request;
   logic                  request_next;
-  logic [3:0]            in_flight;
+  logic [4:0]            in_flight;
 
   assign request_next = (words_left != 10'd0) && (reserved != COUNT_BITS'(DEPTH));
 
@@ -49,7 +49,7 @@ module lane_fetch #(
       words_left <= words_left - 10'(request_next);
       reserved <= reserved + COUNT_BITS'(request_next) - COUNT_BITS'(pop);
       request <= request_next;
-      in_flight <= {in_flight[2:0], request};
+      in_flight <= {in_flight[3:0], request};
     end
   end
 
@@ -76,7 +76,7 @@ module lane_fetch #(
   logic [COUNT_BITS-1:0]   fill;
   logic                    write;
 
-  assign write = read_valid && in_flight[3];
+  assign write = read_valid && in_flight[4];
 
   always_ff @(posedge clock) begin
     if (write) begin

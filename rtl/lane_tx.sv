@@ -29,11 +29,11 @@ module lane_tx (
 
   // Line start to the line's first sequencer cycle. The prefetch needs this
   // long to have the first pixel columns in the gearbox. A word's credit
-  // takes seven cycles from pop to refill (the line buffer's read latency is
-  // four), so seven words keep up with one word per cycle at four lanes. The
+  // takes eight cycles from pop to refill (the line buffer's read latency is
+  // five), so eight words keep up with one word per cycle at four lanes. The
   // lanes lag line_start by START_DELAY + 3.
-  localparam int START_DELAY = 7;
-  localparam int FIFO_DEPTH = 7;
+  localparam int START_DELAY = 8;
+  localparam int FIFO_DEPTH = 8;
 
   // line settings
   logic [9:0]  word_count;

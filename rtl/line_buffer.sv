@@ -1,7 +1,7 @@
 // Line buffer between the pixel FIFO and the lane transmitter. Input line n is packed in lane order into
 // slot n mod LINES of LINE_MACROS SRAMs, word g of the buffer going to macro g mod LINE_MACROS, and a tag
 // per slot records which line it holds and how many of its words are written. The transmitter reads a
-// panel line word by word with a fixed latency of four cycles, and a word the tag does not cover comes
+// panel line word by word with a fixed latency of five cycles, and a word the tag does not cover comes
 // back as missing.
 module line_buffer
   import edpb_pkg::*;
@@ -227,11 +227,11 @@ module line_buffer
     end
   end
 
-  // read pipeline: request, input register, macro, capture, output
-  logic [2:0]             stage_valid;
-  logic [2:0]             stage_missing;
-  logic [2:0]             stage_black;
-  logic [LINE_MACROS-1:0] stage_macro [3];
+  // read pipeline: request, two input registers, macro, capture, output
+  logic [3:0]             stage_valid;
+  logic [3:0]             stage_missing;
+  logic [3:0]             stage_black;
+  logic [LINE_MACROS-1:0] stage_macro [4];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -241,11 +241,11 @@ module line_buffer
       read_valid <= 1'b0;
       read_missing <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[1:0], read_request};
-      stage_missing <= {stage_missing[1:0], read_request & missing};
-      stage_black <= {stage_black[1:0], read_request & (missing | beyond)};
-      read_valid <= stage_valid[2];
-      read_missing <= stage_valid[2] & stage_missing[2];
+      stage_valid <= {stage_valid[2:0], read_request};
+      stage_missing <= {stage_missing[2:0], read_request & missing};
+      stage_black <= {stage_black[2:0], read_request & (missing | beyond)};
+      read_valid <= stage_valid[3];
+      read_missing <= stage_valid[3] & stage_missing[3];
     end
   end
 
@@ -253,6 +253,7 @@ module line_buffer
     stage_macro[0] <= read_macro;
     stage_macro[1] <= stage_macro[0];
     stage_macro[2] <= stage_macro[1];
+    stage_macro[3] <= stage_macro[2];
   end
 
   // BIST bus, one register stage toward the far macros
@@ -297,7 +298,7 @@ module line_buffer
   end
 
   sram_512x64 #(
-    .INPUT_REGISTER(1'b1)
+    .INPUT_REGISTERS(1'b1)
   ) u_line_ram [LINE_MACROS-1:0] (
     .clock            (clock),
     .reset_n          (reset_n),
@@ -321,13 +322,13 @@ module line_buffer
   always_comb begin
     selected = '0;
     for (int i = 0; i < LINE_MACROS; i++) begin
-      selected = selected | (ram_data[64 * i +: 64] & {64{stage_macro[2][i]}});
+      selected = selected | (ram_data[64 * i +: 64] & {64{stage_macro[3][i]}});
     end
   end
 
   always_ff @(posedge clock) begin
-    if (stage_valid[2]) begin
-      read_word <= stage_black[2] ? 64'd0 : selected;
+    if (stage_valid[3]) begin
+      read_word <= stage_black[3] ? 64'd0 : selected;
     end
   end
 

@@ -57,8 +57,10 @@ module sr_ctrl (
   import edpb_pkg::*;
 
   // Electrical idle must last this many cycles before the lane clock stops,
-  // and the clock must run this many cycles before training starts.
-  localparam logic [3:0] DRAIN_CYCLES = 4'd10;
+  // and the clock must run this many cycles before training starts. The
+  // drain covers the lane datapath's eleven cycles from mode to pins, with
+  // some margin, or the lanes would stop outside electrical idle.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd14;
   localparam logic [1:0] WARM_CYCLES = 2'd3;
 
   link_state_t current;

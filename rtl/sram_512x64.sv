@@ -1,6 +1,6 @@
 // One 512 x 64 SRAM macro with its capture register and BIST collar.
 module sram_512x64 #(
-  parameter bit INPUT_REGISTER = 1'b0
+  parameter bit INPUT_REGISTERS = 1'b0
 ) (
   input  logic        clock,
   input  logic        reset_n,
@@ -38,26 +38,37 @@ module sram_512x64 #(
   logic [8:0]  pin_address;
   logic [63:0] pin_data;
 
-  // Optional input register, placed at the macro's pins. A far macro's address and data wires then get a cycle
-  // of their own, and every access reaches the macro one cycle later. The data loads only on this macro's
-  // writes, which also keeps synthesis from merging the macros' data registers into one set.
-  if (INPUT_REGISTER) begin : g_input_register
+  // Optional input registers in two stages. The first sits by the logic that computes the access, the
+  // second at the macro's pins, so that the wire between them, up to 1.3 mm round the other macros, has a
+  // cycle of its own. Every access then reaches the macro two cycles later. The first stage's data loads
+  // only on this macro's writes, which also keeps synthesis from merging the macros' registers into one set.
+  if (INPUT_REGISTERS) begin : g_input_register
+    logic        stage_request;
+    logic        stage_write;
+    logic [8:0]  stage_address;
+    logic [63:0] stage_data;
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
+        stage_request <= 1'b0;
         pin_request <= 1'b0;
       end else begin
-        pin_request <= request;
+        stage_request <= request;
+        pin_request <= stage_request;
       end
     end
 
     always_ff @(posedge clock) begin
       if (request) begin
-        pin_write <= write;
-        pin_address <= address;
+        stage_write <= write;
+        stage_address <= address;
       end
       if (request && write) begin
-        pin_data <= write_data;
+        stage_data <= write_data;
       end
+      pin_write <= stage_write;
+      pin_address <= stage_address;
+      pin_data <= stage_data;
     end
   end else begin : g_input_direct
     assign pin_request = request;
@@ -92,9 +103,9 @@ module sram_512x64 #(
   );
 
   // output capture
-  // A read requested in cycle c (c + 1 behind the input register) is taken by the macro at the edge ending
+  // A read requested in cycle c (c + 2 behind the input registers) is taken by the macro at the edge ending
   // c, drives A_DOUT about 6.4 ns later in cycle c + 1, is captured at the edge ending c + 1 and shows in
-  // read_data in cycle c + 2 (c + 3).
+  // read_data in cycle c + 2 (c + 4).
   // Nothing may sit between A_DOUT and these flops, since only about 1 ns of the cycle is left.
   always_ff @(posedge clock) begin
     captured <= macro_dout;

@@ -6,7 +6,7 @@ module lane_tx_tb;
 
   localparam int MAX_CYCLES = 1 << 16;
   localparam int MAX_SYMBOLS = 8192;
-  localparam int CUT_WINDOW = 10;
+  localparam int CUT_WINDOW = 12;
 
   // DUT
   logic        clock = 1'b0;
@@ -199,8 +199,8 @@ module lane_tx_tb;
   int          request_count = 0;
   int          request_limit = 0;
   logic        request_check = 1'b0;
-  logic [3:0]  request_pipe = '0;
-  logic [63:0] word_pipe [4];
+  logic [4:0]  request_pipe = '0;
+  logic [63:0] word_pipe [5];
 
   function automatic logic [63:0] pattern_word(input int line, input int word);
     logic [63:0] value;
@@ -235,15 +235,16 @@ module lane_tx_tb;
         errors++;
       end
     end
-    request_pipe <= {request_pipe[2:0], read_request};
+    request_pipe <= {request_pipe[3:0], read_request};
     word_pipe[0] <= pattern_word(line_number, request_count);
     word_pipe[1] <= word_pipe[0];
     word_pipe[2] <= word_pipe[1];
     word_pipe[3] <= word_pipe[2];
+    word_pipe[4] <= word_pipe[3];
   end
 
-  assign read_valid = request_pipe[3];
-  assign read_word = request_pipe[3] ? word_pipe[3] : 64'hDEAD_BEEF_0BAD_F00D;
+  assign read_valid = request_pipe[4];
+  assign read_word = request_pipe[4] ? word_pipe[4] : 64'hDEAD_BEEF_0BAD_F00D;
 
   // line layout reference
   logic [8:0] line_symbols [4][MAX_SYMBOLS];
@@ -577,7 +578,7 @@ module lane_tx_tb;
     run_line(LINE_BLANK, 1'b1, 40);
 
     // SR in place of every 512th BS
-    repeat (520) run_line(LINE_IDLE, 1'b1, 6);
+    repeat (520) run_line(LINE_IDLE, 1'b1, 10);
     run_mode(MODE_EIDLE, 40);
 
     $display("checked %0d symbols, %0d pixel symbols, %0d SR, %0d MSA", checked_symbols, checked_pixels, seen_sr,

@@ -128,7 +128,7 @@ module line_buffer_tb;
       end else begin
         int requested;
         requested = request_cycles.pop_front();
-        check(cycle == requested + 4, $sformatf("latency %0d", cycle - requested));
+        check(cycle == requested + 5, $sformatf("latency %0d", cycle - requested));
       end
       got_word.push_back(read_word);
       got_missing.push_back(read_missing);
@@ -195,7 +195,7 @@ module line_buffer_tb;
         @(negedge clock);
       end
     end
-    repeat (4) @(negedge clock);
+    repeat (6) @(negedge clock);
   endtask
 
   // compare what came back; expect_from is the first word expected missing

@@ -183,13 +183,13 @@ module sr_ctrl_tb;
       if ((last_mode == MODE_EIDLE) && (link_mode != MODE_EIDLE) && (warm_run < 2)) begin
         fail($sformatf("lanes left idle after %0d gated cycles", warm_run));
       end
-      if (last_gate && !lane_clock_enable && (eidle_run < 8)) begin
+      if (last_gate && !lane_clock_enable && (eidle_run < 12)) begin
         fail($sformatf("lane clock stopped %0d cycles after idle", eidle_run));
       end
       if ((link_mode != MODE_EIDLE) && !lane_clock_enable) begin
         fail("lanes active with the clock stopped");
       end
-      if (((state == STATE_OFF) || (state == STATE_SELF)) && lane_clock_enable && (eidle_run > 12)) begin
+      if (((state == STATE_OFF) || (state == STATE_SELF)) && lane_clock_enable && (eidle_run > 16)) begin
         fail("lane clock running in OFF or SELF");
       end
       if ((state == STATE_HOLD) && (!lane_clock_enable || (link_mode != MODE_EIDLE) || !lane_reset)) begin
