@@ -65,8 +65,8 @@ $(FLOW_BUILD)/final_%.spef: $(FLOW_BUILD)/final.spef flow/backend.tcl
 
 # GDS
 # The kit's layouts replace the cells' LEF views, the seal ring goes round
-# the die and the kit's metal fill fills it. The kit's Activ and poly fill
-# takes too long on this die and is left out.
+# the die and the kit's metal fill fills it. Activ and poly get our own fill,
+# since the kit's takes over half an hour on this die.
 KLAYOUT ?= klayout
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIDE := $(shell sed -n 's/^set die_side \([0-9.]*\).*/\1/p' $(FLOW_SETTINGS))
@@ -80,7 +80,7 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz
 
 $(FLOW_BUILD)/final_gds.sum: $(FLOW_BUILD)/final.def FORCE
-	$(call content_sum,$(FLOW_BUILD)/final.def flow/gds.py $(GDS_LEFS) $(GDS_FILES) $(FLOW_SETTINGS))
+	$(call content_sum,$(FLOW_BUILD)/final.def flow/gds.py flow/fill_active.py $(GDS_LEFS) $(GDS_FILES) $(FLOW_SETTINGS))
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final_gds.sum
 	$(call run_stage,$(KLAYOUT) -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
@@ -92,7 +92,9 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final_gds.sum
 	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(FLOW_BUILD)/final_stream.gds \
 	  -rd output=$(FLOW_BUILD)/final_sealed.gds,$(FLOW_BUILD)/gds_sealring.log)
 	$(call run_stage,$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$@.tmp.gds -rd no_activ $(FLOW_BUILD)/final_sealed.gds,$(FLOW_BUILD)/gds_fill.log)
+	  -rd output_file=$(FLOW_BUILD)/final_metal_fill.gds -rd no_activ $(FLOW_BUILD)/final_sealed.gds,$(FLOW_BUILD)/gds_fill.log)
+	$(call run_stage,$(KLAYOUT) -zz -r flow/fill_active.py -rd input_gds=$(FLOW_BUILD)/final_metal_fill.gds \
+	  -rd output=$@.tmp.gds -rd top=edpb_chip,$(FLOW_BUILD)/gds_fill_active.log)
 	@mv -f $@.tmp.gds $@
 
 # hand-off views
