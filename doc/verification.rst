@@ -199,9 +199,11 @@ Where the specification leaves room, the bench reads it as follows.
 Mutants the bench does not catch
 --------------------------------
 
-The sign-off mutant check plants one fault at a time in the RTL and runs every run of the bench. It catches 25
-of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. The mutants below survive it,
-and for each we give the reason no test written from the specification sees it.
+The sign-off mutant check plants one fault at a time in the RTL and runs every run of the bench. On the RTL
+with two input register stages per line macro it catches 26 of the 30 mutants drawn over all modules (86.7%,
+bar 85%) and 18 of the 20 drawn in control logic (90%). The mutants below survive it, and for each we give the
+reason no test written from the specification sees it. The draw follows the RTL, so the list changes with it:
+the earlier draw also planted a fault in the test-mode block of macro 0's enable, which this one did not.
 
 .. list-table::
    :header-rows: 1
@@ -222,10 +224,6 @@ and for each we give the reason no test written from the specification sees it.
        probe in every run, in the two workloads with the input line period 0.09 % off LINE_CYCLES either way, and
        in two-lane video at 82.5 MHz. Held words are common (50 to 1,300 per run), but the queue never wrote its
        second word first, and we know no input within the specification's bounds that reaches this select.
-   * - sram_512x64: the test-mode block of macro 0's enable stuck open
-     - Functional accesses then reach macro 0 in test mode. What the macros hold after test mode is not part of
-       the specification, and rst_n, which every return from test mode needs, empties the line buffer, so those
-       words are never shown.
    * - reset_sync of the TMDS domain: the test-mode reset input stuck high
      - In test mode the TMDS logic takes its reset straight from rst_n through the bypass, so only the
        synchronizer's own two stages lose their clear. That matters only when test mode is left within two TCK
