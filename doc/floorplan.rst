@@ -49,7 +49,10 @@ The PHY quadrant
 The PHY is 1261.08 x 1261.08 um, placed in R0 at (73.92, 73.92) so that it
 reaches the die's centre and stays inside the seal ring, which runs round
 the whole die. The origin is a point of both the site grid and the track
-grid, so its core-side pins lie on tracks. Its own pad ring and corner lie
+grid, so its core-side pins lie on tracks, and it puts each pad-side pin and
+its port in one global-routing cell (below). Placed at the die's corner, the
+PHY's outline lay over the seal ring's Activ, which LVS took for a device
+over a cell at (683.6, 683.6), the middle of the overlap. Its own pad ring and corner lie
 inside it, so the south-west corner cell and the I/O fill along its two
 half-sides are left out of our ring. Its 18 pad-side pins are 10 x 3 um
 Metal5 pins at its outer edges, centred on its pad slots (eight
@@ -60,13 +63,12 @@ The chip port of each pad-side pin is a 10 x 1 um Metal5 pin 1 um inside it,
 in a 6 um strip along the PHY's outer edges that it keeps free on Metal5. The
 router joins the two with a Metal5 stub, which gives the net a wire for
 extraction to see. A port drawn on the pin itself leaves the net with no
-wire and no parasitics. A trial route of these 18 nets alone on the placed
-database drew stubs of 3.4 um on the west edge and 1.3 to 5.8 um on the
-south edge, where they run against the layer's direction, with 0.09 to 0.45
-fF each. The stub crosses the edge rather than running along it, because the
-global router takes the whole PHY as blocked. With both pins in one routing
-cell (7.2 um) the net needs no track, while stubs along the edge overflowed
-on all 18 nets.
+wire and no parasitics. The stub crosses the edge rather than running along
+it, because the global router takes the whole PHY as blocked. With both pins
+in one routing cell (7.2 um, here the cell from 72 to 79.2 um) the net needs
+no track. Stubs along the edge overflowed on all 18 nets in a trial route,
+and so did these stubs with the PHY at 70.56 um, where its pins straddled
+the cell edge at 72 um.
 
 The core-side pins sit 30 um short of the inner corner, so that the logic
 that serves them can gather there:
