@@ -19,13 +19,15 @@ place: $(FLOW_BUILD)/4_place.odb
 
 image: $(FLOW_BUILD)/place.png
 
-.PHONY: cts grt route final gds handoff signoff images
+.PHONY: cts grt route eco final gds handoff signoff images
 
 cts: $(FLOW_BUILD)/5_cts.odb
 
 grt: $(FLOW_BUILD)/6_grt.odb
 
 route: $(FLOW_BUILD)/7_route.odb
+
+eco: $(FLOW_BUILD)/8_eco.odb
 
 final: $(FLOW_BUILD)/final.odb
 

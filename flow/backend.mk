@@ -45,9 +45,17 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.sum
 	$(call run_stage,$(RUN_OPENROAD) flow/route.tcl,$(FLOW_BUILD)/7_route.log)
 	@cat $(FLOW_BUILD)/7_route.rpt
 
+# timing repair on the routed database's own extraction
+$(FLOW_BUILD)/8_eco.sum: $(FLOW_BUILD)/7_route.odb FORCE
+	$(call content_sum,$(FLOW_BUILD)/7_route.odb $(BACKEND_COMMON) flow/eco.tcl $(SDC_INPUTS) $(CORNER_VIEWS))
+
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sum
+	$(call run_stage,$(RUN_OPENROAD) flow/eco.tcl,$(FLOW_BUILD)/8_eco.log)
+	@cat $(FLOW_BUILD)/8_eco_timing.rpt $(FLOW_BUILD)/8_eco.rpt
+
 # final database, DEF, netlist and parasitics
-$(FLOW_BUILD)/final.sum: $(FLOW_BUILD)/7_route.odb FORCE
-	$(call content_sum,$(FLOW_BUILD)/7_route.odb $(BACKEND_COMMON) flow/finish.tcl $(SDC_INPUTS))
+$(FLOW_BUILD)/final.sum: $(FLOW_BUILD)/8_eco.odb FORCE
+	$(call content_sum,$(FLOW_BUILD)/8_eco.odb $(BACKEND_COMMON) flow/finish.tcl $(SDC_INPUTS))
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum
 	$(call run_stage,$(RUN_OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/final.log)

@@ -1,12 +1,12 @@
-# ECO round on the routed database: slew, capacitance, setup and hold repair
-# on the extracted parasitics, then incremental placement and routing
+# Timing repair on the routed database: setup and hold on its extracted
+# parasitics, then incremental placement and routing
 source flow/common.tcl
 source flow/backend.tcl
 source flow/reports.tcl
-set_thread_count $thread_count
+set_thread_count $backend_thread_count
 
 set corners {slow fast}
-load_stage_corners final.odb $corners
+load_stage_corners 7_route.odb $corners
 read_constraints_built
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
@@ -63,14 +63,19 @@ proc timing_summary {label} {
     lappend lines [format "%-6s %-5s slew violations %d, capacitance violations %d" $label $corner \
       [check_violators $corner -max_slew] [check_violators $corner -max_capacitance]]
   }
-  set report [open $build/final_eco_timing.rpt a]
+  set report [open $build/8_eco_timing.rpt a]
   puts $report [join $lines "\n"]
   close $report
   puts [join $lines "\n"]
 }
 
-file delete -force $build/final_eco_timing.rpt
-read_corner_parasitics $build/final.spef $build/final_eco_before
+file delete -force $build/8_eco_timing.rpt
+
+# routed parasitics, as the final stage extracts them
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/8_eco_before.spef
+read_corner_parasitics $build/8_eco_before.spef $build/8_eco_before
 foreach corner $corners {
   report_check_types -max_slew -max_capacitance -violators -scenes $corner
 }
@@ -114,13 +119,19 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -start_incremental
 
-# repair on the extracted parasitics
+# Repair on the extracted parasitics. A net that the repair creates has no
+# parasitics until it is routed (EST-0027), so a buffer that it adds sees no
+# wire. The first round buffered long SRAM nets that way and made setup 2 ns
+# worse once routed. Setup is therefore repaired only by sizing and pin
+# swaps, which keep the nets, and slew and capacitance are left to the
+# stages before. Hold buffers sit beside their load with next to no wire, so
+# hold repair may insert them.
 set start [clock seconds]
-repair_design -verbose
-puts "repair_design: [expr {[clock seconds] - $start}] s"
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
+puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
-puts "repair_timing: [expr {[clock seconds] - $start}] s"
+repair_timing -hold -hold_margin $hold_margin -verbose
+puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
 
 # Only new and resized cells move: the rest is locked for the legalizer.
 set locked {}
@@ -160,54 +171,53 @@ dict for {name net} $touched {
   }
 }
 puts "ECO nets: [dict size $touched], wires destroyed: $destroyed"
-global_route -end_incremental -congestion_report_file $build/final_eco_congestion.rpt
-write_db $build/final_eco_placed.odb
+global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
 
-# detailed route, with antenna rounds as in the route stage
-set route_args [list -output_drc $build/final_eco_drc.rpt -output_maze $build/final_eco_maze.log \
-  -drc_report_iter_step 5 -verbose 1]
-set start [clock seconds]
-detailed_route {*}$route_args
-puts "detailed_route: [expr {[clock seconds] - $start}] s"
+# Detailed route, with antenna rounds as in the route stage, unless the
+# repair changed nothing.
+set violations 0
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 2} {
-  repair_antennas $diode_cell -iterations 1
-  detailed_placement
-  global_connect
+if {[dict size $touched] > 0} {
+  set route_args [list -output_drc $build/8_eco_drc.rpt -output_maze $build/8_eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1]
+  set start [clock seconds]
   detailed_route {*}$route_args
-  incr rounds
+  puts "detailed_route: [expr {[clock seconds] - $start}] s"
+  while {[check_antennas] > 0 && $rounds < 2} {
+    repair_antennas $diode_cell -iterations 1
+    detailed_placement
+    global_connect
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $build/8_eco_antennas.rpt
+  if {[file exists $build/8_eco_drc.rpt]} {
+    set drc [open $build/8_eco_drc.rpt]
+    set violations [llength [regexp -all -inline {violation type} [read $drc]]]
+    close $drc
+  }
 }
-check_antennas -report_file $build/final_eco_antennas.rpt
 
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-save_stage final_eco.odb
-write_def $build/final_eco.def
-write_verilog $build/final_eco.v
+save_stage 8_eco.odb
 
-# figures on the new extraction
+# figures on a new extraction
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/final_eco.spef
-read_corner_parasitics $build/final_eco.spef $build/final_eco
+write_spef $build/8_eco_after.spef
+read_corner_parasitics $build/8_eco_after.spef $build/8_eco_after
 timing_summary after
 foreach corner $corners {
   report_check_types -max_slew -max_capacitance -violators -scenes $corner
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
 
-set violations 0
-if {[file exists $build/final_eco_drc.rpt]} {
-  set drc [open $build/final_eco_drc.rpt]
-  set violations [llength [regexp -all -inline {violation type} [read $drc]]]
-  close $drc
-}
 lassign [cell_area] cell_count cell_area
-set report [open $build/final_eco.rpt w]
+set report [open $build/8_eco.rpt w]
 foreach line [list \
   [format "cells                %d" $cell_count] \
   [format "cell area            %.0f um2" $cell_area] \

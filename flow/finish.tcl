@@ -4,7 +4,7 @@ source flow/backend.tcl
 source flow/reports.tcl
 set_thread_count $backend_thread_count
 
-load_stage 7_route.odb
+load_stage 8_eco.odb
 read_constraints_built
 
 # The DEF and the database are written before extraction, which drops the
