@@ -196,3 +196,15 @@ run at once. Signals route on Metal1 to Metal5.
 
 Static IR drop is held to 2% per rail at 1.25 times the 1080p60 full-motion
 power on four lanes, which is 1.6% at the workload's own power.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ac40b4c. Its last changes were asked for by the
+routed runs: the input registers of the line macros (link_clk setup -1.33 ns
+into the south SRAM stack in run first_route, then -1.25 ns at global route
+with one stage), and with them the longer lane prefetch and clock drain that
+the bench asked for. At that commit the bench passes, coverage is 98.6% of
+lines and 97.5% of branches, and mutants are caught at 26 of 30 and 18 of 20
+in control logic. Coverage and mutants run in CI. A later change to the RTL
+names the report line, review finding or failing test that needs it.
