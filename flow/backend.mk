@@ -47,9 +47,10 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.sum
 
 # timing repair on the routed database's own extraction
 $(FLOW_BUILD)/8_eco.sum: $(FLOW_BUILD)/7_route.odb FORCE
-	$(call content_sum,$(FLOW_BUILD)/7_route.odb $(BACKEND_COMMON) flow/eco.tcl $(SDC_INPUTS) $(CORNER_VIEWS))
+	$(call content_sum,$(FLOW_BUILD)/7_route.odb $(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl $(SDC_INPUTS) $(CORNER_VIEWS))
 
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sum
+	$(call run_stage,$(RUN_OPENROAD) flow/extract.tcl,$(FLOW_BUILD)/8_eco_extract.log)
 	$(call run_stage,$(RUN_OPENROAD) flow/eco.tcl,$(FLOW_BUILD)/8_eco.log)
 	@cat $(FLOW_BUILD)/8_eco_timing.rpt $(FLOW_BUILD)/8_eco.rpt
 

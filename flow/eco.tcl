@@ -71,11 +71,8 @@ proc timing_summary {label} {
 
 file delete -force $build/8_eco_timing.rpt
 
-# routed parasitics, as the final stage extracts them
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/8_eco_before.spef
-read_corner_parasitics $build/8_eco_before.spef $build/8_eco_before
+# routed parasitics, extracted in a session of their own
+read_corner_parasitics $build/7_route.spef $build/8_eco_before
 foreach corner $corners {
   report_check_types -max_slew -max_capacitance -violators -scenes $corner
 }
