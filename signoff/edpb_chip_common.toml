@@ -38,6 +38,15 @@ lef = "views/edpb_phy.lef"
 lib = { slow = "views/edpb_phy_slow.lib", typical = "views/edpb_phy_typ.lib", fast = "views/edpb_phy_fast.lib" }
 model = ["tb/edpb_phy_model.sv"]
 
+# In shift and capture the scan port registers sit behind the muxed link and
+# TMDS trees, about 1.2 ns later than the TAP's registers behind their own
+# short TCK tree. The TAP's registers on TDI and TMS are listed apart, as the
+# design review's finding 11 allows, since balancing the trees in test mode
+# would add the muxed trees' delay to every TAP path in every mode.
+[[timing.offset]]
+name = ["u_core.u_jtag_tap.*"]
+reason = "the TAP's port registers have their own TCK tree, 1.2 ns shorter than the muxed scan trees in shift and capture"
+
 # one SDC set for each mode
 [[mode]]
 name = "func"
