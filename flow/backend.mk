@@ -66,7 +66,8 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_B
 	@test -s $@ || { echo "FAILED: the final stage wrote no $@"; exit 1; }
 
 # Corner parasitics: the nominal extraction with its capacitance scaled, as
-# sign-off does with the same rules.
+# sign-off does with the same rules. They are kept for the insertion check.
+.PRECIOUS: $(FLOW_BUILD)/final_%.spef
 $(FLOW_BUILD)/final_%.spef: $(FLOW_BUILD)/final.spef flow/backend.tcl
 	scale=$$(sed -n 's/^set capacitance_scale {.*\b$*\b \([0-9.]*\).*/\1/p' flow/backend.tcl); \
 	test -n "$$scale" && sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$scale PF/" $< > $@.tmp && \
