@@ -19,8 +19,9 @@ global_connect
 # SRAM input drivers
 # A cell that drives one SRAM input pin alone (an input register, or the gate
 # behind one) is moved beside that pin, just outside the halo, and legalized
-# later. Up to two other cells that read it go along, such as the gate that
-# holds a register's value while it is not enabled, but no buffer tree.
+# later, kept inside the core. Up to two other cells that read it go along,
+# such as the gate that holds a register's value while it is not enabled, but
+# no buffer tree.
 # The placer sees no reason to, since the cell's nets are about as long
 # wherever it sits between the logic and the macro, but the macro's pin edge
 # is slow to reach round the other macros. The capture flops on A_DOUT stay
@@ -54,14 +55,16 @@ foreach sram [instances_of $sram_master] {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { continue }
     set gap [dbu [expr {$macro_halo + 1.0}]]
+    set core [$block getCoreArea]
     foreach cell $group {
       set height [[$cell getMaster] getHeight]
+      set cell_x [expr {min($x, [$core xMax] - [[$cell getMaster] getWidth])}]
       if {$y - [$box yMin] > [$box yMax] - $y} {
         set cell_y [expr {[$box yMax] + $gap}]
       } else {
         set cell_y [expr {[$box yMin] - $gap - $height}]
       }
-      $cell setLocation $x $cell_y
+      $cell setLocation $cell_x $cell_y
       incr moved
     }
   }

@@ -4,7 +4,7 @@
 # Derived from the synthesized area so that the L-shaped core starts at
 # 52% utilization (see the floorplan document). The PHY views are written
 # for this size: after a change, run make views.
-set die_side 2670.0
+set die_side 2716.0
 set target_utilization 0.52
 set utilization_tolerance 0.01
 

@@ -8,7 +8,7 @@ MACRO edpb_phy
   CLASS BLOCK ;
   ORIGIN 0 0 ;
   FOREIGN edpb_phy 0 0 ;
-  SIZE 1261.080 BY 1261.080 ;
+  SIZE 1284.080 BY 1284.080 ;
   SYMMETRY X Y ;
   PIN RX_LOCK
     DIRECTION OUTPUT ;
@@ -16,7 +16,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1172.030 1260.080 1172.290 1261.080 ;
+        RECT 1195.070 1283.080 1195.330 1284.080 ;
     END
   END RX_LOCK
   PIN TMDS_D[0]
@@ -25,7 +25,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1172.990 1260.080 1173.250 1261.080 ;
+        RECT 1196.030 1283.080 1196.290 1284.080 ;
     END
   END TMDS_D[0]
   PIN TMDS_D[1]
@@ -34,7 +34,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1173.950 1260.080 1174.210 1261.080 ;
+        RECT 1196.990 1283.080 1197.250 1284.080 ;
     END
   END TMDS_D[1]
   PIN TMDS_D[2]
@@ -43,7 +43,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1174.910 1260.080 1175.170 1261.080 ;
+        RECT 1197.950 1283.080 1198.210 1284.080 ;
     END
   END TMDS_D[2]
   PIN TMDS_D[3]
@@ -52,7 +52,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1175.870 1260.080 1176.130 1261.080 ;
+        RECT 1198.910 1283.080 1199.170 1284.080 ;
     END
   END TMDS_D[3]
   PIN TMDS_D[4]
@@ -61,7 +61,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1176.830 1260.080 1177.090 1261.080 ;
+        RECT 1199.870 1283.080 1200.130 1284.080 ;
     END
   END TMDS_D[4]
   PIN TMDS_D[5]
@@ -70,7 +70,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1177.790 1260.080 1178.050 1261.080 ;
+        RECT 1200.830 1283.080 1201.090 1284.080 ;
     END
   END TMDS_D[5]
   PIN TMDS_D[6]
@@ -79,7 +79,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1178.750 1260.080 1179.010 1261.080 ;
+        RECT 1201.790 1283.080 1202.050 1284.080 ;
     END
   END TMDS_D[6]
   PIN TMDS_D[7]
@@ -88,7 +88,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1179.710 1260.080 1179.970 1261.080 ;
+        RECT 1202.750 1283.080 1203.010 1284.080 ;
     END
   END TMDS_D[7]
   PIN TMDS_D[8]
@@ -97,7 +97,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1180.670 1260.080 1180.930 1261.080 ;
+        RECT 1203.710 1283.080 1203.970 1284.080 ;
     END
   END TMDS_D[8]
   PIN TMDS_D[9]
@@ -106,7 +106,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1181.630 1260.080 1181.890 1261.080 ;
+        RECT 1204.670 1283.080 1204.930 1284.080 ;
     END
   END TMDS_D[9]
   PIN TMDS_D[10]
@@ -115,7 +115,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1182.590 1260.080 1182.850 1261.080 ;
+        RECT 1205.630 1283.080 1205.890 1284.080 ;
     END
   END TMDS_D[10]
   PIN TMDS_D[11]
@@ -124,7 +124,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1183.550 1260.080 1183.810 1261.080 ;
+        RECT 1206.590 1283.080 1206.850 1284.080 ;
     END
   END TMDS_D[11]
   PIN TMDS_D[12]
@@ -133,7 +133,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1184.510 1260.080 1184.770 1261.080 ;
+        RECT 1207.550 1283.080 1207.810 1284.080 ;
     END
   END TMDS_D[12]
   PIN TMDS_D[13]
@@ -142,7 +142,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1185.470 1260.080 1185.730 1261.080 ;
+        RECT 1208.510 1283.080 1208.770 1284.080 ;
     END
   END TMDS_D[13]
   PIN TMDS_D[14]
@@ -151,7 +151,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1186.430 1260.080 1186.690 1261.080 ;
+        RECT 1209.470 1283.080 1209.730 1284.080 ;
     END
   END TMDS_D[14]
   PIN TMDS_D[15]
@@ -160,7 +160,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1187.390 1260.080 1187.650 1261.080 ;
+        RECT 1210.430 1283.080 1210.690 1284.080 ;
     END
   END TMDS_D[15]
   PIN TMDS_D[16]
@@ -169,7 +169,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1188.350 1260.080 1188.610 1261.080 ;
+        RECT 1211.390 1283.080 1211.650 1284.080 ;
     END
   END TMDS_D[16]
   PIN TMDS_D[17]
@@ -178,7 +178,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1189.310 1260.080 1189.570 1261.080 ;
+        RECT 1212.350 1283.080 1212.610 1284.080 ;
     END
   END TMDS_D[17]
   PIN TMDS_D[18]
@@ -187,7 +187,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1190.270 1260.080 1190.530 1261.080 ;
+        RECT 1213.310 1283.080 1213.570 1284.080 ;
     END
   END TMDS_D[18]
   PIN TMDS_D[19]
@@ -196,7 +196,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1191.230 1260.080 1191.490 1261.080 ;
+        RECT 1214.270 1283.080 1214.530 1284.080 ;
     END
   END TMDS_D[19]
   PIN TMDS_D[20]
@@ -205,7 +205,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1192.190 1260.080 1192.450 1261.080 ;
+        RECT 1215.230 1283.080 1215.490 1284.080 ;
     END
   END TMDS_D[20]
   PIN TMDS_D[21]
@@ -214,7 +214,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1193.150 1260.080 1193.410 1261.080 ;
+        RECT 1216.190 1283.080 1216.450 1284.080 ;
     END
   END TMDS_D[21]
   PIN TMDS_D[22]
@@ -223,7 +223,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1194.110 1260.080 1194.370 1261.080 ;
+        RECT 1217.150 1283.080 1217.410 1284.080 ;
     END
   END TMDS_D[22]
   PIN TMDS_D[23]
@@ -232,7 +232,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1195.070 1260.080 1195.330 1261.080 ;
+        RECT 1218.110 1283.080 1218.370 1284.080 ;
     END
   END TMDS_D[23]
   PIN TMDS_D[24]
@@ -241,7 +241,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1196.030 1260.080 1196.290 1261.080 ;
+        RECT 1219.070 1283.080 1219.330 1284.080 ;
     END
   END TMDS_D[24]
   PIN TMDS_D[25]
@@ -250,7 +250,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1196.990 1260.080 1197.250 1261.080 ;
+        RECT 1220.030 1283.080 1220.290 1284.080 ;
     END
   END TMDS_D[25]
   PIN TMDS_D[26]
@@ -259,7 +259,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1197.950 1260.080 1198.210 1261.080 ;
+        RECT 1220.990 1283.080 1221.250 1284.080 ;
     END
   END TMDS_D[26]
   PIN TMDS_D[27]
@@ -268,7 +268,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1198.910 1260.080 1199.170 1261.080 ;
+        RECT 1221.950 1283.080 1222.210 1284.080 ;
     END
   END TMDS_D[27]
   PIN TMDS_D[28]
@@ -277,7 +277,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1199.870 1260.080 1200.130 1261.080 ;
+        RECT 1222.910 1283.080 1223.170 1284.080 ;
     END
   END TMDS_D[28]
   PIN TMDS_D[29]
@@ -286,7 +286,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1200.830 1260.080 1201.090 1261.080 ;
+        RECT 1223.870 1283.080 1224.130 1284.080 ;
     END
   END TMDS_D[29]
   PIN TMDS_CLK
@@ -295,7 +295,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1201.790 1260.080 1202.050 1261.080 ;
+        RECT 1224.830 1283.080 1225.090 1284.080 ;
     END
   END TMDS_CLK
   PIN TMDS_D[30]
@@ -304,7 +304,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1202.750 1260.080 1203.010 1261.080 ;
+        RECT 1225.790 1283.080 1226.050 1284.080 ;
     END
   END TMDS_D[30]
   PIN TMDS_D[31]
@@ -313,7 +313,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1203.710 1260.080 1203.970 1261.080 ;
+        RECT 1226.750 1283.080 1227.010 1284.080 ;
     END
   END TMDS_D[31]
   PIN TMDS_D[32]
@@ -322,7 +322,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1204.670 1260.080 1204.930 1261.080 ;
+        RECT 1227.710 1283.080 1227.970 1284.080 ;
     END
   END TMDS_D[32]
   PIN TMDS_D[33]
@@ -331,7 +331,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1205.630 1260.080 1205.890 1261.080 ;
+        RECT 1228.670 1283.080 1228.930 1284.080 ;
     END
   END TMDS_D[33]
   PIN TMDS_D[34]
@@ -340,7 +340,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1206.590 1260.080 1206.850 1261.080 ;
+        RECT 1229.630 1283.080 1229.890 1284.080 ;
     END
   END TMDS_D[34]
   PIN TMDS_D[35]
@@ -349,7 +349,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1207.550 1260.080 1207.810 1261.080 ;
+        RECT 1230.590 1283.080 1230.850 1284.080 ;
     END
   END TMDS_D[35]
   PIN TMDS_D[36]
@@ -358,7 +358,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1208.510 1260.080 1208.770 1261.080 ;
+        RECT 1231.550 1283.080 1231.810 1284.080 ;
     END
   END TMDS_D[36]
   PIN TMDS_D[37]
@@ -367,7 +367,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1209.470 1260.080 1209.730 1261.080 ;
+        RECT 1232.510 1283.080 1232.770 1284.080 ;
     END
   END TMDS_D[37]
   PIN TMDS_D[38]
@@ -376,7 +376,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1210.430 1260.080 1210.690 1261.080 ;
+        RECT 1233.470 1283.080 1233.730 1284.080 ;
     END
   END TMDS_D[38]
   PIN TMDS_D[39]
@@ -385,7 +385,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1211.390 1260.080 1211.650 1261.080 ;
+        RECT 1234.430 1283.080 1234.690 1284.080 ;
     END
   END TMDS_D[39]
   PIN TMDS_D[40]
@@ -394,7 +394,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1212.350 1260.080 1212.610 1261.080 ;
+        RECT 1235.390 1283.080 1235.650 1284.080 ;
     END
   END TMDS_D[40]
   PIN TMDS_D[41]
@@ -403,7 +403,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1213.310 1260.080 1213.570 1261.080 ;
+        RECT 1236.350 1283.080 1236.610 1284.080 ;
     END
   END TMDS_D[41]
   PIN TMDS_D[42]
@@ -412,7 +412,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1214.270 1260.080 1214.530 1261.080 ;
+        RECT 1237.310 1283.080 1237.570 1284.080 ;
     END
   END TMDS_D[42]
   PIN TMDS_D[43]
@@ -421,7 +421,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1215.230 1260.080 1215.490 1261.080 ;
+        RECT 1238.270 1283.080 1238.530 1284.080 ;
     END
   END TMDS_D[43]
   PIN TMDS_D[44]
@@ -430,7 +430,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1216.190 1260.080 1216.450 1261.080 ;
+        RECT 1239.230 1283.080 1239.490 1284.080 ;
     END
   END TMDS_D[44]
   PIN TMDS_D[45]
@@ -439,7 +439,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1217.150 1260.080 1217.410 1261.080 ;
+        RECT 1240.190 1283.080 1240.450 1284.080 ;
     END
   END TMDS_D[45]
   PIN TMDS_D[46]
@@ -448,7 +448,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1218.110 1260.080 1218.370 1261.080 ;
+        RECT 1241.150 1283.080 1241.410 1284.080 ;
     END
   END TMDS_D[46]
   PIN TMDS_D[47]
@@ -457,7 +457,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1219.070 1260.080 1219.330 1261.080 ;
+        RECT 1242.110 1283.080 1242.370 1284.080 ;
     END
   END TMDS_D[47]
   PIN TMDS_D[48]
@@ -466,7 +466,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1220.030 1260.080 1220.290 1261.080 ;
+        RECT 1243.070 1283.080 1243.330 1284.080 ;
     END
   END TMDS_D[48]
   PIN TMDS_D[49]
@@ -475,7 +475,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1220.990 1260.080 1221.250 1261.080 ;
+        RECT 1244.030 1283.080 1244.290 1284.080 ;
     END
   END TMDS_D[49]
   PIN TMDS_D[50]
@@ -484,7 +484,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1221.950 1260.080 1222.210 1261.080 ;
+        RECT 1244.990 1283.080 1245.250 1284.080 ;
     END
   END TMDS_D[50]
   PIN TMDS_D[51]
@@ -493,7 +493,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1222.910 1260.080 1223.170 1261.080 ;
+        RECT 1245.950 1283.080 1246.210 1284.080 ;
     END
   END TMDS_D[51]
   PIN TMDS_D[52]
@@ -502,7 +502,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1223.870 1260.080 1224.130 1261.080 ;
+        RECT 1246.910 1283.080 1247.170 1284.080 ;
     END
   END TMDS_D[52]
   PIN TMDS_D[53]
@@ -511,7 +511,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1224.830 1260.080 1225.090 1261.080 ;
+        RECT 1247.870 1283.080 1248.130 1284.080 ;
     END
   END TMDS_D[53]
   PIN TMDS_D[54]
@@ -520,7 +520,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1225.790 1260.080 1226.050 1261.080 ;
+        RECT 1248.830 1283.080 1249.090 1284.080 ;
     END
   END TMDS_D[54]
   PIN TMDS_D[55]
@@ -529,7 +529,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1226.750 1260.080 1227.010 1261.080 ;
+        RECT 1249.790 1283.080 1250.050 1284.080 ;
     END
   END TMDS_D[55]
   PIN TMDS_D[56]
@@ -538,7 +538,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1227.710 1260.080 1227.970 1261.080 ;
+        RECT 1250.750 1283.080 1251.010 1284.080 ;
     END
   END TMDS_D[56]
   PIN TMDS_D[57]
@@ -547,7 +547,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1228.670 1260.080 1228.930 1261.080 ;
+        RECT 1251.710 1283.080 1251.970 1284.080 ;
     END
   END TMDS_D[57]
   PIN TMDS_D[58]
@@ -556,7 +556,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1229.630 1260.080 1229.890 1261.080 ;
+        RECT 1252.670 1283.080 1252.930 1284.080 ;
     END
   END TMDS_D[58]
   PIN TMDS_D[59]
@@ -565,7 +565,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
-        RECT 1230.590 1260.080 1230.850 1261.080 ;
+        RECT 1253.630 1283.080 1253.890 1284.080 ;
     END
   END TMDS_D[59]
   PIN LANE_D[79]
@@ -574,7 +574,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1230.470 1261.080 1230.730 ;
+        RECT 1283.080 1253.150 1284.080 1253.410 ;
     END
   END LANE_D[79]
   PIN LANE_D[78]
@@ -583,7 +583,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1229.630 1261.080 1229.890 ;
+        RECT 1283.080 1252.310 1284.080 1252.570 ;
     END
   END LANE_D[78]
   PIN LANE_D[77]
@@ -592,7 +592,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1228.790 1261.080 1229.050 ;
+        RECT 1283.080 1251.470 1284.080 1251.730 ;
     END
   END LANE_D[77]
   PIN LANE_D[76]
@@ -601,7 +601,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1227.950 1261.080 1228.210 ;
+        RECT 1283.080 1250.630 1284.080 1250.890 ;
     END
   END LANE_D[76]
   PIN LANE_D[75]
@@ -610,7 +610,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1227.110 1261.080 1227.370 ;
+        RECT 1283.080 1249.790 1284.080 1250.050 ;
     END
   END LANE_D[75]
   PIN LANE_D[74]
@@ -619,7 +619,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1226.270 1261.080 1226.530 ;
+        RECT 1283.080 1248.950 1284.080 1249.210 ;
     END
   END LANE_D[74]
   PIN LANE_D[73]
@@ -628,7 +628,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1225.430 1261.080 1225.690 ;
+        RECT 1283.080 1248.110 1284.080 1248.370 ;
     END
   END LANE_D[73]
   PIN LANE_D[72]
@@ -637,7 +637,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1224.590 1261.080 1224.850 ;
+        RECT 1283.080 1247.270 1284.080 1247.530 ;
     END
   END LANE_D[72]
   PIN LANE_D[71]
@@ -646,7 +646,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1223.750 1261.080 1224.010 ;
+        RECT 1283.080 1246.430 1284.080 1246.690 ;
     END
   END LANE_D[71]
   PIN LANE_D[70]
@@ -655,7 +655,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1222.910 1261.080 1223.170 ;
+        RECT 1283.080 1245.590 1284.080 1245.850 ;
     END
   END LANE_D[70]
   PIN LANE_D[69]
@@ -664,7 +664,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1222.070 1261.080 1222.330 ;
+        RECT 1283.080 1244.750 1284.080 1245.010 ;
     END
   END LANE_D[69]
   PIN LANE_D[68]
@@ -673,7 +673,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1221.230 1261.080 1221.490 ;
+        RECT 1283.080 1243.910 1284.080 1244.170 ;
     END
   END LANE_D[68]
   PIN LANE_D[67]
@@ -682,7 +682,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1220.390 1261.080 1220.650 ;
+        RECT 1283.080 1243.070 1284.080 1243.330 ;
     END
   END LANE_D[67]
   PIN LANE_D[66]
@@ -691,7 +691,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1219.550 1261.080 1219.810 ;
+        RECT 1283.080 1242.230 1284.080 1242.490 ;
     END
   END LANE_D[66]
   PIN LANE_D[65]
@@ -700,7 +700,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1218.710 1261.080 1218.970 ;
+        RECT 1283.080 1241.390 1284.080 1241.650 ;
     END
   END LANE_D[65]
   PIN LANE_D[64]
@@ -709,7 +709,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1217.870 1261.080 1218.130 ;
+        RECT 1283.080 1240.550 1284.080 1240.810 ;
     END
   END LANE_D[64]
   PIN LANE_D[63]
@@ -718,7 +718,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1217.030 1261.080 1217.290 ;
+        RECT 1283.080 1239.710 1284.080 1239.970 ;
     END
   END LANE_D[63]
   PIN LANE_D[62]
@@ -727,7 +727,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1216.190 1261.080 1216.450 ;
+        RECT 1283.080 1238.870 1284.080 1239.130 ;
     END
   END LANE_D[62]
   PIN LANE_D[61]
@@ -736,7 +736,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1215.350 1261.080 1215.610 ;
+        RECT 1283.080 1238.030 1284.080 1238.290 ;
     END
   END LANE_D[61]
   PIN LANE_D[60]
@@ -745,7 +745,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1214.510 1261.080 1214.770 ;
+        RECT 1283.080 1237.190 1284.080 1237.450 ;
     END
   END LANE_D[60]
   PIN LANE_D[59]
@@ -754,7 +754,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1213.670 1261.080 1213.930 ;
+        RECT 1283.080 1236.350 1284.080 1236.610 ;
     END
   END LANE_D[59]
   PIN LANE_D[58]
@@ -763,7 +763,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1212.830 1261.080 1213.090 ;
+        RECT 1283.080 1235.510 1284.080 1235.770 ;
     END
   END LANE_D[58]
   PIN LANE_D[57]
@@ -772,7 +772,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1211.990 1261.080 1212.250 ;
+        RECT 1283.080 1234.670 1284.080 1234.930 ;
     END
   END LANE_D[57]
   PIN LANE_D[56]
@@ -781,7 +781,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1211.150 1261.080 1211.410 ;
+        RECT 1283.080 1233.830 1284.080 1234.090 ;
     END
   END LANE_D[56]
   PIN LANE_D[55]
@@ -790,7 +790,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1210.310 1261.080 1210.570 ;
+        RECT 1283.080 1232.990 1284.080 1233.250 ;
     END
   END LANE_D[55]
   PIN LANE_D[54]
@@ -799,7 +799,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1209.470 1261.080 1209.730 ;
+        RECT 1283.080 1232.150 1284.080 1232.410 ;
     END
   END LANE_D[54]
   PIN LANE_D[53]
@@ -808,7 +808,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1208.630 1261.080 1208.890 ;
+        RECT 1283.080 1231.310 1284.080 1231.570 ;
     END
   END LANE_D[53]
   PIN LANE_D[52]
@@ -817,7 +817,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1207.790 1261.080 1208.050 ;
+        RECT 1283.080 1230.470 1284.080 1230.730 ;
     END
   END LANE_D[52]
   PIN LANE_D[51]
@@ -826,7 +826,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1206.950 1261.080 1207.210 ;
+        RECT 1283.080 1229.630 1284.080 1229.890 ;
     END
   END LANE_D[51]
   PIN LANE_D[50]
@@ -835,7 +835,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1206.110 1261.080 1206.370 ;
+        RECT 1283.080 1228.790 1284.080 1229.050 ;
     END
   END LANE_D[50]
   PIN LANE_D[49]
@@ -844,7 +844,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1205.270 1261.080 1205.530 ;
+        RECT 1283.080 1227.950 1284.080 1228.210 ;
     END
   END LANE_D[49]
   PIN LANE_D[48]
@@ -853,7 +853,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1204.430 1261.080 1204.690 ;
+        RECT 1283.080 1227.110 1284.080 1227.370 ;
     END
   END LANE_D[48]
   PIN LANE_D[47]
@@ -862,7 +862,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1203.590 1261.080 1203.850 ;
+        RECT 1283.080 1226.270 1284.080 1226.530 ;
     END
   END LANE_D[47]
   PIN LANE_D[46]
@@ -871,7 +871,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1202.750 1261.080 1203.010 ;
+        RECT 1283.080 1225.430 1284.080 1225.690 ;
     END
   END LANE_D[46]
   PIN LANE_D[45]
@@ -880,7 +880,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1201.910 1261.080 1202.170 ;
+        RECT 1283.080 1224.590 1284.080 1224.850 ;
     END
   END LANE_D[45]
   PIN LANE_D[44]
@@ -889,7 +889,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1201.070 1261.080 1201.330 ;
+        RECT 1283.080 1223.750 1284.080 1224.010 ;
     END
   END LANE_D[44]
   PIN LANE_D[43]
@@ -898,7 +898,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1200.230 1261.080 1200.490 ;
+        RECT 1283.080 1222.910 1284.080 1223.170 ;
     END
   END LANE_D[43]
   PIN LANE_D[42]
@@ -907,7 +907,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1199.390 1261.080 1199.650 ;
+        RECT 1283.080 1222.070 1284.080 1222.330 ;
     END
   END LANE_D[42]
   PIN LANE_D[41]
@@ -916,7 +916,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1198.550 1261.080 1198.810 ;
+        RECT 1283.080 1221.230 1284.080 1221.490 ;
     END
   END LANE_D[41]
   PIN LANE_D[40]
@@ -925,7 +925,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1197.710 1261.080 1197.970 ;
+        RECT 1283.080 1220.390 1284.080 1220.650 ;
     END
   END LANE_D[40]
   PIN LINK_CLK
@@ -934,7 +934,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1196.870 1261.080 1197.130 ;
+        RECT 1283.080 1219.550 1284.080 1219.810 ;
     END
   END LINK_CLK
   PIN LANE_D[39]
@@ -943,7 +943,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1196.030 1261.080 1196.290 ;
+        RECT 1283.080 1218.710 1284.080 1218.970 ;
     END
   END LANE_D[39]
   PIN LANE_D[38]
@@ -952,7 +952,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1195.190 1261.080 1195.450 ;
+        RECT 1283.080 1217.870 1284.080 1218.130 ;
     END
   END LANE_D[38]
   PIN LANE_D[37]
@@ -961,7 +961,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1194.350 1261.080 1194.610 ;
+        RECT 1283.080 1217.030 1284.080 1217.290 ;
     END
   END LANE_D[37]
   PIN LANE_D[36]
@@ -970,7 +970,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1193.510 1261.080 1193.770 ;
+        RECT 1283.080 1216.190 1284.080 1216.450 ;
     END
   END LANE_D[36]
   PIN LANE_D[35]
@@ -979,7 +979,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1192.670 1261.080 1192.930 ;
+        RECT 1283.080 1215.350 1284.080 1215.610 ;
     END
   END LANE_D[35]
   PIN LANE_D[34]
@@ -988,7 +988,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1191.830 1261.080 1192.090 ;
+        RECT 1283.080 1214.510 1284.080 1214.770 ;
     END
   END LANE_D[34]
   PIN LANE_D[33]
@@ -997,7 +997,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1190.990 1261.080 1191.250 ;
+        RECT 1283.080 1213.670 1284.080 1213.930 ;
     END
   END LANE_D[33]
   PIN LANE_D[32]
@@ -1006,7 +1006,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1190.150 1261.080 1190.410 ;
+        RECT 1283.080 1212.830 1284.080 1213.090 ;
     END
   END LANE_D[32]
   PIN LANE_D[31]
@@ -1015,7 +1015,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1189.310 1261.080 1189.570 ;
+        RECT 1283.080 1211.990 1284.080 1212.250 ;
     END
   END LANE_D[31]
   PIN LANE_D[30]
@@ -1024,7 +1024,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1188.470 1261.080 1188.730 ;
+        RECT 1283.080 1211.150 1284.080 1211.410 ;
     END
   END LANE_D[30]
   PIN LANE_D[29]
@@ -1033,7 +1033,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1187.630 1261.080 1187.890 ;
+        RECT 1283.080 1210.310 1284.080 1210.570 ;
     END
   END LANE_D[29]
   PIN LANE_D[28]
@@ -1042,7 +1042,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1186.790 1261.080 1187.050 ;
+        RECT 1283.080 1209.470 1284.080 1209.730 ;
     END
   END LANE_D[28]
   PIN LANE_D[27]
@@ -1051,7 +1051,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1185.950 1261.080 1186.210 ;
+        RECT 1283.080 1208.630 1284.080 1208.890 ;
     END
   END LANE_D[27]
   PIN LANE_D[26]
@@ -1060,7 +1060,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1185.110 1261.080 1185.370 ;
+        RECT 1283.080 1207.790 1284.080 1208.050 ;
     END
   END LANE_D[26]
   PIN LANE_D[25]
@@ -1069,7 +1069,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1184.270 1261.080 1184.530 ;
+        RECT 1283.080 1206.950 1284.080 1207.210 ;
     END
   END LANE_D[25]
   PIN LANE_D[24]
@@ -1078,7 +1078,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1183.430 1261.080 1183.690 ;
+        RECT 1283.080 1206.110 1284.080 1206.370 ;
     END
   END LANE_D[24]
   PIN LANE_D[23]
@@ -1087,7 +1087,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1182.590 1261.080 1182.850 ;
+        RECT 1283.080 1205.270 1284.080 1205.530 ;
     END
   END LANE_D[23]
   PIN LANE_D[22]
@@ -1096,7 +1096,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1181.750 1261.080 1182.010 ;
+        RECT 1283.080 1204.430 1284.080 1204.690 ;
     END
   END LANE_D[22]
   PIN LANE_D[21]
@@ -1105,7 +1105,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1180.910 1261.080 1181.170 ;
+        RECT 1283.080 1203.590 1284.080 1203.850 ;
     END
   END LANE_D[21]
   PIN LANE_D[20]
@@ -1114,7 +1114,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1180.070 1261.080 1180.330 ;
+        RECT 1283.080 1202.750 1284.080 1203.010 ;
     END
   END LANE_D[20]
   PIN LANE_D[19]
@@ -1123,7 +1123,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1179.230 1261.080 1179.490 ;
+        RECT 1283.080 1201.910 1284.080 1202.170 ;
     END
   END LANE_D[19]
   PIN LANE_D[18]
@@ -1132,7 +1132,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1178.390 1261.080 1178.650 ;
+        RECT 1283.080 1201.070 1284.080 1201.330 ;
     END
   END LANE_D[18]
   PIN LANE_D[17]
@@ -1141,7 +1141,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1177.550 1261.080 1177.810 ;
+        RECT 1283.080 1200.230 1284.080 1200.490 ;
     END
   END LANE_D[17]
   PIN LANE_D[16]
@@ -1150,7 +1150,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1176.710 1261.080 1176.970 ;
+        RECT 1283.080 1199.390 1284.080 1199.650 ;
     END
   END LANE_D[16]
   PIN LANE_D[15]
@@ -1159,7 +1159,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1175.870 1261.080 1176.130 ;
+        RECT 1283.080 1198.550 1284.080 1198.810 ;
     END
   END LANE_D[15]
   PIN LANE_D[14]
@@ -1168,7 +1168,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1175.030 1261.080 1175.290 ;
+        RECT 1283.080 1197.710 1284.080 1197.970 ;
     END
   END LANE_D[14]
   PIN LANE_D[13]
@@ -1177,7 +1177,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1174.190 1261.080 1174.450 ;
+        RECT 1283.080 1196.870 1284.080 1197.130 ;
     END
   END LANE_D[13]
   PIN LANE_D[12]
@@ -1186,7 +1186,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1173.350 1261.080 1173.610 ;
+        RECT 1283.080 1196.030 1284.080 1196.290 ;
     END
   END LANE_D[12]
   PIN LANE_D[11]
@@ -1195,7 +1195,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1172.510 1261.080 1172.770 ;
+        RECT 1283.080 1195.190 1284.080 1195.450 ;
     END
   END LANE_D[11]
   PIN LANE_D[10]
@@ -1204,7 +1204,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1171.670 1261.080 1171.930 ;
+        RECT 1283.080 1194.350 1284.080 1194.610 ;
     END
   END LANE_D[10]
   PIN LANE_D[9]
@@ -1213,7 +1213,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1170.830 1261.080 1171.090 ;
+        RECT 1283.080 1193.510 1284.080 1193.770 ;
     END
   END LANE_D[9]
   PIN LANE_D[8]
@@ -1222,7 +1222,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1169.990 1261.080 1170.250 ;
+        RECT 1283.080 1192.670 1284.080 1192.930 ;
     END
   END LANE_D[8]
   PIN LANE_D[7]
@@ -1231,7 +1231,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1169.150 1261.080 1169.410 ;
+        RECT 1283.080 1191.830 1284.080 1192.090 ;
     END
   END LANE_D[7]
   PIN LANE_D[6]
@@ -1240,7 +1240,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1168.310 1261.080 1168.570 ;
+        RECT 1283.080 1190.990 1284.080 1191.250 ;
     END
   END LANE_D[6]
   PIN LANE_D[5]
@@ -1249,7 +1249,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1167.470 1261.080 1167.730 ;
+        RECT 1283.080 1190.150 1284.080 1190.410 ;
     END
   END LANE_D[5]
   PIN LANE_D[4]
@@ -1258,7 +1258,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1166.630 1261.080 1166.890 ;
+        RECT 1283.080 1189.310 1284.080 1189.570 ;
     END
   END LANE_D[4]
   PIN LANE_D[3]
@@ -1267,7 +1267,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1165.790 1261.080 1166.050 ;
+        RECT 1283.080 1188.470 1284.080 1188.730 ;
     END
   END LANE_D[3]
   PIN LANE_D[2]
@@ -1276,7 +1276,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1164.950 1261.080 1165.210 ;
+        RECT 1283.080 1187.630 1284.080 1187.890 ;
     END
   END LANE_D[2]
   PIN LANE_D[1]
@@ -1285,7 +1285,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1164.110 1261.080 1164.370 ;
+        RECT 1283.080 1186.790 1284.080 1187.050 ;
     END
   END LANE_D[1]
   PIN LANE_D[0]
@@ -1294,7 +1294,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1163.270 1261.080 1163.530 ;
+        RECT 1283.080 1185.950 1284.080 1186.210 ;
     END
   END LANE_D[0]
   PIN LANE_EIDLE[3]
@@ -1303,7 +1303,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1162.430 1261.080 1162.690 ;
+        RECT 1283.080 1185.110 1284.080 1185.370 ;
     END
   END LANE_EIDLE[3]
   PIN LANE_EIDLE[2]
@@ -1312,7 +1312,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1161.590 1261.080 1161.850 ;
+        RECT 1283.080 1184.270 1284.080 1184.530 ;
     END
   END LANE_EIDLE[2]
   PIN LANE_EIDLE[1]
@@ -1321,7 +1321,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1160.750 1261.080 1161.010 ;
+        RECT 1283.080 1183.430 1284.080 1183.690 ;
     END
   END LANE_EIDLE[1]
   PIN LANE_EIDLE[0]
@@ -1330,7 +1330,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1159.910 1261.080 1160.170 ;
+        RECT 1283.080 1182.590 1284.080 1182.850 ;
     END
   END LANE_EIDLE[0]
   PIN TX_LOCK
@@ -1339,7 +1339,7 @@ MACRO edpb_phy
     ANTENNADIFFAREA 0.6 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 1260.080 1159.070 1261.080 1159.330 ;
+        RECT 1283.080 1181.750 1284.080 1182.010 ;
     END
   END TX_LOCK
   PIN HDMI_D2_N
@@ -1347,7 +1347,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 0.000 367.955 3.000 377.955 ;
+        RECT 0.000 370.830 3.000 380.830 ;
     END
   END HDMI_D2_N
   PIN HDMI_D2_P
@@ -1355,7 +1355,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 0.000 452.540 3.000 462.540 ;
+        RECT 0.000 457.330 3.000 467.330 ;
     END
   END HDMI_D2_P
   PIN HDMI_D1_N
@@ -1363,7 +1363,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 0.000 621.705 3.000 631.705 ;
+        RECT 0.000 630.330 3.000 640.330 ;
     END
   END HDMI_D1_N
   PIN HDMI_D1_P
@@ -1371,7 +1371,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 0.000 706.290 3.000 716.290 ;
+        RECT 0.000 716.830 3.000 726.830 ;
     END
   END HDMI_D1_P
   PIN HDMI_D0_N
@@ -1379,7 +1379,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 0.000 875.455 3.000 885.455 ;
+        RECT 0.000 889.830 3.000 899.830 ;
     END
   END HDMI_D0_N
   PIN HDMI_D0_P
@@ -1387,7 +1387,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 0.000 960.040 3.000 970.040 ;
+        RECT 0.000 976.330 3.000 986.330 ;
     END
   END HDMI_D0_P
   PIN HDMI_CLK_N
@@ -1395,7 +1395,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 0.000 1129.205 3.000 1139.205 ;
+        RECT 0.000 1149.330 3.000 1159.330 ;
     END
   END HDMI_CLK_N
   PIN HDMI_CLK_P
@@ -1404,7 +1404,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal5 ;
     PORT
       LAYER Metal5 ;
-        RECT 0.000 1213.790 3.000 1223.790 ;
+        RECT 0.000 1235.830 3.000 1245.830 ;
     END
   END HDMI_CLK_P
   PIN EDP_L3_N
@@ -1412,7 +1412,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 367.955 0.000 377.955 3.000 ;
+        RECT 370.830 0.000 380.830 3.000 ;
     END
   END EDP_L3_N
   PIN EDP_L3_P
@@ -1420,7 +1420,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 452.540 0.000 462.540 3.000 ;
+        RECT 457.330 0.000 467.330 3.000 ;
     END
   END EDP_L3_P
   PIN EDP_L2_N
@@ -1428,7 +1428,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 537.120 0.000 547.120 3.000 ;
+        RECT 543.830 0.000 553.830 3.000 ;
     END
   END EDP_L2_N
   PIN EDP_L2_P
@@ -1436,7 +1436,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 621.705 0.000 631.705 3.000 ;
+        RECT 630.330 0.000 640.330 3.000 ;
     END
   END EDP_L2_P
   PIN EDP_L1_N
@@ -1444,7 +1444,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 790.870 0.000 800.870 3.000 ;
+        RECT 803.330 0.000 813.330 3.000 ;
     END
   END EDP_L1_N
   PIN EDP_L1_P
@@ -1452,7 +1452,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 875.455 0.000 885.455 3.000 ;
+        RECT 889.830 0.000 899.830 3.000 ;
     END
   END EDP_L1_P
   PIN EDP_L0_N
@@ -1460,7 +1460,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 960.040 0.000 970.040 3.000 ;
+        RECT 976.330 0.000 986.330 3.000 ;
     END
   END EDP_L0_N
   PIN EDP_L0_P
@@ -1468,7 +1468,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 1044.620 0.000 1054.620 3.000 ;
+        RECT 1062.830 0.000 1072.830 3.000 ;
     END
   END EDP_L0_P
   PIN REXT
@@ -1476,7 +1476,7 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT 1129.205 0.000 1139.205 3.000 ;
+        RECT 1149.330 0.000 1159.330 3.000 ;
     END
   END REXT
   PIN REFCLK
@@ -1485,7 +1485,7 @@ MACRO edpb_phy
     ANTENNAGATEAREA 0.2 LAYER Metal5 ;
     PORT
       LAYER Metal5 ;
-        RECT 1213.790 0.000 1223.790 3.000 ;
+        RECT 1235.830 0.000 1245.830 3.000 ;
     END
   END REFCLK
   PIN VDD
@@ -1493,36 +1493,36 @@ MACRO edpb_phy
     USE SIGNAL ;
     PORT
       LAYER TopMetal2 ;
-        RECT 246.080 1256.080 1246.080 1261.080 ;
+        RECT 246.080 1279.080 1269.080 1284.080 ;
       LAYER TopMetal1 ;
-        RECT 1256.080 246.080 1261.080 1246.080 ;
+        RECT 1279.080 246.080 1284.080 1269.080 ;
     END
   END VDD
   OBS
     LAYER Metal1 ;
-      RECT 0 0 1261.080 1261.080 ;
+      RECT 0 0 1284.080 1284.080 ;
     LAYER Metal4 ;
-      RECT 0 0 1261.080 1261.080 ;
+      RECT 0 0 1284.080 1284.080 ;
     LAYER TopMetal1 ;
-      RECT 0 0 1246.080 1246.080 ;
-      RECT 0 1246.080 246.080 1261.080 ;
-      RECT 1246.080 0 1261.080 246.080 ;
-      RECT 1246.080 1246.080 1261.080 1261.080 ;
+      RECT 0 0 1269.080 1269.080 ;
+      RECT 0 1269.080 246.080 1284.080 ;
+      RECT 1269.080 0 1284.080 246.080 ;
+      RECT 1269.080 1269.080 1284.080 1284.080 ;
     LAYER TopMetal2 ;
-      RECT 0 0 1246.080 1246.080 ;
-      RECT 0 1246.080 246.080 1261.080 ;
-      RECT 1246.080 0 1261.080 246.080 ;
-      RECT 1246.080 1246.080 1261.080 1261.080 ;
+      RECT 0 0 1269.080 1269.080 ;
+      RECT 0 1269.080 246.080 1284.080 ;
+      RECT 1269.080 0 1284.080 246.080 ;
+      RECT 1269.080 1269.080 1284.080 1284.080 ;
     LAYER Metal2 ;
-      RECT 0 0 1261.080 1259.080 ;
-      RECT 0 1259.080 1171.160 1261.080 ;
-      RECT 1231.720 1259.080 1261.080 1261.080 ;
+      RECT 0 0 1284.080 1282.080 ;
+      RECT 0 1282.080 1194.200 1284.080 ;
+      RECT 1254.760 1282.080 1284.080 1284.080 ;
     LAYER Metal3 ;
-      RECT 0 0 1259.080 1261.080 ;
-      RECT 1259.080 0 1261.080 1158.200 ;
-      RECT 1259.080 1231.600 1261.080 1261.080 ;
+      RECT 0 0 1282.080 1284.080 ;
+      RECT 1282.080 0 1284.080 1180.880 ;
+      RECT 1282.080 1254.280 1284.080 1284.080 ;
     LAYER Metal5 ;
-      RECT 6.000 6.000 1261.080 1261.080 ;
+      RECT 6.000 6.000 1284.080 1284.080 ;
   END
 END edpb_phy
 

@@ -58,7 +58,7 @@ library (edpb_phy_slow_1p08V_125C) {
   }
 
   cell (edpb_phy) {
-    area : 1590322.8;
+    area : 1648861.4;
     dont_touch : true;
     dont_use : true;
     interface_timing : true;
