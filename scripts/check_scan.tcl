@@ -282,18 +282,12 @@ proc is_scan_only {iterm} {
 }
 
 proc routed_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  return [$wire getLength]
+  return [net_hpwl $net]
 }
 
+# Wire length is measured as HPWL on routed databases too: dbWire getLength
+# returns a pointer in Tcl, not a number.
 set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
 
 foreach latch [instances_of sg13g2_dllrq_1] {
   foreach pin {GATE_N RESET_B} { lappend stitch_nets [[$latch findITerm $pin] getNet] }
