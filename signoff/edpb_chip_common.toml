@@ -39,14 +39,14 @@ lib = { slow = "views/edpb_phy_slow.lib", typical = "views/edpb_phy_typ.lib", fa
 model = ["tb/edpb_phy_model.sv"]
 
 # In shift and capture the scan port registers sit behind the muxed link and
-# TMDS trees, about 1.2 ns later than the TAP's registers behind their own
-# short TCK tree. The TAP's registers, with the scan-mode register and the
-# TDO flop beside it, are listed apart, as the design review's finding 11
-# allows, since balancing the trees in test mode would add the muxed trees'
-# delay to every TAP path in every mode.
+# TMDS trees, about 1.2 ns later than the registers on TCK's own short tree:
+# the TAP's, the scan-mode and BIST start registers and the TDO flop. These
+# are listed apart, as the design review's finding 11 allows, since
+# balancing the trees in test mode would add the muxed trees' delay to every
+# TAP path in every mode.
 [[timing.offset]]
-name = ["u_core.u_jtag_tap.*", "u_core.test_mode_register*", "tdo_core*"]
-reason = "the TAP's port registers, its scan-mode register and the TDO flop have their own TCK tree, 1.2 ns shorter than the muxed scan trees in shift and capture"
+name = ["u_core.u_jtag_tap.*", "u_core.test_mode_register*", "u_core.bist_start_toggle*", "tdo_core*"]
+reason = "the TAP's port registers, its scan-mode and BIST start registers and the TDO flop have their own TCK tree, 1.2 ns shorter than the muxed scan trees in shift and capture"
 
 # one SDC set for each mode
 [[mode]]
