@@ -149,6 +149,10 @@ $(FLOW_BUILD)/cts.png: $(FLOW_BUILD)/5_cts.odb flow/stage_image.tcl
 $(FLOW_BUILD)/route.png: $(FLOW_BUILD)/7_route.odb flow/stage_image.tcl
 	$(call run_stage,IMAGE_DB=7_route.odb IMAGE_NAME=route xvfb-run -a $(RUN_OPENROAD) flow/stage_image.tcl,$(FLOW_BUILD)/route_image.log)
 
+# the README's picture of the finished die
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/stage_image.tcl
+	$(call run_stage,IMAGE_DB=final.odb IMAGE_NAME=final IMAGE_WIDTH=640 xvfb-run -a $(RUN_OPENROAD) flow/stage_image.tcl,$(FLOW_BUILD)/final_image.log)
+
 # Link clock insertion delay of a stage at each corner, one session each:
 # make clock-report REPORT_DB=5_cts.odb
 REPORT_DB ?= 6_grt.odb
