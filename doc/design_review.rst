@@ -75,21 +75,29 @@ R4      Source loss during self-refresh had two          medium   Source loss in
 What has been run
 -----------------
 
-All bench runs pass on the RTL at commit 8504631 and after
-(``signoff run --only design,bench``), so the bench rows of findings 2 to 8,
-12, R1, R2 and R4 are shown on the RTL. The assertion of finding 4 sits in
-every SRAM wrapper and was active in those runs. The runs have not yet been
-repeated on the synthesized or the routed netlist (gate-level simulation).
+All bench runs pass on the RTL at commit ac40b4c, the RTL freeze, so the
+bench rows of findings 2 to 8, 12, R1, R2 and R4 are shown on the RTL. The
+same runs pass on the synthesized and on the routed netlist of run
+second_route (sign-off's gatesim, 22 of 22 items). The assertion of finding 4
+sits in every SRAM wrapper and was active in the RTL runs; the netlists carry
+no assertions.
 
-On the routed layout of commit e2f27b4 (runs/first_route.rst), sign-off
-timing in shift mode passes setup and hold at every scan flop at the slow,
-typical and fast corners with scan enable free against TCK, which is R3's
-check. The port register skew of finding 11 passes in every mode and corner.
-TDO misses its output budget in every mode, as finding 1 expected: -4.13,
--1.65 and -0.42 ns at the slow, typical and fast corners. The grid item,
-which joins the SRAMs' Metal4 supply pins, passes, and the floorplan check of
-finding 9 runs in CI and passes.
+On the routed layout of run second_route (runs/second_route.rst):
 
-Finding 3's scan shift simulation passes on the stitched netlist before the
-clock tree (``make scan-sim``), not yet on the routed one. Finding 10's
-BIST-mode IR run has not been run.
+- Finding 1: TDO misses its output budget in every mode, by 4.375, 1.791 and
+  0.516 ns at the slow, typical and fast corners. From the routed path, a
+  launch flop clocked straight from the TCK pad with no buffer would still
+  miss by about 3.0 ns at slow, and no pad of the kit is faster into 10 pF.
+- Finding 3: the scan shift simulation passes on the routed netlist
+  (``make scan-sim-routed``), and the bench run registers passes.
+- Finding 9: the floorplan check runs in CI and passes at the 2716 um die;
+  the grid and macros items of sign-off pass on the routed layout.
+- Finding 10: power and IR drop with BIST on all seven macros gave 61.6 mW
+  and a drop of 1.50% (``make signoff-bist``), an estimate within the 1.6%
+  of the workload.
+- Finding 11: the TAP's registers and the other registers on TCK's own tree
+  are listed as a timing offset in shift and capture, where they sat 1.21 to
+  1.23 ns from the mean of the scan port registers against a 1.2 ns window.
+  With that offset, port skew passes in every mode and corner.
+- R3: setup and hold pass at every scan flop in shift at all three corners
+  (hold +0.067 ns at fast), with scan enable free against TCK.

@@ -20,16 +20,17 @@ switches onto the pad. Scan enable is the scan_en pad gated by the test mode
 ===== ========== ============ ====== ================ =======
 Chain Scan in    Scan out     Length Clock trees      Lockups
 ===== ========== ============ ====== ================ =======
-0     spi_sclk   spi_miso     749    TMDS             0
-1     spi_cs_n   hdmi_hpd     749    link, TMDS       1
-2     spi_mosi   panel_vdd_en 749    TMDS, lane       1
-3     edp_hpd    panel_bl_en  749    link             0
-4     hdmi_5v    sr_active    749    link             0
-5     sr_inhibit link_ready   750    lane             0
+0     spi_sclk   spi_miso     925    link             0
+1     spi_cs_n   hdmi_hpd     925    link, TMDS       1
+2     spi_mosi   panel_vdd_en 925    link             0
+3     edp_hpd    panel_bl_en  925    link             0
+4     hdmi_5v    sr_active    925    lane, TMDS       1
+5     sr_inhibit link_ready   926    lane             0
 ===== ========== ============ ====== ================ =======
 
-The figures are those of the current placement, with 4,495 flops in chains.
-Lengths differ by at most one, and the check allows 2%.
+The figures are those of run second_route (runs/second_route.rst), with
+5,551 flops in chains. Lengths differ by at most one, and the check allows
+2%.
 
 The 98 TCK flops stay out: the TAP with its instruction and data registers,
 the test-mode bit and the BIST start toggle (held by the TAP), and tdo, which
@@ -234,21 +235,25 @@ clock tree can take its neighbour's new value. The build takes about 75 s
 and the run under a second. ``make scan-sim-routed`` runs the shift
 simulation above on the routed database in the same way.
 
-Current figures, on the first routed database:
+Figures on the routed database of run second_route (runs/second_route.rst):
 
 =================================== ======================================
 Figure                              Value
 =================================== ======================================
-hold buffers                        465 (sg13g2_dlygate4sd3_1), 7,593 um2,
-                                    1.46% of 520,012 um2
-link clock insertion                2.179 ns slow, 1.463 ns typical,
-                                    1.050 ns fast
-L utilization at the floorplan      51.92%
+hold buffers                        850 (sg13g2_dlygate4sd3_1), 13,880 um2,
+                                    2.23% of 623,061 um2
+link clock insertion                2.227 ns slow, 1.454 ns typical,
+                                    1.029 ns fast
+L utilization at the floorplan      54.52% on that run's 2670 um die
+                                    (fails), 52.03% at the 2716 um die
 pads                                64 sites: PHY 24, VDD 6, VSS 6, I/O
                                     supply 8, signal 20, 12 shared
+chains on the routed database       925 to 926 flops, two lockups,
+                                    stitching 4.81% of signal HPWL
 BIST length, bench                  5,266 to 5,310 link cycles in the
                                     five runs
 BIST length, routed netlist         5,310 link cycles, all macros pass
+scan shift, routed netlist          six chains shift
 reset simulation                    no output X or Z in 4,336 samples
 =================================== ======================================
 

@@ -244,4 +244,5 @@ Known weaknesses
   (a temporary change of the bench, not a committed run) saw the panel timing generator cut one blanking line to
   17 cycles in every frame, because each input frame start moves it back. The committed workload runs use the
   exact period, so no run shows it yet; the checks of the line structure would reject it.
-- The runs have not been repeated on the synthesized or the routed netlist (gate-level simulation).
+- Every run passes on the synthesized and the routed netlist of run second_route (sign-off's gatesim, from three
+  random starts and from all ones), but without delays: the netlist runs show function, not timing.

@@ -15,7 +15,18 @@ trial_placement     f23c827  global route   -0.50     n/a      n/a       0     n
 first_mutants       78cf586  RTL checks     n/a       n/a      n/a       n/a   n/a            n/a
 first_route         e2f27b4  routed, GDS    -1.33     -7.59    -0.032    0     0              550,320
 first_route ECO     e2f27b4  ECO routed     -3.46     -75.6    +0.076    n/a   0              n/a (rejected)
+second_route 1      5b45f24  global route   -3.75     n/a      n/a       0     n/a            n/a (stopped)
+second_route 2      5b45f24+ global route   met       n/a      n/a       0     n/a            n/a (stopped)
+second_route 3      85d57b2  routed         -2.04     -29.1    -0.163    0     0              608,010 (superseded)
+second_route        cef23cf  routed, GDS    -0.519    -4.22    +0.062    0     0              660,830
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
+The second_route rows 1 to 3 are the one-stage versions of the SRAM input
+register; their WNS is the flow's own figure at global route or, for row 3,
+on the nominal extraction. Row 2 ran with a placement script between
+5b45f24 and 8929e33 that moved only the SRAM input drivers and was not
+committed on its own. The DRC column gives the router's count; the DRC
+deck's result is in the records.
+
 Records: lines_study.rst, trial_placement.rst, first_mutants.rst,
-first_route.rst (which also holds the ECO round).
+first_route.rst (which also holds the ECO round), second_route.rst.

@@ -8,70 +8,87 @@ a programmed number of frames, it lets the panel refresh itself and stops the
 lanes. One flat chip, `edpb_chip`: a pad ring, the PHY in the south-west
 corner, seven 512x64 SRAMs, a JTAG TAP with memory BIST and full scan.
 
-![placed die](runs/place.png)
+![routed die](runs/final.png)
 
-The picture is the globally placed die (`make place`). The PHY is the empty
-quadrant at the lower left; the SRAMs line the arms of the L.
+The picture is the routed die of run second_route (`make build/flow/final.png`),
+with the power grid hidden. The PHY is the empty quadrant at the lower left;
+the SRAMs line the arms of the L.
 
-**Status: not signed off.** The chip has been taken from RTL through scan
-stitching, clock trees and routing to a filled GDS with seal ring, and the
-sign-off has been run on it piece by piece. It fails at link-clock setup on
-the south SRAM stack, TDO, slew at SRAM inputs, the PHY view's missing supply
-pins and one LVS item. What is closed and what is open is listed
-below.
+**Status: not signed off.** The chip has been taken from the frozen RTL
+(commit ac40b4c) through scan, clock trees, routing and a timing repair stage
+to a filled GDS with seal ring, and every group of the sign-off has been run
+on it. It still misses link-clock setup by 0.519 ns on the BIST compare of
+the south SRAMs, TDO's output budget (as the design review expects), slew
+and capacitance on long SRAM-channel wires, clock-pin slew at one pin by
+0.23 ps, and the density rules over the PHY's empty black box. Each miss is
+listed in signoff/pending.
 
 ## Targets and results
 
-Each figure names its run. Runs at commit e2f27b4 are recorded in
-runs/first_route.rst, the bench and RTL checks in runs/first_mutants.rst,
-the floorplan in runs/trial_placement.rst.
+The routed figures come from run second_route (runs/second_route.rst): RTL
+of commit ac40b4c, flow of commit cef23cf on a 2670 um die, sign-off
+configuration of commit d947692. The die was then enlarged to 2716 um (commit
+26a2b77) to bring the L back to 52% at the floorplan; that floorplan has been
+run through placement (`make ci`), not routed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | -1.33 ns on 19 endpoints at sign-off (+0.11 ns at global route) | first_route |
-| Hold, slow and fast | 50 ps uncertainty | -0.032 ns at one endpoint at fast | first_route |
-| Link clock insertion | at most 2.7 ns | 2.18 / 1.46 / 1.05 ns slow / typical / fast | first_route |
-| Starting utilization of the L | 52% | 51.79% on a 2670 um die | trial_placement |
-| Cells | about 32,000 planned, 64,000 ceiling | 24,602 after synthesis, 30,563 routed (no fill) | trial_placement, first_route |
+| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | -0.519 ns on 10 endpoints, the BIST compare of the south SRAMs; every other link path met | second_route |
+| Hold, slow and fast | 50 ps uncertainty | +0.095 / +0.074 / +0.062 ns slow / typical / fast, every mode | second_route |
+| Link clock insertion | at most 2.7 ns | 2.227 / 1.454 / 1.029 ns slow / typical / fast (`make check-insertion`) | second_route |
+| Starting utilization of the L | 52% | 54.52% on the routed 2670 um die; 52.03% at 2716 um | second_route; `make ci` |
+| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis, 35,588 routed (no fill) | second_route |
 | SRAMs | seven | seven (LINES = 4) | lines_study |
 | Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both | bench runs workload4, workload2 |
-| BIST | under 8,000 link cycles | about 5,200 | bench run bist |
-| Coverage | 90% of lines and branches | passes | `make ci` at commit e9fc744 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | `make ci` at commit e9fc744 |
-| Scan chains | six within 2%, lockups, stitching under 5% | 749 to 750 flops, two lockups, 3.1% of signal HPWL added (7.3% summed pin to pin) | `make ci-dft` at commit bf4c11c |
-| Routing | no violation, Metal1 to Metal5 | 0 router violations, 0 antennas, 2.04 m | first_route |
-| TDO | 16 ns output delay into 10 pF | -4.13 / -1.65 / -0.42 ns slow / typical / fast | first_route |
-| Hold buffers | under 8% of cell area | not measured yet | |
-| Static IR drop | 1.6% per rail at the workload | not run | |
-| DRC, LVS | clean | LVS fails on one item (devices, inside the PHY quadrant, cause not found); DRC not finished | first_route |
+| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist | `make check-bist-cycles`, `make bist-sim` |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | sign-off coverage, commit 304e42b |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, commit 304e42b |
+| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 4.81% of signal HPWL on the routed database | second_route (`make check-scan`) |
+| Scan shift and BIST on the routed netlist | pass | six chains shift; seven macros pass | second_route (`make scan-sim-routed`, `make bist-sim`) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations, 0 antennas, 2.33 m of wire | second_route |
+| TDO | 16 ns output delay into 10 pF | -4.375 / -1.791 / -0.516 ns slow / typical / fast | second_route |
+| Hold buffers | under 8% of cell area | 2.23% (850 buffers, 13,880 um2) | second_route (`make check-hold-buffers`) |
+| Static IR drop | 1.6% per rail at the workload | 1.42% (17.1 mV) at 57.6 mW on four lanes at 1080p60 | second_route |
+| IR drop in BIST (estimate) | straps sized for BIST | 1.50% (18.0 mV) at 61.6 mW | second_route (`make signoff-bist`) |
+| Slew, capacitance | Liberty's and the SDC's limits | 92 pins over slew and 27 over capacitance at slow | second_route |
+| Equivalence, RTL match, structure, crossings | pass | pass | second_route |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | second_route |
+| LVS | clean | 26 of 26 items pass | second_route |
+| DRC | clean, with density | density fails over the PHY's empty quadrant (Activ 34.70%, Metal1 to Metal5 28.0 to 33.6% of the die, against 35%) | second_route |
 
 ## Closed and open
 
 Closed:
-- Interface specification, design plan, floorplan, design review table,
-  integration notes, test plan, scan description (doc/).
-- Every RTL unit, with unit testbenches under tests/unit.
+- Interface specification, design plan with the RTL freeze, floorplan,
+  design review table, integration notes, verification and test plans
+  (doc/).
+- Every RTL unit, with unit testbenches under tests/unit; the RTL is frozen
+  at commit ac40b4c.
 - The top-level testbench with its reference model, PHY model, panel model
-  and a fault-injecting SRAM model; all runs pass on the RTL, and coverage is
-  above 90% of lines and branches.
+  and a fault-injecting SRAM model; all runs pass on the RTL and on the
+  synthesized and routed netlists.
 - Constraints for the five modes; early sign-off passes in all of them.
-- The flow from synthesis through placement, scan stitching, clock trees,
-  routing, GDS and hand-off views, with the view, floorplan and scan checks
-  and the scan shift simulation.
+- The flow from synthesis through scan, clock trees, routing, timing repair,
+  GDS with seal ring and metal, Activ and poly fill, and the hand-off views.
+- The project's own checks of the targets that sign-off does not measure,
+  each shown failing on a bad input (`make check-targets`, `make
+  check-targets-bad`, doc/test.rst).
 
-Open, each listed in signoff/pending where sign-off or CI reports it:
-- The mutant check catches 25 of 30 mutants against a bar of 26; the five
-  survivors are explained in doc/verification.rst.
-- Link-clock setup into the south SRAM stack after routing, and slew at the
-  SRAM inputs there: an ECO round, and a register per macro on the line
-  buffer's write port.
-- TDO misses its budget, as the design review expected.
-- The PHY abstract needs supply pins; its clock pins load the board's buffer
-  beyond its limit.
-- LVS of the regenerated GDS, DRC with density, IR drop, power, gate-level
-  simulation, equivalence, the scan and BIST simulations on the routed
-  netlist.
-- RTL is not frozen yet.
+Open, each listed in signoff/pending:
+- Link-clock setup on the BIST compare of the south SRAMs (-0.519 ns). A
+  register on the mismatch in the collar, one cycle more of compare latency,
+  is the fix, and needs an RTL change after the freeze.
+- TDO misses its budget, as the design review expected: even a launch flop
+  on the TCK pad with no buffer would miss by about 3.0 ns at slow.
+- Slew and capacitance on long wires into and out of the SRAM channels, and
+  one clock pin 0.23 ps over its slew limit. The repair stage sizes only, so
+  as not to add buffers that see no wire.
+- Density over the PHY quadrant, which is an empty black box until the PHY's
+  own layout is merged.
+- The 2716 um floorplan has been placed but not routed or signed off.
+- runs/signoff.csv, sign-off's record of figures, was written by
+  `signoff run --record` on run second_route (2670 um die) and must be
+  recorded again for the 2716 um die.
 
 ## Running it
 
@@ -79,6 +96,7 @@ The test command is `make ci`. It runs, from a clean checkout:
 
 - `signoff run signoff/edpb_chip.toml --only lock,design,bench,coverage,mutants`
 - the unit testbenches (`make unit`)
+- the four-state reset simulation of the RTL and its bad case (`make ci-reset`)
 - synthesis through global placement with the view and floorplan checks,
   each also shown failing on a bad input (`make ci-flow`)
 - scan stitching with the chain check and the shift simulation, each also
@@ -86,9 +104,11 @@ The test command is `make ci`. It runs, from a clean checkout:
 - `signoff run --early` on the placed database (`make ci-early`)
 
 It takes about 25 minutes. `make signoff` builds the whole chip to the GDS
-and runs the whole sign-off, which takes hours; `make handoff` writes the
-hand-off views into build/handoff. `make place`, `make image` and the stage targets
-in flow/flow.mk build the parts on their own.
+with the hand-off views, runs the whole sign-off, the BIST-mode power run
+and the project's own checks, which takes hours (the DRC deck alone took 75
+minutes on this die). `make handoff` writes the hand-off views into
+build/handoff. `make place`, `make image` and the stage targets in
+flow/flow.mk and flow/backend.mk build the parts on their own.
 
 Tools, all installed on the build machine: the `signoff` command (the
 project's sign-off, required; only its SIGNOFF PASS counts as signed off),
