@@ -82,10 +82,11 @@ second_route (sign-off's gatesim, 22 of 22 items). The assertion of finding 4
 sits in every SRAM wrapper and was active in the RTL runs; the netlists carry
 no assertions.
 
-On the routed layout of run second_route (runs/second_route.rst):
+On the routed layouts of run second_route (runs/second_route.rst), at
+2716 um unless 2670 um is named:
 
-- Finding 1: TDO misses its output budget in every mode, by 4.375, 1.791 and
-  0.516 ns at the slow, typical and fast corners. From the routed path, a
+- Finding 1: TDO misses its output budget in every mode, by 4.322, 1.782 and
+  0.519 ns at the slow, typical and fast corners. From the routed path, a
   launch flop clocked straight from the TCK pad with no buffer would still
   miss by about 3.0 ns at slow, and no pad of the kit is faster into 10 pF.
 - Finding 3: the scan shift simulation passes on the routed netlist
@@ -93,11 +94,11 @@ On the routed layout of run second_route (runs/second_route.rst):
 - Finding 9: the floorplan check runs in CI and passes at the 2716 um die;
   the grid and macros items of sign-off pass on the routed layout.
 - Finding 10: power and IR drop with BIST on all seven macros gave 61.6 mW
-  and a drop of 1.50% (``make signoff-bist``), an estimate within the 1.6%
-  of the workload.
+  and a drop of 1.50% at 2670 um (``make signoff-bist``), an estimate within
+  the 1.6% of the workload.
 - Finding 11: the TAP's registers and the other registers on TCK's own tree
   are listed as a timing offset in shift and capture, where they sat 1.21 to
   1.23 ns from the mean of the scan port registers against a 1.2 ns window.
   With that offset, port skew passes in every mode and corner.
 - R3: setup and hold pass at every scan flop in shift at all three corners
-  (hold +0.067 ns at fast), with scan enable free against TCK.
+  with scan enable free against TCK.

@@ -28,9 +28,9 @@ Chain Scan in    Scan out     Length Clock trees      Lockups
 5     sr_inhibit link_ready   926    lane             0
 ===== ========== ============ ====== ================ =======
 
-The figures are those of run second_route (runs/second_route.rst), with
-5,551 flops in chains. Lengths differ by at most one, and the check allows
-2%.
+The figures are those of run second_route (runs/second_route.rst), the same
+on both dies, with 5,551 flops in chains. Lengths differ by at most one, and
+the check allows 2%.
 
 The 98 TCK flops stay out: the TAP with its instruction and data registers,
 the test-mode bit and the BIST start toggle (held by the TAP), and tdo, which
@@ -235,21 +235,21 @@ clock tree can take its neighbour's new value. The build takes about 75 s
 and the run under a second. ``make scan-sim-routed`` runs the shift
 simulation above on the routed database in the same way.
 
-Figures on the routed database of run second_route (runs/second_route.rst):
+Figures on the routed database of run second_route at 2716 um
+(runs/second_route.rst):
 
 =================================== ======================================
 Figure                              Value
 =================================== ======================================
-hold buffers                        850 (sg13g2_dlygate4sd3_1), 13,880 um2,
-                                    2.23% of 623,061 um2
-link clock insertion                2.227 ns slow, 1.454 ns typical,
-                                    1.029 ns fast
-L utilization at the floorplan      54.52% on that run's 2670 um die
-                                    (fails), 52.03% at the 2716 um die
+hold buffers                        830 (sg13g2_dlygate4sd3_1), 13,554 um2,
+                                    2.18% of 622,067 um2
+link clock insertion                2.314 ns slow, 1.547 ns typical,
+                                    1.107 ns fast
+L utilization at the floorplan      52.03%
 pads                                64 sites: PHY 24, VDD 6, VSS 6, I/O
                                     supply 8, signal 20, 12 shared
 chains on the routed database       925 to 926 flops, two lockups,
-                                    stitching 4.81% of signal HPWL
+                                    stitching 4.61% of signal HPWL
 BIST length, bench                  5,266 to 5,310 link cycles in the
                                     five runs
 BIST length, routed netlist         5,310 link cycles, all macros pass

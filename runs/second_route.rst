@@ -5,7 +5,10 @@ This pass takes the chip from the RTL freeze to a routed, filled GDS and
 runs the whole sign-off on it, group by group. It starts from the misses of
 the first route (runs/first_route.rst): link-clock setup into the south SRAM
 stack, the PHY abstract's missing supply pins, the PHY port nets without
-wire, and the LVS devices item. Every run used 8 threads in OpenROAD.
+wire, and the LVS devices item. Every run used 8 threads in OpenROAD. The
+frozen RTL was built twice: on the 2670 um die of the first route, which the
+sections below describe up to the DRC, and again on a 2716 um die, which
+restores the starting utilization (section At 2716 um).
 
 Write path into the south stack
 -------------------------------
@@ -228,10 +231,47 @@ clocked straight from the TCK pad with no buffer would still arrive at about
 built, since even their bound misses. Only a change of launch edge or budget
 closes it.
 
+At 2716 um
+----------
+
+The two input stages brought the synthesized area to 471,993 um2, and the L
+of the 2670 um die started at 54.52%, over the 52% +-1 that the floorplan
+check allows. At 2716 um it starts at 52.03%. The whole flow ran again at
+commit 26a2b77 and went through the same stages without a change of script.
+
+======================================= =============== ===============
+Figure                                  2670 um         2716 um
+======================================= =============== ===============
+L utilization at the floorplan          54.52%          52.03%
+link_clk setup at global route (flow)   +0.060          +0.090
+hold at global route (flow)             -0.177          +0.035
+cells routed (no fill)                  35,588          35,554
+cell area (um2)                         660,830         659,836
+link_clk setup, sign-off, slow (ns)     -0.519, 10      -0.540, 10
+hold, sign-off, fast (ns)               +0.062          +0.057
+tdo, sign-off, slow (ns)                -4.375          -4.322
+slew / capacitance misses, slow         92 / 27         72 / 35
+clock-pin slew at typical (ps)          150.23, 1 pin   206.45, 14 pins
+link clock insertion, slow (ns)         2.227           2.314
+hold buffers (share of cell area)       2.23%           2.18%
+stitching (share of signal HPWL)        4.81%           4.61%
+power, workload4 (mW)                   57.6            57.6
+static IR drop                          1.42%           1.51%
+LVS                                     26 of 26        26 of 26
+DRC                                     density only    not run
+======================================= =============== ===============
+
+On the 2716 um build, sign-off's timing group is open (only pending rows
+fail), layout, power and IR pass, and every own check passes, the
+utilization included. The clock-pin slew now misses at 14 clock pins of the
+TAP's shift register, at 206 ps; its cause was not analysed. The DRC deck,
+gatesim, the logic group and the BIST-mode power run were not repeated on
+this build.
+
 What is open
 ------------
 
-* The BIST compare setup miss (-0.519 ns). A register on each collar's
+* The BIST compare setup miss (-0.540 ns at 2716 um). A register on each collar's
   mismatch, with one more cycle of compare latency, takes the reduction out
   of the path. It is an RTL change after the freeze, asked for by the slack
   item above.
@@ -239,8 +279,6 @@ What is open
   only; buffering there needs a repair on routed parasitics that also sees
   the new wires, or shorter wires from placement.
 * Density over the PHY quadrant (see the DRC row).
-* The 2716 um floorplan through routing and sign-off.
-* The record of figures, runs/signoff.csv, was written by sign-off itself
-  (--record) from the placement, timing, power and layout groups of this
-  run, on the 2670 um die. The 2716 um die moves the areas by more than the
-  record's 2%, so it must be recorded again after that run.
+* DRC on the 2716 um GDS, and the clock-pin slew at the TAP's shift register.
+* The record of figures, runs/signoff.csv, is written by sign-off itself
+  (--record) from the timing and layout groups of the 2716 um build.

@@ -10,51 +10,55 @@ corner, seven 512x64 SRAMs, a JTAG TAP with memory BIST and full scan.
 
 ![routed die](runs/final.png)
 
-The picture is the routed die of run second_route (`make build/flow/final.png`),
-with the power grid hidden. The PHY is the empty quadrant at the lower left;
-the SRAMs line the arms of the L.
+The picture is the routed die at 2716 um (`make build/flow/final.png`), with
+the power grid hidden. The PHY is the empty quadrant at the lower left; the
+SRAMs line the arms of the L.
 
 **Status: not signed off.** The chip has been taken from the frozen RTL
 (commit ac40b4c) through scan, clock trees, routing and a timing repair stage
 to a filled GDS with seal ring, and every group of the sign-off has been run
-on it. It still misses link-clock setup by 0.519 ns on the BIST compare of
+on it. It still misses link-clock setup by 0.54 ns on the BIST compare of
 the south SRAMs, TDO's output budget (as the design review expects), slew
-and capacitance on long SRAM-channel wires, clock-pin slew at one pin by
-0.23 ps, and the density rules over the PHY's empty black box. Each miss is
-listed in signoff/pending.
+and capacitance on long SRAM-channel wires, clock-pin slew, and the density
+rules over the PHY's empty black box. Each miss is listed in
+signoff/pending.
 
 ## Targets and results
 
-The routed figures come from run second_route (runs/second_route.rst): RTL
-of commit ac40b4c, flow of commit cef23cf on a 2670 um die, sign-off
-configuration of commit d947692. The die was then enlarged to 2716 um (commit
-26a2b77) to bring the L back to 52% at the floorplan; that floorplan has been
-run through placement (`make ci`), not routed.
+All figures come from run second_route (runs/second_route.rst), with the RTL
+of commit ac40b4c, in two builds. The first used a 2670 um die (flow of
+commit cef23cf); every sign-off group ran on it, and it gives the DRC, LVS,
+logic, gate-level and BIST-mode figures. The die was then enlarged to
+2716 um (commit 26a2b77) to bring the L back to 52% at the floorplan, and the
+whole flow was run again at commit 26a2b77. That build gives the timing,
+layout, power and own-check figures below; its GDS was not put through the
+DRC deck, which takes 75 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | -0.519 ns on 10 endpoints, the BIST compare of the south SRAMs; every other link path met | second_route |
-| Hold, slow and fast | 50 ps uncertainty | +0.095 / +0.074 / +0.062 ns slow / typical / fast, every mode | second_route |
-| Link clock insertion | at most 2.7 ns | 2.227 / 1.454 / 1.029 ns slow / typical / fast (`make check-insertion`) | second_route |
-| Starting utilization of the L | 52% | 54.52% on the routed 2670 um die; 52.03% at 2716 um | second_route; `make ci` |
-| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis, 35,588 routed (no fill) | second_route |
+| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | -0.540 ns on 10 endpoints, the BIST compare of the south SRAMs; every other link path met | 2716 um |
+| Hold, slow and fast | 50 ps uncertainty | +0.146 / +0.086 / +0.057 ns slow / typical / fast | 2716 um |
+| Link clock insertion | at most 2.7 ns | 2.314 / 1.547 / 1.107 ns slow / typical / fast (`make check-insertion`) | 2716 um |
+| Starting utilization of the L | 52% | 52.03% (54.52% on the 2670 um die) | 2716 um |
+| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis, 35,554 routed (no fill) | 2716 um |
 | SRAMs | seven | seven (LINES = 4) | lines_study |
 | Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both | bench runs workload4, workload2 |
-| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist | `make check-bist-cycles`, `make bist-sim` |
+| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist | 2716 um (`make check-bist-cycles`, `make bist-sim`) |
 | Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | sign-off coverage, commit 304e42b |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, commit 304e42b |
-| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 4.81% of signal HPWL on the routed database | second_route (`make check-scan`) |
-| Scan shift and BIST on the routed netlist | pass | six chains shift; seven macros pass | second_route (`make scan-sim-routed`, `make bist-sim`) |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations, 0 antennas, 2.33 m of wire | second_route |
-| TDO | 16 ns output delay into 10 pF | -4.375 / -1.791 / -0.516 ns slow / typical / fast | second_route |
-| Hold buffers | under 8% of cell area | 2.23% (850 buffers, 13,880 um2) | second_route (`make check-hold-buffers`) |
-| Static IR drop | 1.6% per rail at the workload | 1.42% (17.1 mV) at 57.6 mW on four lanes at 1080p60 | second_route |
-| IR drop in BIST (estimate) | straps sized for BIST | 1.50% (18.0 mV) at 61.6 mW | second_route (`make signoff-bist`) |
-| Slew, capacitance | Liberty's and the SDC's limits | 92 pins over slew and 27 over capacitance at slow | second_route |
-| Equivalence, RTL match, structure, crossings | pass | pass | second_route |
-| Gate-level simulation | every bench run on both netlists | 22 of 22 | second_route |
-| LVS | clean | 26 of 26 items pass | second_route |
-| DRC | clean, with density | density fails over the PHY's empty quadrant (Activ 34.70%, Metal1 to Metal5 28.0 to 33.6% of the die, against 35%) | second_route |
+| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 4.61% of signal HPWL on the routed database | 2716 um (`make check-scan`) |
+| Scan shift and BIST on the routed netlist | pass | six chains shift; seven macros pass | 2716 um (`make scan-sim-routed`, `make bist-sim`) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations, 0 antennas, 2.33 m of wire | 2716 um |
+| TDO | 16 ns output delay into 10 pF | -4.322 / -1.782 / -0.519 ns slow / typical / fast | 2716 um |
+| Hold buffers | under 8% of cell area | 2.18% (830 buffers, 13,554 um2) | 2716 um (`make check-hold-buffers`) |
+| Static IR drop | 1.6% per rail at the workload | 1.51% (18.1 mV) at 57.6 mW on four lanes at 1080p60 | 2716 um |
+| IR drop in BIST (estimate) | straps sized for BIST | 1.50% (18.0 mV) at 61.6 mW | 2670 um (`make signoff-bist`) |
+| Slew, capacitance | Liberty's and the SDC's limits | 72 pins over slew and 35 over capacitance at slow | 2716 um |
+| Clock-pin slew | 150 ps at typical | 206 ps at 14 clock pins of the TAP's shift register | 2716 um |
+| Equivalence, RTL match, structure, crossings | pass | pass | 2670 um |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | 2670 um |
+| LVS | clean | 26 of 26 items pass | 2716 um |
+| DRC | clean, with density | density fails over the PHY's empty quadrant (Activ 34.70%, Metal1 to Metal5 28.0 to 33.6% of the die, against 35%); every other rule passes | 2670 um |
 
 ## Closed and open
 
@@ -75,20 +79,20 @@ Closed:
   check-targets-bad`, doc/test.rst).
 
 Open, each listed in signoff/pending:
-- Link-clock setup on the BIST compare of the south SRAMs (-0.519 ns). A
+- Link-clock setup on the BIST compare of the south SRAMs (-0.540 ns). A
   register on the mismatch in the collar, one cycle more of compare latency,
   is the fix, and needs an RTL change after the freeze.
 - TDO misses its budget, as the design review expected: even a launch flop
   on the TCK pad with no buffer would miss by about 3.0 ns at slow.
 - Slew and capacitance on long wires into and out of the SRAM channels, and
-  one clock pin 0.23 ps over its slew limit. The repair stage sizes only, so
-  as not to add buffers that see no wire.
+  clock-pin slew at the TAP's shift register (206 ps). The repair stage sizes
+  only, so as not to add buffers that see no wire.
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged.
-- The 2716 um floorplan has been placed but not routed or signed off.
-- runs/signoff.csv, sign-off's record of figures, was written by
-  `signoff run --record` on run second_route (2670 um die) and must be
-  recorded again for the 2716 um die.
+- The DRC deck has not been run on the 2716 um GDS.
+- runs/signoff.csv, sign-off's record of figures, is written by `signoff
+  run --record` (from the timing and layout groups of the 2716 um build) and
+  committed as it came.
 
 ## Running it
 
@@ -103,7 +107,7 @@ The test command is `make ci`. It runs, from a clean checkout:
   shown failing on a broken chain (`make ci-dft`)
 - `signoff run --early` on the placed database (`make ci-early`)
 
-It takes about 25 minutes. `make signoff` builds the whole chip to the GDS
+It takes about 30 minutes. `make signoff` builds the whole chip to the GDS
 with the hand-off views, runs the whole sign-off, the BIST-mode power run
 and the project's own checks, which takes hours (the DRC deck alone took 75
 minutes on this die). `make handoff` writes the hand-off views into
