@@ -27,12 +27,12 @@ signoff/pending.
 
 All figures come from run second_route (runs/second_route.rst), with the RTL
 of commit ac40b4c, in two builds. The first used a 2670 um die (flow of
-commit cef23cf); every sign-off group ran on it, and it gives the DRC, LVS,
+commit cef23cf); every sign-off group ran on it, and it gives the DRC,
 logic, gate-level and BIST-mode figures. The die was then enlarged to
-2716 um (commit 26a2b77) to bring the L back to 52% at the floorplan, and the
-whole flow was run again at commit 26a2b77. That build gives the timing,
-layout, power and own-check figures below; its GDS was not put through the
-DRC deck, which takes 75 minutes.
+2716 um to bring the L back to 52% at the floorplan, and the whole flow was
+run again at commit 26a2b77. That build gives the timing, layout, power,
+LVS and own-check figures below; its GDS was not put through the DRC deck,
+which takes 75 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -90,9 +90,10 @@ Open, each listed in signoff/pending:
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged.
 - The DRC deck has not been run on the 2716 um GDS.
-- runs/signoff.csv, sign-off's record of figures, is written by `signoff
-  run --record` (from the timing and layout groups of the 2716 um build) and
-  committed as it came.
+
+runs/signoff.csv is sign-off's record of figures, written by `signoff run
+--record` from the timing and layout groups of the 2716 um build and
+committed as it came.
 
 ## Running it
 
