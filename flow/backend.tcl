@@ -9,11 +9,18 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 250
+set cts_leaf_reach 50
 set link_insertion_limit 2.7
 
 # timing repair
 set setup_margin 0.4
 set hold_margin 0.05
+
+# Margins of the slew and capacitance repair on global-route parasitics, in
+# percent. Global route read 3.43 ns of slew on a net where the extraction of
+# the routed database read 4.70 ns.
+set route_slew_margin 25
+set route_cap_margin 25
 
 # global route
 # Metal2 carries most pin access, so it is held back hardest.

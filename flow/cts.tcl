@@ -18,6 +18,47 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
 report_cts
 
+# Leaf buffers far from their sinks
+# The tree builder can leave a leaf buffer on the far side of an SRAM from the
+# registers that it drives, since it keeps buffers off the macro. The wire
+# then goes round the macro, where placement estimates see a straight line
+# (206 ps of clock slew at the TAP's shift register after routing). A leaf
+# buffer more than cts_leaf_reach outside its sinks' box goes to their
+# centroid, and the legalizer finds its site.
+set block [ord::get_db_block]
+set relocated 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} { continue }
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+  set points {}
+  set leaf 1
+  foreach load [[$output getNet] getITerms] {
+    if {$load eq $output} { continue }
+    if {[string match clkbuf_* [[$load getInst] getName]]} { set leaf 0 }
+    lassign [$load getAvgXY] found x y
+    if {$found} { lappend points [list $x $y] }
+  }
+  if {!$leaf || [llength $points] == 0} { continue }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  lassign [$output getAvgXY] found x y
+  set reach [dbu $cts_leaf_reach]
+  if {$x >= [tcl::mathfunc::min {*}$xs] - $reach && $x <= [tcl::mathfunc::max {*}$xs] + $reach &&
+      $y >= [tcl::mathfunc::min {*}$ys] - $reach && $y <= [tcl::mathfunc::max {*}$ys] + $reach} {
+    continue
+  }
+  set centre_x [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}$xs] / double([llength $xs])}]]}]
+  set centre_y [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}$ys] / double([llength $ys])}]]}]
+  puts "leaf buffer [$inst getName] moved from ([microns $x], [microns $y]) to ([microns $centre_x], [microns $centre_y])"
+  $inst setLocation $centre_x $centre_y
+  incr relocated
+}
+puts "leaf buffers moved: $relocated"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -121,7 +121,8 @@ global_route -start_incremental
 # wire. The first round buffered long SRAM nets that way and made setup 2 ns
 # worse once routed. Setup is therefore repaired only by sizing and pin
 # swaps, which keep the nets, and slew and capacitance are left to the
-# stages before. Hold buffers sit beside their load with next to no wire, so
+# stages before. A repair_design here fared no better: its 18 buffers left
+# the same misses once routed and took setup to -1.56 ns. Hold buffers sit beside their load with next to no wire, so
 # hold repair may insert them.
 set start [clock seconds]
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose

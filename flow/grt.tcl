@@ -66,8 +66,29 @@ report_wns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 
-# Timing repair on the routed parasitics. Slew and capacitance were repaired
-# at placement: repair_design on global-route parasitics took 20 minutes here.
+# Slew and capacitance again, on the global routes. Nets that cross the
+# macro rows go round the SRAMs, up to three times their placement length,
+# which the repair at placement can't see: the BIST compare of the south
+# macros and their BIST pins missed by up to 2.2 ns of slew after routing.
+# The PHY's pad nets, from a port straight to the PHY, are left alone: the
+# repair can't build their trees from the global routes (RSZ-0074).
+set pad_nets {}
+foreach iterm [$phy getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { lappend pad_nets [get_nets [$net getName]] }
+}
+set_dont_touch $pad_nets
+set start [clock seconds]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
+puts "repair_design: [expr {[clock seconds] - $start}] s"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+unset_dont_touch $pad_nets
+
+# timing repair on the global routes
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
