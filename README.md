@@ -17,48 +17,49 @@ SRAMs line the arms of the L.
 **Status: not signed off.** The chip has been taken from the frozen RTL
 (commit ac40b4c) through scan, clock trees, routing and a timing repair stage
 to a filled GDS with seal ring, and every group of the sign-off has been run
-on it. It still misses link-clock setup by 0.54 ns on the BIST compare of
-the south SRAMs, TDO's output budget (as the design review expects), slew
-and capacitance on long SRAM-channel wires, clock-pin slew, and the density
-rules over the PHY's empty black box. Each miss is listed in
-signoff/pending.
+on it. After run third_route it still misses link-clock setup by 0.029 ns at
+five SRAM input registers, TDO's output budget (as the design review
+expects), slew and capacitance on 19 and 27 wires round the SRAMs, the
+clock-pin slew at one pin (164.59 ps), and the density rules over the PHY's
+empty black box. Each miss is listed in signoff/pending.
 
 ## Targets and results
 
-All figures come from run second_route (runs/second_route.rst), with the RTL
-of commit ac40b4c, in two builds. The first used a 2670 um die (flow of
-commit cef23cf); every sign-off group ran on it, and it gives the DRC,
-logic, gate-level and BIST-mode figures. The die was then enlarged to
-2716 um to bring the L back to 52% at the floorplan, and the whole flow was
-run again at commit 26a2b77. That build gives the timing, layout, power,
-LVS and own-check figures below; its GDS was not put through the DRC deck,
-which takes 75 minutes.
+Figures come from three builds of the RTL of commit ac40b4c. Run
+third_route (runs/third_route.rst) reran the 2716 um build from the clock
+tree on, with the flow of commit e45166c, and gives the timing, electrical,
+clock and hold-buffer figures; only sign-off's timing and layout groups ran
+on it. Run second_route (runs/second_route.rst) gives the rest: its 2716 um
+build (flow of commit 26a2b77) the layout, power, LVS and own-check figures,
+and its 2670 um build (flow of commit cef23cf) the DRC, logic, gate-level
+and BIST-mode figures. The DRC deck, which takes 75 minutes, has not run on
+a 2716 um GDS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | -0.540 ns on 10 endpoints, the BIST compare of the south SRAMs; every other link path met | 2716 um |
-| Hold, slow and fast | 50 ps uncertainty | +0.146 / +0.086 / +0.057 ns slow / typical / fast | 2716 um |
-| Link clock insertion | at most 2.7 ns | 2.314 / 1.547 / 1.107 ns slow / typical / fast (`make check-insertion`) | 2716 um |
-| Starting utilization of the L | 52% | 52.03% (54.52% on the 2670 um die) | 2716 um |
-| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis, 35,554 routed (no fill) | 2716 um |
+| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | -0.029 ns on 5 endpoints, the first input register stage of u_line_ram[3] to [5]; the BIST compare miss of second_route (-0.540 ns) is gone | third_route |
+| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; +0.052 ns at fast in func | third_route |
+| Link clock insertion | at most 2.7 ns | 2.248 / 1.547 / 1.107 ns slow / typical / fast (`make check-insertion`) | third_route |
+| Starting utilization of the L | 52% | 52.03% (54.52% on the 2670 um die) | second_route 2716 um |
+| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis, 35,554 routed (no fill) | second_route 2716 um |
 | SRAMs | seven | seven (LINES = 4) | lines_study |
 | Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both | bench runs workload4, workload2 |
-| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist | 2716 um (`make check-bist-cycles`, `make bist-sim`) |
+| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist | second_route 2716 um (`make check-bist-cycles`, `make bist-sim`) |
 | Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | sign-off coverage, commit 304e42b |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, commit 304e42b |
-| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 4.61% of signal HPWL on the routed database | 2716 um (`make check-scan`) |
-| Scan shift and BIST on the routed netlist | pass | six chains shift; seven macros pass | 2716 um (`make scan-sim-routed`, `make bist-sim`) |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations, 0 antennas, 2.33 m of wire | 2716 um |
-| TDO | 16 ns output delay into 10 pF | -4.322 / -1.782 / -0.519 ns slow / typical / fast | 2716 um |
-| Hold buffers | under 8% of cell area | 2.18% (830 buffers, 13,554 um2) | 2716 um (`make check-hold-buffers`) |
-| Static IR drop | 1.6% per rail at the workload | 1.51% (18.1 mV) at 57.6 mW on four lanes at 1080p60 | 2716 um |
-| IR drop in BIST (estimate) | straps sized for BIST | 1.50% (18.0 mV) at 61.6 mW | 2670 um (`make signoff-bist`) |
-| Slew, capacitance | Liberty's and the SDC's limits | 72 pins over slew and 35 over capacitance at slow | 2716 um |
-| Clock-pin slew | 150 ps at typical | 206 ps at 14 clock pins of the TAP's shift register | 2716 um |
-| Equivalence, RTL match, structure, crossings | pass | pass | 2670 um |
-| Gate-level simulation | every bench run on both netlists | 22 of 22 | 2670 um |
-| LVS | clean | 26 of 26 items pass | 2716 um |
-| DRC | clean, with density | density fails over the PHY's empty quadrant (Activ 34.70%, Metal1 to Metal5 28.0 to 33.6% of the die, against 35%); every other rule passes | 2670 um |
+| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 4.61% of signal HPWL on the routed database | second_route 2716 um (`make check-scan`) |
+| Scan shift and BIST on the routed netlist | pass | six chains shift; seven macros pass | second_route 2716 um (`make scan-sim-routed`, `make bist-sim`) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations, 0 antennas, 2.33 m of wire | second_route 2716 um |
+| TDO | 16 ns output delay into 10 pF | -4.438 / -1.850 / -0.570 ns slow / typical / fast | third_route |
+| Hold buffers | under 8% of cell area | 2.14% (818 buffers, 13,358 um2) | third_route (`make check-hold-buffers`) |
+| Static IR drop | 1.6% per rail at the workload | 1.51% (18.1 mV) at 57.6 mW on four lanes at 1080p60 | second_route 2716 um |
+| IR drop in BIST (estimate) | straps sized for BIST | 1.50% (18.0 mV) at 61.6 mW | second_route 2670 um (`make signoff-bist`) |
+| Slew, capacitance | Liberty's and the SDC's limits | 19 pins over slew and 27 over capacitance at slow (72 and 35 in second_route) | third_route |
+| Clock-pin slew | 150 ps at typical | 164.59 ps at one pin, u_line_ram[1].pin_data[63] (206 ps at 14 TAP pins in second_route) | third_route |
+| Equivalence, RTL match, structure, crossings | pass | pass | second_route 2670 um |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | second_route 2670 um |
+| LVS | clean | 26 of 26 items pass | second_route 2716 um |
+| DRC | clean, with density | density fails over the PHY's empty quadrant (Activ 34.70%, Metal1 to Metal5 28.0 to 33.6% of the die, against 35%); every other rule passes | second_route 2670 um |
 
 ## Closed and open
 
@@ -79,21 +80,21 @@ Closed:
   check-targets-bad`, doc/test.rst).
 
 Open, each listed in signoff/pending:
-- Link-clock setup on the BIST compare of the south SRAMs (-0.540 ns). A
-  register on the mismatch in the collar, one cycle more of compare latency,
-  is the fix, and needs an RTL change after the freeze.
+- Link-clock setup at the first input register stage of the south SRAMs
+  (-0.029 ns on five endpoints). The repair stage sizes only.
 - TDO misses its budget, as the design review expected: even a launch flop
   on the TCK pad with no buffer would miss by about 3.0 ns at slow.
-- Slew and capacitance on long wires into and out of the SRAM channels, and
-  clock-pin slew at the TAP's shift register (206 ps). The repair stage sizes
-  only, so as not to add buffers that see no wire.
+- Slew and capacitance on 19 and 27 wires that the router took further round
+  the SRAMs than global route did, and clock-pin slew at one register of
+  u_line_ram[1] (164.59 ps).
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged.
-- The DRC deck has not been run on the 2716 um GDS.
+- The DRC deck, LVS, power, the logic group and gate-level simulation have
+  not been run on the third_route build, and the DRC deck on no 2716 um GDS.
 
 runs/signoff.csv is sign-off's record of figures, written by `signoff run
---record` from the timing and layout groups of the 2716 um build and
-committed as it came.
+--record` from the timing and layout groups of run second_route's 2716 um
+build and committed as it came.
 
 ## Running it
 
