@@ -72,7 +72,7 @@ include them, and sign-off does not judge them (they face the board's
 Sign-off's timing and layout groups ran on the result (signoff run --only
 timing,layout --record). Placement, macros, grid, routing and antennas pass,
 and so do corners, parasitics, sdc, constrained and exceptions. Hold passes
-in every mode and corner. What fails:
+in every mode and corner (worst +0.050 ns). What fails:
 
 .. code-block:: text
 

@@ -38,7 +38,7 @@ a 2716 um GDS.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | -0.029 ns on 5 endpoints, the first input register stage of u_line_ram[3] to [5]; the BIST compare miss of second_route (-0.540 ns) is gone | third_route |
-| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; +0.052 ns at fast in func | third_route |
+| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.050 ns | third_route |
 | Link clock insertion | at most 2.7 ns | 2.248 / 1.547 / 1.107 ns slow / typical / fast (`make check-insertion`) | third_route |
 | Starting utilization of the L | 52% | 52.03% (54.52% on the 2670 um die) | second_route 2716 um |
 | Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis, 35,554 routed (no fill) | second_route 2716 um |
@@ -93,8 +93,8 @@ Open, each listed in signoff/pending:
   not been run on the third_route build, and the DRC deck on no 2716 um GDS.
 
 runs/signoff.csv is sign-off's record of figures, written by `signoff run
---record` from the timing and layout groups of run second_route's 2716 um
-build and committed as it came.
+--record` from the timing and layout groups of run third_route and
+committed as it came.
 
 ## Running it
 
