@@ -20,7 +20,7 @@ second_route 2      5b45f24+ global route   met       n/a      n/a       0     n
 second_route 3      85d57b2  routed         -2.04     -29.1    -0.163    0     0              608,010 (superseded)
 second_route        cef23cf  routed, GDS    -0.519    -4.22    +0.062    0     0              660,830 (2670 um die)
 second_route 2716   26a2b77  routed, GDS    -0.540    -4.58    +0.057    0     0              659,836
-third_route         e45166c  routed, GDS    -0.029    -0.076   +0.050    0     0              n/a
+third_route         e45166c  routed, GDS    -0.029    -0.076   +0.050    0     0              661,182
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
 The second_route rows 1 to 3 are the one-stage versions of the SRAM input
