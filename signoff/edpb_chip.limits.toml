@@ -93,3 +93,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_min_pixels_per_tmds_cycle"
 min = 2.0
+
+# outline from RTL freeze: the 2716 um square die on which the L starts at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7376656
