@@ -192,6 +192,7 @@ set corners {
   typ  {typ_1p20V_25C   1.20  25 0.35 0.45 2.6 0.04 0.7}
   fast {fast_1p32V_m40C 1.32 -40 0.25 0.30 0.0 0.03 0.5}
 }
+set tmds_data_held 0.0
 set setup_time 2.9
 set hold_time 0.0
 set loads {0.005 0.02 0.05 0.1 0.2 0.5 1.0}
@@ -214,16 +215,30 @@ proc transition_tables {indent base slope} {
   return $text
 }
 
-proc output_arc {related type delay base slope {sense ""}} {
+proc output_arc {related type delay base slope {sense ""} {mode ""}} {
   set indent "      "
   set text "    timing () \{\n"
   append text "${indent}related_pin : \"$related\";\n"
   append text "${indent}timing_type : $type;\n"
   if {$sense ne ""} { append text "${indent}timing_sense : $sense;\n" }
+  if {$mode ne ""} { append text "${indent}mode (tmds_data, $mode);\n" }
   append text "$indent[scalar cell_rise $delay]\n"
   append text "$indent[scalar cell_fall $delay]\n"
   append text [transition_tables $indent $base $slope]
   append text "    \}\n"
+  return $text
+}
+
+# TMDS_D and RX_LOCK get one arc for the latest change (valid) and one for
+# the earliest (held), so that setup and hold each read their own figure.
+# OpenSTA times two timing groups with the same pins, type and condition by
+# the first one's tables, so each arc names its own value of the cell mode
+# tmds_data. No mode is ever selected, so both arcs stay active.
+proc tmds_data_arcs {valid held base slope} {
+  set text ""
+  foreach {mode delay} [list valid $valid held $held] {
+    append text [output_arc TMDS_CLK rising_edge $delay $base $slope "" $mode]
+  }
   return $text
 }
 
@@ -249,7 +264,11 @@ foreach {view corner} $corners {
   puts $lib "   TMDS_D and RX_LOCK are timed from the output pin TMDS_CLK. OpenSTA accepts"
   puts $lib "   both with warnings 1212 and 1214 (timing group from output port), and"
   puts $lib "   holds the checks at the LINK_CLK pin itself, after the REFCLK to LINK_CLK"
-  puts $lib "   delay, so the 2.9 ns setup needs no correction. */"
+  puts $lib "   delay, so the 2.9 ns setup needs no correction."
+  puts $lib ""
+  puts $lib "   TMDS_D and RX_LOCK have two arcs each, told apart by the mode tmds_data,"
+  puts $lib "   which is never selected: valid, the latest change, for max paths, and"
+  puts $lib "   held, the earliest, for min paths. */"
   puts $lib ""
   puts $lib "library (edpb_phy_$name) \{"
   puts $lib "  delay_model : table_lookup;"
@@ -300,6 +319,11 @@ foreach {view corner} $corners {
   puts $lib "    dont_touch : true;"
   puts $lib "    dont_use : true;"
   puts $lib "    interface_timing : true;"
+  puts $lib "    mode_definition (tmds_data) \{"
+  foreach value {valid held} {
+    puts $lib "      mode_value ($value) \{ \}"
+  }
+  puts $lib "    \}"
   puts $lib ""
 
   # pad side
@@ -330,13 +354,13 @@ foreach {view corner} $corners {
   puts $lib "      bus_type : bus_60;"
   puts $lib "      direction : output;"
   puts $lib "      max_capacitance : 0.3;"
-  puts -nonewline $lib [output_arc TMDS_CLK rising_edge $tmds_data_delay \
+  puts -nonewline $lib [tmds_data_arcs $tmds_data_delay $tmds_data_held \
     $transition_base $transition_slope]
   puts $lib "    \}"
   puts $lib "    pin (RX_LOCK) \{"
   puts $lib "      direction : output;"
   puts $lib "      max_capacitance : 0.3;"
-  puts -nonewline $lib [output_arc TMDS_CLK rising_edge $tmds_data_delay \
+  puts -nonewline $lib [tmds_data_arcs $tmds_data_delay $tmds_data_held \
     $transition_base $transition_slope]
   puts $lib "    \}"
   puts $lib ""

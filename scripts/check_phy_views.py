@@ -305,8 +305,9 @@ def check(arguments):
             if corner == "slow" and not same(max(values[:2]), TMDS_VALID_NS):
                 failures.append(f"slow: {pin} valid {show(max(values[:2]))} ns after TMDS_CLK, "
                                 f"expected {TMDS_VALID_NS}")
-            if corner == "fast" and not same(min(values[2:]), TMDS_HELD_NS):
-                failures.append(f"fast: {pin} held {show(min(values[2:]))} ns after TMDS_CLK, "
+            # Hold reads the earliest change at every corner, which only the held arc gives.
+            if not same(min(values[2:]), TMDS_HELD_NS):
+                failures.append(f"{corner}: {pin} held {show(min(values[2:]))} ns after TMDS_CLK, "
                                 f"expected {TMDS_HELD_NS}")
 
         for pin in [name for name in ports if name.startswith(("LANE_D[", "LANE_EIDLE["))]:

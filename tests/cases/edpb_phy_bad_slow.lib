@@ -1,5 +1,7 @@
 /* Broken copy of the slow PHY view for the view check's own test: LANE_D
-   setup 2.75 ns in place of 2.9, and no TX_LOCK pin. The check must reject it. */
+   setup 2.75 ns in place of 2.9, no TX_LOCK pin, and TMDS_D's held arc in
+   the mode value valid, like its valid arc, so that OpenSTA times both with
+   the valid arc's 4.2 ns. The check must reject it. */
 
 library (edpb_phy_slow_1p08V_125C) {
   delay_model : table_lookup;
@@ -62,6 +64,10 @@ library (edpb_phy_slow_1p08V_125C) {
     dont_touch : true;
     dont_use : true;
     interface_timing : true;
+    mode_definition (tmds_data) {
+      mode_value (valid) { }
+      mode_value (held) { }
+    }
 
     pin (REFCLK) {
       direction : input;
@@ -163,8 +169,24 @@ library (edpb_phy_slow_1p08V_125C) {
     timing () {
       related_pin : "TMDS_CLK";
       timing_type : rising_edge;
+      mode (tmds_data, valid);
       cell_rise (scalar) { values ("4.2"); }
       cell_fall (scalar) { values ("4.2"); }
+      rise_transition (load) {
+        index_1 ("0.005, 0.02, 0.05, 0.1, 0.2, 0.5, 1.0");
+        values ("0.0545, 0.0680, 0.0950, 0.1400, 0.2300, 0.5000, 0.9500");
+      }
+      fall_transition (load) {
+        index_1 ("0.005, 0.02, 0.05, 0.1, 0.2, 0.5, 1.0");
+        values ("0.0545, 0.0680, 0.0950, 0.1400, 0.2300, 0.5000, 0.9500");
+      }
+    }
+    timing () {
+      related_pin : "TMDS_CLK";
+      timing_type : rising_edge;
+      mode (tmds_data, valid);
+      cell_rise (scalar) { values ("0.0"); }
+      cell_fall (scalar) { values ("0.0"); }
       rise_transition (load) {
         index_1 ("0.005, 0.02, 0.05, 0.1, 0.2, 0.5, 1.0");
         values ("0.0545, 0.0680, 0.0950, 0.1400, 0.2300, 0.5000, 0.9500");
@@ -181,8 +203,24 @@ library (edpb_phy_slow_1p08V_125C) {
     timing () {
       related_pin : "TMDS_CLK";
       timing_type : rising_edge;
+      mode (tmds_data, valid);
       cell_rise (scalar) { values ("4.2"); }
       cell_fall (scalar) { values ("4.2"); }
+      rise_transition (load) {
+        index_1 ("0.005, 0.02, 0.05, 0.1, 0.2, 0.5, 1.0");
+        values ("0.0545, 0.0680, 0.0950, 0.1400, 0.2300, 0.5000, 0.9500");
+      }
+      fall_transition (load) {
+        index_1 ("0.005, 0.02, 0.05, 0.1, 0.2, 0.5, 1.0");
+        values ("0.0545, 0.0680, 0.0950, 0.1400, 0.2300, 0.5000, 0.9500");
+      }
+    }
+    timing () {
+      related_pin : "TMDS_CLK";
+      timing_type : rising_edge;
+      mode (tmds_data, held);
+      cell_rise (scalar) { values ("0.0"); }
+      cell_fall (scalar) { values ("0.0"); }
       rise_transition (load) {
         index_1 ("0.005, 0.02, 0.05, 0.1, 0.2, 0.5, 1.0");
         values ("0.0545, 0.0680, 0.0950, 0.1400, 0.2300, 0.5000, 0.9500");
