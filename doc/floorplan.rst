@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The die is a square of 2670 um. The PHY, a hard macro that brings its own 24
+The die is a square of 2716 um. The PHY, a hard macro that brings its own 24
 pads, holds the south-west quadrant, and our logic and the seven SRAMs fill
 the L-shaped core that is left. The logic gathers around the inner corner of
 the L, where the PHY's pins are, and the SRAMs line the arms, each with its
@@ -21,41 +21,56 @@ From the die edge inward there are the seal ring (70 um), the bond pads
 core, and puts the core edge on the grid of both the site width (0.48 um)
 and the row height (3.78 um).
 
-With C the core side and k the PHY's keep-out margin (20 um), the notch that
-the PHY and its margin cut from the core is C/2 + k on a side, so the L's
-area is C^2 - (C/2 + k)^2 = 0.75 C^2 - k C - k^2. The floorplan stage
-computes the die side that brings the L closest to 52%, in steps of 10 um,
-and reports it beside the die side in the settings. For example, at 2670 um:
+With D the die side, m the core margin (362.88 um) and k the PHY's keep-out
+margin (20 um), the core runs from m to about D - m on each axis. The notch
+that the PHY and its margin cut from it reaches from the core's corner to k
+past the die's centre, so it is D/2 + k - m on a side, and the L's area is
+the core's area less the notch. The floorplan stage puts the core's far
+edges on the site and row grid, so the core is not quite square. It reports
+the L for the die side in the settings, and beside it the die side that
+brings the L closest to 52% in steps of 10 um.
 
-====================================== =================
+The die grew from 2670 um to 2716 um when the two input register stages of
+the line macros brought the synthesized area to 471,993 um2, which put the
+L of the 2670 um die at 54.52%. The search in steps of 10 um gives 2720 um,
+where the same formula gives 51.84%. At 2716 um the L lands closer, at
+52.03%, and sign-off's limits now hold the die area to at most that
+square (7,376,656 um2). The figures of the floorplan report of the 2716 um build
+(run second_route, commit 26a2b77), whose floorplan run third_route kept:
+
+====================================== =========================================
 Item                                   Value
-====================================== =================
-standard-cell area after synthesis     395,565 um2
+====================================== =========================================
+die side                               2716 um (2720 um from the search)
+standard-cell area after synthesis     471,993 um2 (28,869 cells)
 SRAM area, 7 x 784.48 x 191.34 um      1,050,717 um2
-core box                               (362.88, 362.88) to (2306.88, 2305.80) um
-notch, PHY and margin                  992.12 x 992.12 um
-L area                                 2,792,734 um2
-utilization                            51.79%
-====================================== =================
+core box                               (362.88, 362.88) to (2352.96, 2351.16) um
+notch, PHY and margin                  1015.12 x 1015.12 um
+L area                                 2,926,368 um2
+utilization                            52.03%
+====================================== =========================================
 
 The PHY's abstract is written for this die side, so a change of die size
 means new views (make views) before the floorplan is rerun. The utilization
-is held to 52% +-1 by the floorplan check. The synthesized area can move by
-about 2% before that bound is reached.
+is held to 52% +-1 by the floorplan check. At 2716 um that leaves the
+synthesized standard-cell area room to grow by about 28,300 um2 (6.0%) or
+shrink by about 30,300 um2 (6.4%), which is about 2% of the cells and SRAMs
+together.
 
 The PHY quadrant
 ----------------
 
-The PHY is 1261.08 x 1261.08 um, placed in R0 at (73.92, 73.92) so that it
-reaches the die's centre and stays inside the seal ring, which runs round
-the whole die. The origin is a point of both the site grid and the track
-grid, so its core-side pins lie on tracks, and it puts each pad-side pin and
-its port in one global-routing cell (below). Placed at the die's corner, the
-PHY's outline lay over the seal ring's Activ, which LVS took for a device
-over a cell at (683.6, 683.6), the middle of the overlap. Its own pad ring and corner lie
-inside it, so the south-west corner cell and the I/O fill along its two
+The PHY is 1284.08 x 1284.08 um, placed in R0 at (73.92, 73.92) so that it
+reaches the die's centre (1358, 1358) and stays inside the seal ring, which
+runs round the whole die. The origin is a point of both the site grid and
+the track grid, so its core-side pins lie on tracks, and it puts each
+pad-side pin and its port in one global-routing cell (below). In the first
+route on the 2670 um die the PHY sat at the die's corner, where its outline
+lay over the seal ring's Activ, and LVS took that for a device over a cell
+at (683.6, 683.6), the middle of the overlap. Its own pad ring and corner
+lie inside it, so the south-west corner cell and the I/O fill along its two
 half-sides are left out of our ring. Its 18 pad-side pins are 10 x 3 um
-Metal5 pins at its outer edges, centred on its pad slots (eight
+Metal5 pins at its outer edges, centred on its pad slots of 86.5 um (eight
 HDMI pads and four supply pads on the west, eight eDP pads, the bias
 resistor, the reference clock and two supply pads on the south).
 
@@ -76,9 +91,9 @@ that serves them can gather there:
 ============== ================= ============ =======================
 Face           Pins              Layer        Span
 ============== ================= ============ =======================
-north          RX_LOCK, TMDS_D,  Metal2,      x 1246.08 to 1304.64 um
+north          RX_LOCK, TMDS_D,  Metal2,      x 1269.12 to 1327.68 um
                TMDS_CLK          0.96 um
-east           LANE_D, LINK_CLK, Metal3,      y 1233.12 to 1304.52 um
+east           LANE_D, LINK_CLK, Metal3,      y 1255.80 to 1327.20 um
                LANE_EIDLE,       0.84 um
                TX_LOCK
 ============== ================= ============ =======================
@@ -99,12 +114,12 @@ stripes next to the corner stop outside the PHY.
 ===== ============================= =============================
 Net   North face, TopMetal2 (um)    East face, TopMetal1 (um)
 ===== ============================= =============================
-VDD   y 1330 to 1335, x 320 to 1320 x 1330 to 1335, y 320 to 1320
-VSS   y 1322 to 1327, x 320 to 1320 x 1322 to 1327, y 320 to 1320
+VDD   y 1353 to 1358, x 320 to 1343 x 1353 to 1358, y 320 to 1343
+VSS   y 1345 to 1350, x 320 to 1343 x 1345 to 1350, y 320 to 1343
 ===== ============================= =============================
 
-With the present stripes, 13 VDD and 14 VSS crossings land on each face,
-those of the core ring included.
+With the present stripes, 14 VDD and 14 VSS crossings land on each face,
+those of the core ring included (power grid stage of the 2716 um build).
 
 The timing views give the figures of the interface specification (PHY pins
 section) at the pins. The TMDS_D and RX_LOCK arcs start at the output
@@ -161,28 +176,30 @@ SRAMs
 Each SRAM is 784.48 x 191.34 um with all its signal pins on the bottom edge
 in R0. Only R0 and MX are used, so that the horizontal Metal5 straps of the
 SRAM grid cross its upright Metal4 supply columns. Channels between SRAMs
-are 60 um, and the check asks for at least 40 um.
+are 60 um, and the check asks for at least 40 um. The positions are those
+of the macro stage of the 2716 um build.
 
 ============= ============== ====== ==================== =====================
 SRAM          Slot           Orient Lower left (um)      Pins face
 ============= ============== ====== ==================== =====================
-line_ram[0]   north edge     R0     (362.88, 2113.02)    north arm logic
-line_ram[1]   north edge     R0     (1207.68, 2113.02)   channel above [2]
-line_ram[2]   east edge      R0     (1522.08, 1803.06)   inner corner
-crc_ram       PHY north face MX     (362.88, 1357.02)    north arm logic
-line_ram[3]   south arm      MX     (1522.08, 865.62)    lane datapath
-line_ram[4]   south arm      MX     (1522.08, 616.14)    channel above
-line_ram[5]   south arm      MX     (1522.08, 362.88)    channel above
+line_ram[0]   north edge     R0     (362.88, 2158.38)    north arm logic
+line_ram[1]   north edge     R0     (1207.68, 2158.38)   channel above [2]
+line_ram[2]   east edge      R0     (1568.16, 1848.42)   inner corner
+crc_ram       PHY north face MX     (362.88, 1379.70)    north arm logic
+line_ram[3]   south arm      MX     (1568.16, 865.62)    lane datapath
+line_ram[4]   south arm      MX     (1568.16, 616.14)    channel above
+line_ram[5]   south arm      MX     (1568.16, 362.88)    channel above
 ============= ============== ====== ==================== =====================
 
 The north row and the east macro face the north arm and the inner corner,
 where the line buffer and CRC logic sits. The CRC macro lies along the PHY's
 north face west of its pins, next to the TMDS front end that feeds it. The
 south stack lies along the east edge, each macro facing the channel above
-it, and the channels open west into a 167 um strip along the PHY's east
-face that leads up to the lane datapath. The channel under line_ram[1] is
-120 um, since its pins face it. The PHY's pin faces stay clear: no macro
-comes within 50 um of either pin row or 100 um in front of it.
+it, and the channels open west into a 190 um strip between the PHY's
+keep-out and the stack that leads up to the lane datapath. The channel under
+line_ram[1] is 120 um, since its pins face it. The PHY's pin faces stay
+clear: no macro comes within 50 um of either pin row or 100 um in front of
+it.
 
 Power grid
 ----------
@@ -263,43 +280,51 @@ place_grid.png with the grid).
 Results
 -------
 
-Figures of the run "make ci-flow" from an empty build folder on the RTL of
-commit 81dc721 (24,602 cells after synthesis). The congestion figures are
-from "make congestion" on the same placement. A second run of the placement
-from the same grid gave a byte-identical database.
+The first column gives the trial placement on the 2670 um die, from the run
+"make ci-flow" from an empty build folder on the RTL of commit 81dc721, with
+the congestion figures from "make congestion" on the same placement. A
+second run of that placement from the same grid gave a byte-identical
+database. The second column gives the floorplan and placement reports of
+the 2716 um build of the frozen RTL (run second_route, commit 26a2b77),
+whose placement run third_route kept. Its congestion was not run apart, and
+the routed runs have their own records.
 
-=========================================== ====================================
-Figure                                      Value
-=========================================== ====================================
-cells after synthesis                       24,602 (1 buffer, 1,894 inverters, 4,565 flops)
-tie cells among them                        4,180 (mostly on resets of flops without one)
-standard-cell area after synthesis          395,565 um2
-L utilization at the floorplan              51.79%
-cells after placement                       27,391 (2,790 buffers)
-cell area after placement                   484,922 um2
-HPWL after global placement                 1.355 m
-final overflow of global placement          0.099
-placer's congestion estimate                1.12 weighted, 23% of tiles over
-global route after legalization             0 overflow, 11.4% of capacity
-worst slack, link_clk / tmds_clk            +0.46 / +6.67 ns (placement estimate)
-same after legalization and global route    -0.50 / +6.13 ns
-worst slack, tck                            -2.0 ns (tdo pad at 10 pF)
-run time, synthesis / stages / placement    29 s / 10 s / 192 s
-run time, whole ci-flow                     4 min 5 s
-=========================================== ====================================
+========================================= ================================ ================================
+Figure                                    2670 um, trial placement         2716 um, run second_route
+========================================= ================================ ================================
+cells after synthesis                     24,602 (1 buffer, 1,894          28,869 (1 buffer, 2,298
+                                          inverters, 4,565 flops)          inverters, 5,649 flops)
+tie cells among them                      4,180                            5,208
+standard-cell area after synthesis        395,565 um2                      471,993 um2
+L utilization at the floorplan            51.79%                           52.03%
+cells after placement                     27,391 (2,790 buffers)           32,702 (3,834 buffers)
+cell area after placement                 484,922 um2                      583,487 um2
+HPWL after global placement               1.355 m                          1.617 m
+final overflow of global placement        0.099                            0.099
+placer's congestion estimate              1.12 weighted, 23% of tiles over 1.13 weighted
+global route after legalization           0 overflow, 11.4% of capacity    not run
+placement estimate, link_clk / tmds_clk   +0.46 / +6.67 ns                 +0.535 / +6.962 ns
+same after legalization and global route  -0.50 / +6.13 ns                 not run
+worst slack, tck (tdo pad at 10 pF)       -2.0 ns                          -2.010 ns
+run time, synthesis / stages / placement  29 s / 10 s / 192 s              not recorded
+========================================= ================================ ================================
 
-The placer's own congestion estimate looks poor, but a real global route of
-the legalized placement has no overflow and uses a ninth of the routing
-capacity, so the density and the macro channels leave room. Global
-placement leaves about 160 cells centred on SRAMs, which legalization moves
-off (the largest move was 190 um, the average 2.7 um).
+Most tie cells hold the reset pins of flops that have no reset, since every
+sg13g2 flop has one. The whole ci-flow of the trial took 4 min 5 s.
 
-With routed wires the link clock misses by 0.50 ns at A_DIN of the two
-lowest SRAMs of the south stack. The write data leaves a flop, passes about
-15 gates of the line buffer's write path (5.5 ns), and is then driven by an
-a22oi_1 over 1 mm of wire with three repair buffers. Timing repair after
-placement should recover it by sizing. A register per SRAM group at the end
-of the write path would remove it for good.
+The placer's own congestion estimate looks poor, but in the trial a real
+global route of the legalized placement had no overflow and used a ninth of
+the routing capacity, so the density and the macro channels leave room.
+Global placement left about 160 cells centred on SRAMs, which legalization
+moved off (the largest move was 190 um, the average 2.7 um).
+
+With routed wires the trial missed the link clock by 0.50 ns at A_DIN of the
+two lowest SRAMs of the south stack. The write data left a flop, passed
+about 15 gates of the line buffer's write path (5.5 ns), and was then driven
+by an a22oi_1 over 1 mm of wire with three repair buffers. The line macros
+now have two input register stages, one by the logic and one at the pins,
+so that the long wire has a cycle of its own, and the placement estimate of
+the 2716 um build meets the link clock by 0.535 ns.
 
 The tck miss is at the tdo pad: the 30 mA output pad takes 4.3 ns into the
 10 pF board load, against 20 - 16 - 1.2 = 2.8 ns left after the falling-edge
