@@ -11,7 +11,7 @@ else
 endif
 export PLACED_DB
 
-BACKEND_COMMON := $(COMMON) flow/backend.tcl flow/reports.tcl
+BACKEND_COMMON := $(COMMON) flow/backend.tcl flow/layer_rc.tcl flow/reports.tcl
 CORNER_VIEWS := $(SRAM_LIBS) $(PHY_SLOW_LIB) $(PHY_TYP_LIB) $(PHY_FAST_LIB)
 
 # detailed placement
@@ -49,10 +49,27 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.sum
 $(FLOW_BUILD)/8_eco.sum: $(FLOW_BUILD)/7_route.odb FORCE
 	$(call content_sum,$(FLOW_BUILD)/7_route.odb $(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl $(SDC_INPUTS) $(CORNER_VIEWS))
 
+# Rounds of repair, each on the extraction of the round before, until one
+# reports clean or ECO_ROUNDS have run. The last round's database goes on.
+ECO_ROUNDS ?= 3
+
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sum
 	$(call run_stage,$(RUN_OPENROAD) flow/extract.tcl,$(FLOW_BUILD)/8_eco_extract.log)
-	$(call run_stage,$(RUN_OPENROAD) flow/eco.tcl,$(FLOW_BUILD)/8_eco.log)
-	@cat $(FLOW_BUILD)/8_eco_timing.rpt $(FLOW_BUILD)/8_eco.rpt
+	@rm -f $(FLOW_BUILD)/8_eco_[0-9]*
+	@input=7_route; round=1; \
+	while :; do \
+	  echo "== 8_eco round $$round"; start=$$(date +%s); \
+	  ECO_ROUND=$$round ECO_INPUT=$$input $(RUN_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/8_eco_$$round.log 2>&1 || \
+	    { tail -20 $(FLOW_BUILD)/8_eco_$$round.log; echo "FAILED: see $(FLOW_BUILD)/8_eco_$$round.log"; exit 1; }; \
+	  echo "8_eco.odb round $$round: $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/times.txt; \
+	  cat $(FLOW_BUILD)/8_eco_$${round}_timing.rpt $(FLOW_BUILD)/8_eco_$$round.rpt; \
+	  grep -q "^clean *yes" $(FLOW_BUILD)/8_eco_$$round.rpt && break; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "8_eco: not clean after $$round rounds"; break; fi; \
+	  input=8_eco_$$round; round=$$((round + 1)); \
+	done; \
+	cp -f $(FLOW_BUILD)/8_eco_$$round.rpt $(FLOW_BUILD)/8_eco.rpt; \
+	cp -f $(FLOW_BUILD)/8_eco_$$round.spef $(FLOW_BUILD)/8_eco.spef; \
+	cp -f $(FLOW_BUILD)/8_eco_$$round.odb $(FLOW_BUILD)/8_eco.odb
 
 # final database, DEF, netlist and parasitics
 $(FLOW_BUILD)/final.sum: $(FLOW_BUILD)/8_eco.odb FORCE

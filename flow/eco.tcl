@@ -1,14 +1,19 @@
-# Timing repair on the routed database: setup and hold on its extracted
-# parasitics, then incremental placement and routing
+# One round of repair on the routed database: slew, capacitance, setup and
+# hold on its extracted parasitics, then incremental placement and routing and
+# a new extraction. The stage rule repeats rounds until one reports clean.
 source flow/common.tcl
 source flow/backend.tcl
 source flow/reports.tcl
 set_thread_count $backend_thread_count
 
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
+set output 8_eco_$round
 set corners {slow fast}
-load_stage_corners 7_route.odb $corners
+load_stage_corners $input.odb $corners
 read_constraints_built
 source $platform/setRC.tcl
+set_fitted_rc $corners
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -40,39 +45,50 @@ proc endpoint_slacks {clock corner delay} {
   return [list [get_property [lindex $worst 0] slack] $total [llength $paths]]
 }
 
+# The output pads face the board's 10 pF and are judged against it, not
+# against their Liberty limits, so they are left out of the count.
 proc check_violators {corner check} {
   sta::redirect_string_begin
   report_check_types $check -violators -scenes $corner -max_count 100000
   set text [sta::redirect_string_end]
-  return [llength [regexp -all -inline {\(VIOLATED\)} $text]]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[string match *(VIOLATED)* $line] && ![string match u_pad_*/pad* [string trim $line]]} { incr count }
+  }
+  return $count
 }
 
 proc timing_summary {label} {
-  global corners build
+  global corners build output
   set lines {}
+  set clean 1
   foreach corner $corners {
     foreach clock [all_clocks] {
       set name [get_name $clock]
       lassign [endpoint_slacks $name $corner max] setup_wns setup_tns setup_count
       lassign [endpoint_slacks $name $corner min] hold_wns hold_tns hold_count
+      if {$setup_count > 0 || $hold_count > 0} { set clean 0 }
       lappend lines [format "%-6s %-5s %-9s setup %8.3f %9.3f %5d   hold %8.3f %9.3f %5d" \
         $label $corner $name $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count]
     }
   }
   foreach corner $corners {
-    lappend lines [format "%-6s %-5s slew violations %d, capacitance violations %d" $label $corner \
-      [check_violators $corner -max_slew] [check_violators $corner -max_capacitance]]
+    set slews [check_violators $corner -max_slew]
+    set caps [check_violators $corner -max_capacitance]
+    if {$slews > 0 || $caps > 0} { set clean 0 }
+    lappend lines [format "%-6s %-5s slew violations %d, capacitance violations %d" $label $corner $slews $caps]
   }
-  set report [open $build/8_eco_timing.rpt a]
+  set report [open $build/${output}_timing.rpt a]
   puts $report [join $lines "\n"]
   close $report
   puts [join $lines "\n"]
+  return $clean
 }
 
-file delete -force $build/8_eco_timing.rpt
+file delete -force $build/${output}_timing.rpt
 
 # routed parasitics, extracted in a session of their own
-read_corner_parasitics $build/7_route.spef $build/8_eco_before
+read_corner_parasitics $build/$input.spef $build/${output}_before
 foreach corner $corners {
   report_check_types -max_slew -max_capacitance -violators -scenes $corner
 }
@@ -81,7 +97,7 @@ foreach corner $corners {
 # budget, so it is left out of this round's repair and figures.
 report_checks -to [get_ports tdo] -scenes slow -format end
 set_false_path -to [get_ports tdo]
-timing_summary before
+set clean_before [timing_summary before]
 
 # The fill goes back after the router, as in the route stage.
 remove_fillers
@@ -117,13 +133,22 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -start_incremental
 
 # Repair on the extracted parasitics. A net that the repair creates has no
-# parasitics until it is routed (EST-0027), so a buffer that it adds sees no
-# wire. The first round buffered long SRAM nets that way and made setup 2 ns
-# worse once routed. Setup is therefore repaired only by sizing and pin
-# swaps, which keep the nets, and slew and capacitance are left to the
-# stages before. A repair_design here fared no better: its 18 buffers left
-# the same misses once routed and took setup to -1.56 ns. Hold buffers sit beside their load with next to no wire, so
-# hold repair may insert them.
+# parasitics until it is routed (EST-0027), so a buffer that it adds sees only
+# a placement estimate: a buffer on a net that goes round an SRAM reads short
+# until the next round extracts it. Setup is therefore repaired only by
+# sizing and pin swaps, which keep the nets, and hold buffers sit beside their
+# load with next to no wire. Slew and capacitance are buffered where they miss
+# on the extraction, and the rounds that follow judge the new wires.
+set pad_nets {}
+foreach iterm [[lindex [instances_of edpb_phy] 0] getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { lappend pad_nets [get_nets [$net getName]] }
+}
+set_dont_touch $pad_nets
+set start [clock seconds]
+repair_design -verbose
+puts "repair_design: [expr {[clock seconds] - $start}] s"
+unset_dont_touch $pad_nets
 set start [clock seconds]
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
 puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
@@ -169,14 +194,14 @@ dict for {name net} $touched {
   }
 }
 puts "ECO nets: [dict size $touched], wires destroyed: $destroyed"
-global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/${output}_congestion.rpt
 
 # Detailed route, with antenna rounds as in the route stage, unless the
 # repair changed nothing.
 set violations 0
 set rounds 0
 if {[dict size $touched] > 0} {
-  set route_args [list -output_drc $build/8_eco_drc.rpt -output_maze $build/8_eco_maze.log \
+  set route_args [list -output_drc $build/${output}_drc.rpt -output_maze $build/${output}_maze.log \
     -drc_report_iter_step 5 -verbose 1]
   set start [clock seconds]
   detailed_route {*}$route_args
@@ -188,9 +213,9 @@ if {[dict size $touched] > 0} {
     detailed_route {*}$route_args
     incr rounds
   }
-  check_antennas -report_file $build/8_eco_antennas.rpt
-  if {[file exists $build/8_eco_drc.rpt]} {
-    set drc [open $build/8_eco_drc.rpt]
+  check_antennas -report_file $build/${output}_antennas.rpt
+  if {[file exists $build/${output}_drc.rpt]} {
+    set drc [open $build/${output}_drc.rpt]
     set violations [llength [regexp -all -inline {violation type} [read $drc]]]
     close $drc
   }
@@ -200,14 +225,14 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-save_stage 8_eco.odb
+save_stage $output.odb
 
 # figures on a new extraction
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/8_eco_after.spef
-read_corner_parasitics $build/8_eco_after.spef $build/8_eco_after
-timing_summary after
+write_spef $build/$output.spef
+read_corner_parasitics $build/$output.spef $build/${output}_after
+set clean [timing_summary after]
 foreach corner $corners {
   report_check_types -max_slew -max_capacitance -violators -scenes $corner
 }
@@ -215,13 +240,15 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
 lassign [cell_area] cell_count cell_area
-set report [open $build/8_eco.rpt w]
+set report [open $build/$output.rpt w]
 foreach line [list \
+  "round                $round" \
   [format "cells                %d" $cell_count] \
   [format "cell area            %.0f um2" $cell_area] \
   "ECO nets             [dict size $touched]" \
   "router violations    $violations" \
-  "antenna rounds       $rounds"] {
+  "antenna rounds       $rounds" \
+  "clean                [expr {$clean ? "yes" : "no"}]"] {
   puts $line
   puts $report $line
 }

@@ -7,6 +7,7 @@ set_thread_count $backend_thread_count
 load_stage_corners 5_cts.odb {slow fast}
 read_constraints_built
 source $platform/setRC.tcl
+set_fitted_rc {slow fast}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -88,8 +89,10 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 unset_dont_touch $pad_nets
 
-# timing repair on the global routes
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+# timing repair on the global routes, with a setup margin for what the
+# detailed router adds round the SRAMs
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin \
+  -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_grt_congestion_timing.rpt
