@@ -8,6 +8,7 @@ compact region of the die in placement order. In test mode every core clock
 is TCK, so the chains shift together on its rising edge. The chain
 definitions (``scan_chains.txt``) come with the hand-off views and are the
 reference for the tester, since the order changes with every placement.
+They are traced on the routed database, not copied from stitching.
 
 Chains
 ------
@@ -28,9 +29,9 @@ Chain Scan in    Scan out     Length Clock trees      Lockups
 5     sr_inhibit link_ready   926    lane             0
 ===== ========== ============ ====== ================ =======
 
-The figures are those of run second_route (runs/second_route.rst), the same
-on both dies, with 5,551 flops in chains. Lengths differ by at most one, and
-the check allows 2%.
+The figures are those of the routed database of run third_route, with 5,551
+flops in chains, and the same as at stitching. Lengths differ by at most one,
+and the check allows 2%.
 
 The 98 TCK flops stay out: the TAP with its instruction and data registers,
 the test-mode bit and the BIST start toggle (held by the TAP), and tdo, which
@@ -70,6 +71,49 @@ then sees the bit half a cycle late, whatever the skew, and the latch adds
 no shift cycle. Because each piece holds at most two trees, a chain changes
 tree at most once, and the design has two lockups.
 
+Chain definitions
+-----------------
+
+The stitching stage writes ``scan_chains.txt`` into the build folder, and
+``make handoff`` writes the hand-off copy from the routed database
+(``final.odb``) with ``scripts/scan_chains.tcl``. The script traces each chain
+from its scan-in pad through buffers and inverters, SCD pins and lockup
+latches to its scan-out mux, and from the mux through buffers to the output
+pad. It stops with status 1 and writes nothing when a chain forks, inverts,
+loops, ends short of its own mux, or passes a flop whose clock is none of the
+three trees, and with status 2 when the database cannot be read. It does not
+judge lengths, lockups or wirelength, which is the job of the check below.
+Traced on the stitched database it gives the stitching stage's list again.
+
+The file is plain text, one item a line, chains in order from 0 to 5:
+
+========================================= ==========================================
+Line                                      Meaning
+========================================= ==========================================
+``chains 6``                              number of chains
+``chain K``                               start of chain K
+``scan_in PORT PAD``                      chip input and its pad instance
+``scan_out PORT PAD``                     chip output and its pad instance
+``length N``                              flops in the chain, the shift length
+``segment I TREE FIRST LAST``             flops FIRST to LAST (positions) sit on
+                                          clock tree TREE (link, lane or tmds)
+``buffers N``                             buffers and inverters that the chain
+                                          passes, which are not listed
+``flop POSITION NAME TREE``               the flop at POSITION, counted from 1 at
+                                          the scan-in end
+``lockup NAME FROM TO``                   lockup latch between the segments on
+                                          trees FROM and TO
+``end``                                   end of the chain
+``outside NAME REASON``                   scan flop on no chain, with its clock
+========================================= ==========================================
+
+Lines that begin with ``#`` are comments. On the routed database of run
+third_route the chains pass 46 buffers in all (3 to 19 a chain), most of
+them hold buffers that repair put in, and the definitions are otherwise
+those of stitching. ``make scan-chains-bad`` cuts chain 0 after its 100th
+flop in a copy of the routed database and passes only if the script fails
+there and writes no file.
+
 Production test
 ---------------
 
@@ -108,23 +152,47 @@ with the figure that missed on:
 - an SCE that does not come from the scan enable gate;
 - stitching wirelength of 5% of the signal wirelength or more.
 
-The stitching wirelength is what the scan pins add to their nets: for each
-net on a chain, its HPWL less the HPWL of its other pins, with the lockups'
-clock and tie nets counted too. On a routed database the check takes each
-such net's routed length in the same proportion, and the routed length of
-all signal nets as the reference. ``make check-scan-bad`` runs the check on a
-copy of the database in which one chain is cut after its 100th flop and one
-lockup is taken out, and passes only if the check fails and names both.
+Before routing, the stitching wirelength is what the scan pins add to their
+nets: for each net on a chain, its HPWL less the HPWL of its other pins,
+with the lockups' clock and tie nets counted too, against the HPWL of all
+signal nets.
 
-Current figures:
+On a routed database the check judges routed wire instead and prints the
+HPWL figure beside it. A net whose loads are all scan pins (a lockup's
+output, a tie net, or the output of a buffer that repair put in front of an
+SCD) counts with its whole routed length. A net that also carries function,
+such as a flop's Q that feeds its own logic and the next SCD, counts with
+the wire that only its scan pins need. We build its routed tree from the
+wire segments and vias, place each pin on the nodes that fall inside its box
+on one of its layers, and cut back every branch that leads to no pin. The
+share is the length of that tree less the length of the tree cut back once
+more with the scan pins left out, that is, the wire that would go with the
+scan connection. Stubs that reach no pin drop out of both. The reference is
+the routed length of every signal and clock net. Lengths are wire
+centrelines, without the line-end extensions, which are under 1% of the
+total. The check stops with status 2 when a pin is not on its net's wire or
+the wire cannot be decoded.
 
-=================================== ==============================
-Figure                              Value
-=================================== ==============================
-signal HPWL                         1,466 mm
-stitching, HPWL added               46.1 mm (3.1%)
-stitching, pin to pin               107.6 mm (7.3%)
-=================================== ==============================
+``make check-scan-bad`` runs the check on a copy of the stitched database in
+which one chain is cut after its 100th flop and one lockup is taken out, and
+passes only if the check fails and names both.
+
+Figures of run third_route:
+
+=================================== ================== ==================
+Figure                              Stitched database  Routed database
+=================================== ================== ==================
+signal HPWL                         1,665.6 mm         1,932.6 mm
+stitching, HPWL added               57.7 mm (3.47%)    87.4 mm (4.52%)
+stitching, pin to pin               130.9 mm (7.86%)
+signal routed wire                                     2,328.5 mm
+stitching, routed wire                                 79.6 mm (3.42%)
+of which nets with scan loads only                     18.0 mm, 457 nets
+of which scan part of shared nets                      61.6 mm, 5,163 nets
+=================================== ================== ==================
+
+The scan part of the shared nets (61.6 mm) is close to what a split of each
+net's routed length in the proportion of its HPWL gives (62.3 mm).
 
 The pin-to-pin sum adds up every new connection from driver pin to scan pin
 as if it were a wire of its own. It overstates the real routing, since most
@@ -135,17 +203,24 @@ pins.
 Shift simulation
 ----------------
 
-``make scan-sim`` writes a Verilog netlist from the database, models the kit's
-cells from their Liberty functions (Yosys read_liberty), with the lockup latch
-and the clock gate written by hand and the SRAMs and the PHY as empty shells,
-and runs it in Verilator. The testbench resets the TAP with trst_n, loads
-SCAN_MODE = 1, holds TMS low and shifts, with scan_en high, 0011 repeated,
-random bits, and a flush of zeros and of ones through all six chains at
-once. Every chain's output must equal its input delayed by exactly the
-length that the definitions give. When a chain fails, the testbench looks
-for the delay that would match and names it. Building the model takes about
-two minutes and the run under a second. ``make scan-sim-bad`` runs the broken
-copy above and passes only if the simulation fails.
+``make scan-sim`` writes a Verilog netlist from the database, models the
+kit's cells from their Liberty functions (Yosys read_liberty), with the
+lockup latch and the clock gate written by hand and the SRAMs and the PHY as
+empty shells, and runs it in Verilator. The testbench resets the TAP with
+trst_n, loads SCAN_MODE = 1, holds TMS low and shifts, with scan_en high,
+0011 repeated, random bits, and a flush of zeros and of ones through all six
+chains at once. Every chain's output must equal its input delayed by exactly
+the length that the definitions give. The script first checks that the
+definitions name, for chain k, the ports of scan role k, to which the
+testbench wires it. When a chain fails, the testbench looks for the delay
+that would match and names it. Building the model takes about two minutes
+and the run under a second. ``make scan-sim-bad`` runs the broken copy above
+and passes only if the simulation fails. The routed netlist is simulated
+with the hand-off definitions by:
+
+.. code-block:: text
+
+   make scan-sim SCAN_DB=build/flow/final.odb SCAN_CHAINS=build/handoff/scan_chains.txt
 
 Target checks
 -------------
@@ -264,6 +339,8 @@ What is not covered
   the test-mode setup, not shift timing. Hold across the lockups and along
   the shift paths is for static timing in the shift mode.
 - Capture is not simulated, and no patterns are generated here.
+- The shift simulation takes each chain's length and ports from the
+  definitions, but not the order of its flops, which only the trace gives.
 - The SRAMs and the PHY are not on any chain and are not observed.
 - The checks judge the chains' structure and wirelength, not their timing.
 - The reset and BIST simulations have no delays either. The BIST simulation

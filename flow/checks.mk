@@ -16,7 +16,7 @@ QUIET_LOG := grep -v "^OpenROAD \|^Features \|^This program \|^Components \|^\[I
 need = @for file in $(1); do test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
 
 CHECK_TARGETS := check-hold-buffers check-insertion check-floorplan-targets check-bist-cycles \
-  reset-sim bist-sim scan-sim-routed
+  reset-sim bist-sim scan-chains scan-sim-routed
 
 .PHONY: check-targets check-targets-bad $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
 
@@ -152,17 +152,26 @@ bist-sim-bad:
 	echo "bist-sim-bad: the simulation found the stuck bit of macro 3 at its address, as it must"
 
 # scan shift simulation on the routed database
+# chains traced on the routed database; the bad case is scan-chains-bad
+scan-chains: $(SRAM_SLOW_LIB)
+	$(call need,$(ROUTED_DB))
+	@mkdir -p $(CHECKS_BUILD)
+	@SCAN_CHAINS_DB=$(ROUTED_DB) SCAN_CHAINS_OUT=$(CHECKS_BUILD)/scan_chains.txt $(RUN_OPENROAD) scripts/scan_chains.tcl \
+	  > $(CHECKS_BUILD)/scan_chains.log 2>&1; status=$$?; grep "^FAIL\|^chain\|^scan_chains" $(CHECKS_BUILD)/scan_chains.log; \
+	exit $$status
+
+# shift through the chain definitions of the hand-off views
 scan-sim-routed: $(SRAM_SLOW_LIB)
-	$(call need,$(ROUTED_DB) $(FLOW_BUILD)/scan_chains.txt)
-	bash scripts/scan_sim.sh $(ROUTED_DB) $(FLOW_BUILD)/scan_chains.txt $(CHECKS_BUILD)/scan_sim
+	$(call need,$(ROUTED_DB) $(HANDOFF)/scan_chains.txt)
+	bash scripts/scan_sim.sh $(ROUTED_DB) $(HANDOFF)/scan_chains.txt $(CHECKS_BUILD)/scan_sim
 
 SCAN_ROUTED_BAD := $(CHECKS_BUILD)/scan_bad
 scan-sim-routed-bad: $(SRAM_SLOW_LIB)
-	$(call need,$(ROUTED_DB) $(FLOW_BUILD)/scan_chains.txt)
+	$(call need,$(ROUTED_DB) $(HANDOFF)/scan_chains.txt)
 	@mkdir -p $(SCAN_ROUTED_BAD)
 	@CASE_DB=$(ROUTED_DB) CASE_OUT=$(SCAN_ROUTED_BAD)/final.odb $(RUN_OPENROAD) tests/cases/scan_routed_cut.tcl \
 	  > $(SCAN_ROUTED_BAD)/edit.log 2>&1 || { tail -20 $(SCAN_ROUTED_BAD)/edit.log; exit 1; }
-	@bash scripts/scan_sim.sh $(SCAN_ROUTED_BAD)/final.odb $(FLOW_BUILD)/scan_chains.txt $(SCAN_ROUTED_BAD)/sim \
+	@bash scripts/scan_sim.sh $(SCAN_ROUTED_BAD)/final.odb $(HANDOFF)/scan_chains.txt $(SCAN_ROUTED_BAD)/sim \
 	  > $(SCAN_ROUTED_BAD)/sim.log 2>&1; status=$$?; tail -12 $(SCAN_ROUTED_BAD)/sim.log; \
 	if [ $$status -ne 1 ]; then echo "expected the simulation to fail with status 1, got $$status"; exit 1; fi; \
 	grep -q "^FAIL: chain [0-5]" $(SCAN_ROUTED_BAD)/sim.log && \

@@ -1,4 +1,5 @@
-# Scan stitching after global placement, its checks and the shift simulation
+# Scan stitching after global placement, its checks, the shift simulation and
+# the chain definitions of the routed netlist
 
 DFT_BUILD ?= build/dft
 HANDOFF ?= build/handoff
@@ -7,7 +8,7 @@ HANDOFF ?= build/handoff
 SCAN_DB ?= $(FLOW_BUILD)/4_1_scan.odb
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 
-.PHONY: scan check-scan check-scan-bad scan-sim scan-sim-bad ci-dft handoff
+.PHONY: scan check-scan check-scan-bad scan-sim scan-sim-bad scan-chains-bad ci-dft handoff
 
 # stitching
 $(FLOW_BUILD)/4_1_scan.sum: $(FLOW_BUILD)/4_place.odb FORCE
@@ -17,7 +18,7 @@ $(FLOW_BUILD)/4_1_scan.odb: $(FLOW_BUILD)/4_1_scan.sum $(SRAM_SLOW_LIB)
 	$(call run_stage,$(RUN_OPENROAD) flow/scan_stitch.tcl,$(FLOW_BUILD)/4_1_scan.log)
 	@cat $(FLOW_BUILD)/4_1_scan.rpt
 
-$(SCAN_CHAINS): $(FLOW_BUILD)/4_1_scan.odb
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/4_1_scan.odb
 	@test -s $@ || { echo "FAILED: the stitching stage wrote no $@"; exit 1; }
 
 scan: $(FLOW_BUILD)/4_1_scan.odb
@@ -63,9 +64,31 @@ ci-dft:
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory scan-sim-bad
 
-# chain definitions with the hand-off views
+# Chain definitions with the hand-off views, traced on the routed database
+# rather than copied from stitching, since repair may have put buffers into
+# the chains after it.
 handoff: $(HANDOFF)/scan_chains.txt
 
-$(HANDOFF)/scan_chains.txt: $(SCAN_CHAINS)
+$(HANDOFF)/scan_chains.txt: $(FLOW_BUILD)/final.odb scripts/scan_chains.tcl $(SRAM_SLOW_LIB)
 	@mkdir -p $(@D)
-	cp -f $< $@
+	SCAN_CHAINS_DB=$< SCAN_CHAINS_OUT=$@ $(RUN_OPENROAD) scripts/scan_chains.tcl > $(HANDOFF)/scan_chains.log 2>&1 || \
+	  { grep "^FAIL\|^scan_chains\|^Error" $(HANDOFF)/scan_chains.log; exit 1; }
+	@grep "^chain\|^scan_chains" $(HANDOFF)/scan_chains.log
+
+# A copy of the routed database with chain 0 cut after its 100th flop: the
+# trace must fail with status 1, name the cut and write no definitions. It
+# reads the routed database as it is and builds no stage.
+SCAN_CHAINS_BAD := $(DFT_BUILD)/chains_bad
+scan-chains-bad: $(SRAM_SLOW_LIB)
+	@test -s $(FLOW_BUILD)/final.odb || { echo "FAIL: $(FLOW_BUILD)/final.odb is missing"; exit 1; }
+	@mkdir -p $(SCAN_CHAINS_BAD)
+	@rm -f $(SCAN_CHAINS_BAD)/scan_chains.txt
+	@CASE_DB=$(FLOW_BUILD)/final.odb CASE_OUT=$(SCAN_CHAINS_BAD)/final.odb $(RUN_OPENROAD) tests/cases/scan_routed_cut.tcl \
+	  > $(SCAN_CHAINS_BAD)/edit.log 2>&1 || { tail -20 $(SCAN_CHAINS_BAD)/edit.log; exit 1; }
+	@SCAN_CHAINS_DB=$(SCAN_CHAINS_BAD)/final.odb SCAN_CHAINS_OUT=$(SCAN_CHAINS_BAD)/scan_chains.txt \
+	  $(RUN_OPENROAD) scripts/scan_chains.tcl > $(SCAN_CHAINS_BAD)/trace.log 2>&1; status=$$?; \
+	grep "^FAIL\|^scan_chains\|^Error" $(SCAN_CHAINS_BAD)/trace.log; \
+	if [ $$status -ne 1 ]; then echo "expected the trace to fail with status 1, got $$status"; exit 1; fi; \
+	grep -q "^FAIL: chain 0 ends after flop 100 " $(SCAN_CHAINS_BAD)/trace.log && \
+	test ! -e $(SCAN_CHAINS_BAD)/scan_chains.txt && \
+	echo "scan-chains-bad: the trace rejected the cut chain, as it must"

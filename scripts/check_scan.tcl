@@ -281,36 +281,219 @@ proc is_scan_only {iterm} {
   return 0
 }
 
-proc routed_length {net} {
-  return [net_hpwl $net]
+# Routed wire of a net as pieces, {segment LAYER X0 Y0 X1 Y1} and
+# {via BOTTOM TOP X Y}, without patches. The wire is decoded because dbWire
+# getLength returns a pointer in Tcl, not a number.
+set decoder [odb::dbWireDecoder]
+proc wire_pieces {net} {
+  global decoder
+  set pieces {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $pieces }
+  $decoder begin $wire
+  set layer ""
+  set point {}
+  while 1 {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} { break }
+    if {$opcode == $::odb::dbWireDecoder_PATH} {
+      set layer [[$decoder getLayer] getName]
+      set point {}
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set next [lrange [$decoder getPoint] 0 1]
+      if {[llength $point] == 2 && $next ne $point} { lappend pieces [list segment $layer {*}$point {*}$next] }
+      set point $next
+    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      lappend pieces [list via $bottom $top {*}$point]
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    } elseif {$opcode ni [list $::odb::dbWireDecoder_RECT $::odb::dbWireDecoder_RULE]} {
+      error "wire of [$net getName] holds opcode $opcode, which this check does not decode"
+    }
+  }
+  return $pieces
 }
 
-# Wire length is measured as HPWL on routed databases too: dbWire getLength
-# returns a pointer in Tcl, not a number.
-set routed 0
+proc wire_length {pieces} {
+  set total 0
+  foreach piece $pieces {
+    lassign $piece kind layer x0 y0 x1 y1
+    if {$kind eq "segment"} { incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}] }
+  }
+  return $total
+}
+
+# length of the wire left when every branch that leads to none of the
+# terminals is cut back
+proc pruned_length {edges terminals} {
+  set degree [dict create]
+  set next [dict create]
+  dict for {key length} $edges {
+    lassign [split $key |] a b
+    dict incr degree $a
+    dict incr degree $b
+    dict lappend next $a $key
+    dict lappend next $b $key
+  }
+  set keep [dict create]
+  foreach node $terminals { dict set keep $node 1 }
+  set leaves {}
+  dict for {node count} $degree {
+    if {$count == 1 && ![dict exists $keep $node]} { lappend leaves $node }
+  }
+  while {[llength $leaves] > 0} {
+    set leaves [lassign $leaves node]
+    foreach key [dict get $next $node] {
+      if {![dict exists $edges $key]} { continue }
+      dict unset edges $key
+      lassign [split $key |] a b
+      set other [expr {$a eq $node ? $b : $a}]
+      dict incr degree $other -1
+      if {[dict get $degree $other] == 1 && ![dict exists $keep $other]} { lappend leaves $other }
+    }
+  }
+  set total 0
+  dict for {key length} $edges { incr total $length }
+  return $total
+}
+
+# The stitching share of a net that also carries function: its routed tree
+# less the tree that its driver and functional loads would keep without the
+# scan pins. Stubs that reach no pin fall out of both.
+proc routed_share {net pieces} {
+  # nodes, each "LAYER X Y"
+  set nodes [dict create]
+  foreach piece $pieces {
+    lassign $piece kind layer x0 y0 x1 y1
+    if {$kind eq "segment"} {
+      dict set nodes $layer "$x0 $y0" 1
+      dict set nodes $layer "$x1 $y1" 1
+    } else {
+      lassign $piece kind bottom top x y
+      dict set nodes $bottom "$x $y" 1
+      dict set nodes $top "$x $y" 1
+    }
+  }
+
+  # edges, with each segment split where another piece meets it
+  set edges [dict create]
+  foreach piece $pieces {
+    lassign $piece kind layer x0 y0 x1 y1
+    if {$kind eq "via"} {
+      lassign $piece kind bottom top x y
+      dict set edges [join [lsort [list "$bottom $x $y" "$top $x $y"]] |] 0
+      continue
+    }
+    set stops [list [list 0 $x0 $y0] [list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $x1 $y1]]
+    if {$x0 == $x1 || $y0 == $y1} {
+      foreach point [dict keys [dict get $nodes $layer]] {
+        lassign $point x y
+        if {$x < min($x0, $x1) || $x > max($x0, $x1) || $y < min($y0, $y1) || $y > max($y0, $y1)} { continue }
+        lappend stops [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y]
+      }
+    }
+    set previous ""
+    foreach stop [lsort -integer -index 0 -unique $stops] {
+      lassign $stop position x y
+      if {$previous ne ""} {
+        dict set edges [join [lsort [list "$layer [lrange $previous 1 2]" "$layer $x $y"]] |] \
+          [expr {$position - [lindex $previous 0]}]
+      }
+      set previous $stop
+    }
+  }
+
+  # pins on the wire: nodes inside the pin's box on one of its layers
+  set all {}
+  set functional {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set found {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [[$shape getTechLayer] getName]
+        if {![dict exists $nodes $layer]} { continue }
+        foreach point [dict keys [dict get $nodes $layer]] {
+          lassign $point x y
+          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            lappend found "$layer $x $y"
+          }
+        }
+      }
+    }
+    if {[llength $found] == 0} {
+      error "pin [pin_name $iterm] is not on the routed wire of [$net getName]"
+    }
+    lappend all {*}$found
+    if {[$iterm isOutputSignal] || ![is_scan_only $iterm]} { lappend functional {*}$found }
+  }
+  return [expr {[pruned_length $edges $all] - [pruned_length $edges $functional]}]
+}
 
 foreach latch [instances_of sg13g2_dllrq_1] {
   foreach pin {GATE_N RESET_B} { lappend stitch_nets [[$latch findITerm $pin] getNet] }
 }
+set stitch_nets [lsort -unique $stitch_nets]
+
+# HPWL, on every database
 set signal 0.0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
-  set signal [expr {$signal + ($routed ? [routed_length $net] : [net_hpwl $net])}]
+  set signal [expr {$signal + [net_hpwl $net]}]
 }
 set stitching 0.0
-foreach net [lsort -unique $stitch_nets] {
+foreach net $stitch_nets {
   set full [net_hpwl $net]
   if {$full == 0} { continue }
-  set added [expr {double($full - [net_hpwl $net 1])}]
-  if {$routed} { set added [expr {$added / $full * [routed_length $net]}] }
-  set stitching [expr {$stitching + $added}]
+  set stitching [expr {$stitching + $full - [net_hpwl $net 1]}]
 }
-set measure [expr {$routed ? "routed length" : "HPWL"}]
 if {$signal <= 0} {
-  fail "no signal wirelength in the database"
+  fail "no signal HPWL in the database"
   set share 1.0
 } else {
   set share [expr {$stitching / $signal}]
+}
+
+# Routed wire, on a database with any: nets whose loads are all scan pins
+# count whole, shared nets by their share.
+set routed_signal 0
+set routed 0
+if {[catch {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    incr routed_signal [wire_length [wire_pieces $net]]
+  }
+  if {$routed_signal > 0} {
+    set routed 1
+    set only_stitch {0 0}
+    set shared {0 0}
+    foreach net $stitch_nets {
+      set loads 0
+      set scan_loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        incr loads
+        incr scan_loads [is_scan_only $iterm]
+      }
+      if {$scan_loads == 0} { continue }
+      set pieces [wire_pieces $net]
+      if {[llength $pieces] == 0} { error "stitching net [$net getName] has no routed wire" }
+      if {$scan_loads == $loads} {
+        lset only_stitch 0 [expr {[lindex $only_stitch 0] + [wire_length $pieces]}]
+        lset only_stitch 1 [expr {[lindex $only_stitch 1] + 1}]
+      } else {
+        lset shared 0 [expr {[lindex $shared 0] + [routed_share $net $pieces]}]
+        lset shared 1 [expr {[lindex $shared 1] + 1}]
+      }
+    }
+    set routed_stitching [expr {double([lindex $only_stitch 0] + [lindex $shared 0])}]
+    set routed_share [expr {$routed_stitching / $routed_signal}]
+  }
+} message]} {
+  puts "FAIL: cannot measure the routed wire: $message"
+  exit 2
 }
 
 # summary
@@ -322,11 +505,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts [format "chain %d  length %4d  %s" $chain $length($chain) [join $counts ", "]]
 }
 puts [format "lockup latches       %d" [llength [instances_of sg13g2_dllrq_1]]]
-puts [format "signal %-13s %.1f mm" $measure [expr {[microns $signal] / 1000.0}]]
-puts [format "stitching %-10s %.2f mm, %.2f%% of signal (limit %.0f%%)" $measure \
-  [expr {[microns $stitching] / 1000.0}] [expr {100.0 * $share}] [expr {100.0 * $wire_limit}]]
-if {$share >= $wire_limit} {
-  fail [format "stitching %s is %.2f%% of signal wirelength" $measure [expr {100.0 * $share}]]
+set limit [format "limit %.0f%%" [expr {100.0 * $wire_limit}]]
+puts [format "signal HPWL          %.1f mm" [expr {[microns $signal] / 1000.0}]]
+puts [format "stitching HPWL       %.2f mm, %.2f%% of signal%s" [expr {[microns $stitching] / 1000.0}] \
+  [expr {100.0 * $share}] [expr {$routed ? "" : " ($limit)"}]]
+if {$routed} {
+  puts [format "signal routed        %.1f mm" [expr {[microns $routed_signal] / 1000.0}]]
+  puts [format "stitching routed     %.2f mm, %.2f%% of signal (%s)" [expr {[microns $routed_stitching] / 1000.0}] \
+    [expr {100.0 * $routed_share}] $limit]
+  puts [format "  only stitching     %.2f mm in %d nets" [expr {[microns [lindex $only_stitch 0]] / 1000.0}] \
+    [lindex $only_stitch 1]]
+  puts [format "  shared, scan part  %.2f mm in %d nets" [expr {[microns [lindex $shared 0]] / 1000.0}] \
+    [lindex $shared 1]]
+  if {$routed_share >= $wire_limit} {
+    fail [format "stitching routed wire is %.2f%% of signal routed wire" [expr {100.0 * $routed_share}]]
+  }
+} elseif {$share >= $wire_limit} {
+  fail [format "stitching HPWL is %.2f%% of signal HPWL" [expr {100.0 * $share}]]
 }
 
 if {$failures > 0} {

@@ -48,6 +48,23 @@ yosys -q -l "$out/cells.log" -p "
 lengths=$(awk '$1 == "chain" { chain = $2 } $1 == "length" { printf "+length%d=%d ", chain, $2 }' "$chains")
 [ "$(echo "$lengths" | wc -w)" -eq 6 ] || give_up "$chains does not give six lengths"
 
+# The testbench wires chain k to the pins of scan role k, so the definitions
+# must name the same ports.
+ports=$(awk '$1 == "chain" { chain = $2 } $1 == "scan_in" || $1 == "scan_out" { printf "%d %s %s\n", chain, $1, $2 }' "$chains")
+expected="0 scan_in spi_sclk
+0 scan_out spi_miso
+1 scan_in spi_cs_n
+1 scan_out hdmi_hpd
+2 scan_in spi_mosi
+2 scan_out panel_vdd_en
+3 scan_in edp_hpd
+3 scan_out panel_bl_en
+4 scan_in hdmi_5v
+4 scan_out sr_active
+5 scan_in sr_inhibit
+5 scan_out link_ready"
+[ "$ports" = "$expected" ] || give_up "the ports in $chains are not those of the scan roles: $(echo $ports)"
+
 verilator --binary --timing -j "$threads" -O1 --x-assign fast --x-initial fast \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   --top-module scan_sim -Mdir "$out/obj" \
