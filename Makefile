@@ -39,15 +39,9 @@ images: $(FLOW_BUILD)/cts.png $(FLOW_BUILD)/route.png
 
 congestion: $(FLOW_BUILD)/5_congestion.log
 
-# Everything CI runs for the flow, in order. Any stage or check that fails,
-# or cannot run, stops it with an error.
-ci-flow:
-	@rm -f $(FLOW_BUILD)/times.txt
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-views
-	$(MAKE) --no-print-directory check-views-bad
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-floorplan-bad
+# Everything CI runs for the flow, in this order unless make runs jobs side
+# by side. Any stage or check that fails, or cannot run, stops it with an error.
+ci-flow: place check-views check-views-bad check-floorplan check-floorplan-bad
 	@cat $(FLOW_BUILD)/times.txt 2>/dev/null || true
 
 # RTL, bench and unit tests
@@ -55,16 +49,32 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/edpb_chip.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci-function ci-early ci-reset unit signoff-bist
+.PHONY: ci-function ci-bench ci-mutants ci-early ci-reset ci-own ci-checks unit signoff-bist
 
-ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+# Sign-off's function groups in two runs side by side, on four cores in all.
+# Each of the three bench models waits mostly on one long file that compiles
+# on one core, so bench and coverage take one core and the mutants, with their
+# many short runs, take three.
+ci-function: ci-bench ci-mutants
+
+ci-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 1 --out $(SIGNOFF_OUT)/ci_function
+
+ci-mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants -j 3 --out $(SIGNOFF_OUT)/ci_mutants
 
 ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_OUT)/ci_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early
 
-unit:
-	@for script in tests/unit/run_*.sh; do echo "== $$script"; bash $$script || exit 1; done
+# one target for each unit test script
+UNIT_TESTS := $(patsubst tests/unit/run_%.sh,unit-%,$(sort $(wildcard tests/unit/run_*.sh)))
+.PHONY: $(UNIT_TESTS)
+
+unit: $(UNIT_TESTS)
+	@test -n "$(UNIT_TESTS)" || { echo "FAIL: no unit test scripts in tests/unit"; exit 1; }
+
+$(UNIT_TESTS): unit-%:
+	@echo "== tests/unit/run_$*.sh"; bash tests/unit/run_$*.sh
 
 # The whole flow to the GDS, sign-off on it, and the project's own checks.
 # It takes hours.
@@ -76,17 +86,33 @@ signoff: gds handoff views-built
 	$(MAKE) --no-print-directory check-targets
 
 # four-state reset simulation of the RTL, and its bad case
-ci-reset:
-	$(MAKE) --no-print-directory reset-sim
-	$(MAKE) --no-print-directory reset-sim-bad
+ci-reset: reset-sim reset-sim-bad
 
 # Power and IR drop with BIST running on all seven macros, an estimate for
 # the macro straps (design review finding 10)
 signoff-bist:
 	$(SIGNOFF) run signoff/edpb_chip_bist.toml --only power,ir --out $(SIGNOFF_OUT)/edpb_chip_bist
 
-# entry point of the landing check
-ci: ci-function unit ci-reset ci-flow ci-dft ci-early
+# Entry point of the landing check. Sign-off's function groups share no file
+# with the rest, so they run side by side on eight threads in all. Of the six
+# job slots the two function runs take one each and ci-own the other four,
+# and more once a function run ends.
+ci:
+	$(MAKE) --no-print-directory -j6 --output-sync=target ci-function ci-own
+
+# The flow stages up to scan stitching take four threads, so they run on
+# their own. The checks, simulations and early sign-off after them take one
+# thread each and share the job slots.
+ci-own:
+	@rm -f $(FLOW_BUILD)/times.txt
+	$(MAKE) --no-print-directory scan
+	$(MAKE) --no-print-directory THREADS=1 ci-checks
+
+# Make gives a free job slot to the next job in its walk of this list, so
+# whatever the longest jobs wait on is made before the .WAIT, and they come
+# first after it.
+ci-checks: scan $(SCAN_CHAINS) $(SCAN_BAD)/4_1_scan.odb .WAIT ci-early scan-sim scan-sim-bad ci-dft \
+  ci-flow unit ci-reset
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.sum $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/rotated

@@ -57,12 +57,7 @@ scan-sim-bad: $(SCAN_BAD)/4_1_scan.odb $(SCAN_CHAINS)
 	grep -q "FAIL: chain [0-5]" $(SCAN_BAD)/sim.log && \
 	echo "scan-sim-bad: the simulation rejected the broken chain, as it must"
 
-ci-dft:
-	$(MAKE) --no-print-directory scan
-	$(MAKE) --no-print-directory check-scan
-	$(MAKE) --no-print-directory check-scan-bad
-	$(MAKE) --no-print-directory scan-sim
-	$(MAKE) --no-print-directory scan-sim-bad
+ci-dft: scan check-scan check-scan-bad scan-sim scan-sim-bad
 
 # Chain definitions with the hand-off views, traced on the routed database
 # rather than copied from stitching, since repair may have put buffers into

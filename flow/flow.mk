@@ -144,8 +144,9 @@ views-built: FORCE
 check-views:
 	$(PYTHON) scripts/check_phy_views.py --settings $(FLOW_SETTINGS)
 
-# The broken views (a wrong setup time and no TX_LOCK in the Liberty, a
-# supply pin as signal and none for ground in the abstract) must fail the
+# The broken views (a wrong setup time, no TX_LOCK and TMDS_D's held arc in
+# the valid arc's mode in the Liberty, a supply pin as signal and none for
+# ground in the abstract) must fail the
 # check with exit status 1, naming each fault.
 check-views-bad:
 	@mkdir -p $(FLOW_BUILD)
@@ -154,6 +155,7 @@ check-views-bad:
 	if [ $$status -ne 1 ]; then echo "expected the check to fail with status 1, got $$status"; exit 1; fi; \
 	grep -q "LANE_D.* setup 2.750 ns" $(FLOW_BUILD)/check_views_bad.log && \
 	grep -q "pin TX_LOCK of the RTL is missing" $(FLOW_BUILD)/check_views_bad.log && \
+	grep -q "TMDS_D.* held 4.200 ns" $(FLOW_BUILD)/check_views_bad.log && \
 	echo "check-views-bad: the check rejected the broken view, as it must"
 	@$(PYTHON) scripts/check_phy_views.py --lef tests/cases/edpb_phy_bad.lef \
 	  > $(FLOW_BUILD)/check_views_bad_lef.log 2>&1; status=$$?; cat $(FLOW_BUILD)/check_views_bad_lef.log; \

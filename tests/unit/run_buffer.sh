@@ -28,7 +28,7 @@ sources=(
 status=0
 for bench in line_buffer_tb line_crc_tb; do
   rm -rf "$build/$bench"
-  verilator --binary --timing --assert -DFUNCTIONAL -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -DFUNCTIONAL -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module "$bench" -Mdir "$build/$bench" -o "$bench" \
     "${sources[@]}" "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1 \
     || { echo "$bench: build failed, see $build/$bench.build.log"; status=1; continue; }

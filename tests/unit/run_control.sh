@@ -15,7 +15,7 @@ run_bench() {
   shift
   local dir=$build/$top
   rm -rf "$dir"
-  if ! (cd "$root" && verilator --binary --timing -j 4 -Wno-fatal --x-initial unique --x-assign unique \
+  if ! (cd "$root" && verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal --x-initial unique --x-assign unique \
       --timescale 1ns/1ps --top-module "$top" --Mdir "$dir" -o "$top" "${common[@]}" "$@" >"$build/$top.build.log" 2>&1); then
     echo "$top: build failed, see $build/$top.build.log"
     status=1

@@ -7,7 +7,7 @@ build=$root/build/unit_front
 mkdir -p "$build"
 cd "$root"
 
-flags=(--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique)
+flags=(--binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique)
 
 verilator "${flags[@]}" --top-module tmds_rx_tb -Mdir "$build/tmds_rx" \
   rtl/tmds_decoder.sv rtl/tmds_rx.sv tests/unit/tmds_rx_tb.sv > "$build/tmds_rx.log" 2>&1 \

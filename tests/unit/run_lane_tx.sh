@@ -8,7 +8,7 @@ mkdir -p "${build}"
 
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-UNUSEDPARAM \
+verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-4}" -Wno-fatal -Wno-UNUSEDPARAM \
   --top-module lane_tx_tb -Mdir "${build}/obj" \
   "${root}/rtl/edpb_pkg.sv" \
   "${root}/rtl/encoder_8b10b.sv" \

@@ -15,7 +15,7 @@ done
 rm -rf "$build"
 mkdir -p "$build"
 
-flags=(--binary --timing --assert -j 4 --timescale 1ns/1ps -x-assign unique -x-initial unique)
+flags=(--binary --timing --assert -j "${THREADS:-4}" --timescale 1ns/1ps -x-assign unique -x-initial unique)
 
 # lint of the RTL alone
 verilator --lint-only -Wall -Wno-UNUSEDPARAM "$rtl/edpb_pkg.sv" "$rtl/sync_cell.sv" "$rtl/jtag_tap.sv" --top-module jtag_tap

@@ -100,7 +100,8 @@ committed as it came.
 
 The test command is `make ci`. It runs, from a clean checkout:
 
-- `signoff run signoff/edpb_chip.toml --only lock,design,bench,coverage,mutants`
+- `signoff run signoff/edpb_chip.toml` on the groups lock, design, bench and
+  coverage, and in a second run on mutants (`make ci-function`)
 - the unit testbenches (`make unit`)
 - the four-state reset simulation of the RTL and its bad case (`make ci-reset`)
 - synthesis through global placement with the view and floorplan checks,
@@ -109,12 +110,19 @@ The test command is `make ci`. It runs, from a clean checkout:
   shown failing on a broken chain (`make ci-dft`)
 - `signoff run --early` on the placed database (`make ci-early`)
 
-It takes about 30 minutes. `make signoff` builds the whole chip to the GDS
-with the hand-off views, runs the whole sign-off, the BIST-mode power run
-and the project's own checks, which takes hours (the DRC deck alone took 75
-minutes on this die). `make handoff` writes the hand-off views into
-build/handoff. `make place`, `make image` and the stage targets in
-flow/flow.mk and flow/backend.mk build the parts on their own.
+CI uses eight threads at most and runs whatever does not wait on something
+else side by side. The two function runs of sign-off take four threads
+between them. The flow stages up to scan stitching take the other four, one
+stage at a time and with the thread counts they have when run alone, so
+their results are the same. Every check after them runs on one thread, and
+the checks share the job slots, which grow as the function runs end. It
+takes about 15 minutes, and each target in the list also runs on its own.
+`make signoff` builds the whole chip to the GDS with the hand-off views,
+runs the whole sign-off, the BIST-mode power run and the project's own
+checks, which takes hours (the DRC deck alone took 75 minutes on this die).
+`make handoff` writes the hand-off views into build/handoff. `make place`,
+`make image` and the stage targets in flow/flow.mk and flow/backend.mk build
+the parts on their own.
 
 Tools, all installed on the build machine: the `signoff` command (the
 project's sign-off, required; only its SIGNOFF PASS counts as signed off),
