@@ -139,22 +139,35 @@ global_route -start_incremental
 # sizing and pin swaps, which keep the nets, and hold buffers sit beside their
 # load with next to no wire. Slew and capacitance are buffered where they miss
 # on the extraction, and the rounds that follow judge the new wires.
-set pad_nets {}
-foreach iterm [[lindex [instances_of edpb_phy] 0] getITerms] {
-  set net [$iterm getNet]
-  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { lappend pad_nets [get_nets [$net getName]] }
+# A round that starts clean changes nothing. repair_design runs only on
+# slew and capacitance misses: it also buffers nets over the fanout limit,
+# which sign-off does not judge, and 23 such buffers once took setup from
+# +0.161 to -0.619 ns after routing.
+if {!$clean_before} {
+  set misses 0
+  foreach corner $corners {
+    incr misses [check_violators $corner -max_slew]
+    incr misses [check_violators $corner -max_capacitance]
+  }
+  if {$misses > 0} {
+    set pad_nets {}
+    foreach iterm [[lindex [instances_of edpb_phy] 0] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { lappend pad_nets [get_nets [$net getName]] }
+    }
+    set_dont_touch $pad_nets
+    set start [clock seconds]
+    repair_design -verbose
+    puts "repair_design: [expr {[clock seconds] - $start}] s"
+    unset_dont_touch $pad_nets
+  }
+  set start [clock seconds]
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
+  puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
+  set start [clock seconds]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
 }
-set_dont_touch $pad_nets
-set start [clock seconds]
-repair_design -verbose
-puts "repair_design: [expr {[clock seconds] - $start}] s"
-unset_dont_touch $pad_nets
-set start [clock seconds]
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
-puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
-set start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin -verbose
-puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
 
 # Only new and resized cells move: the rest is locked for the legalizer.
 set locked {}
