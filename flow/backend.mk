@@ -92,8 +92,10 @@ $(FLOW_BUILD)/final_%.spef: $(FLOW_BUILD)/final.spef flow/backend.tcl
 
 # GDS
 # The kit's layouts replace the cells' LEF views, the seal ring goes round
-# the die and the kit's metal fill fills it. Activ and poly get our own fill,
-# since the kit's takes over half an hour on this die.
+# the die and the kit's fill fills TopMetal1 and TopMetal2. Metal1 to Metal5
+# get our own fill, one layer to a run side by side, since the kit's spacing
+# leaves the core's 800 um windows under 25%. Activ and poly get our own fill
+# too, since the kit's takes over half an hour on this die.
 KLAYOUT ?= klayout
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIDE := $(shell sed -n 's/^set die_side \([0-9.]*\).*/\1/p' $(FLOW_SETTINGS))
@@ -104,10 +106,12 @@ GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
   $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 # The SRAM's layout holds empty placeholder cells.
 GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+METAL_FILL_LAYERS := Metal1:8 Metal2:10 Metal3:30 Metal4:50 Metal5:67
 KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz
 
 $(FLOW_BUILD)/final_gds.sum: $(FLOW_BUILD)/final.def FORCE
-	$(call content_sum,$(FLOW_BUILD)/final.def flow/gds.py flow/fill_active.py $(GDS_LEFS) $(GDS_FILES) $(FLOW_SETTINGS))
+	$(call content_sum,$(FLOW_BUILD)/final.def flow/gds.py flow/fill_metal.drc flow/fill_metal.py flow/fill_merge.py \
+	  flow/fill_active.py $(GDS_LEFS) $(GDS_FILES) $(FLOW_SETTINGS))
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final_gds.sum
 	$(call run_stage,$(KLAYOUT) -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
@@ -119,7 +123,17 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final_gds.sum
 	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(FLOW_BUILD)/final_stream.gds \
 	  -rd output=$(FLOW_BUILD)/final_sealed.gds,$(FLOW_BUILD)/gds_sealring.log)
 	$(call run_stage,$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$(FLOW_BUILD)/final_metal_fill.gds -rd no_activ $(FLOW_BUILD)/final_sealed.gds,$(FLOW_BUILD)/gds_fill.log)
+	  -rd output_file=$(FLOW_BUILD)/final_top_fill.gds -rd no_activ -rd no_metal $(FLOW_BUILD)/final_sealed.gds,$(FLOW_BUILD)/gds_fill.log)
+	@echo "== metal fill"; pids=""; \
+	for layer in $(METAL_FILL_LAYERS); do \
+	  $(KIT_KLAYOUT_RUN) -r flow/fill_metal.py -rd output=$(FLOW_BUILD)/final_fill_$${layer%:*}.gds \
+	    -rd layer=$${layer%:*} -rd number=$${layer#*:} -rd threads=1 $(FLOW_BUILD)/final_sealed.gds \
+	    > $(FLOW_BUILD)/gds_fill_$${layer%:*}.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(FLOW_BUILD)/gds_fill_Metal*.log; echo "FAILED: metal fill"; exit 1; fi
+	$(call run_stage,$(KLAYOUT) -zz -r flow/fill_merge.py -rd input_gds=$(FLOW_BUILD)/final_top_fill.gds \
+	  -rd fill_gds="$(foreach layer,$(METAL_FILL_LAYERS),$(FLOW_BUILD)/final_fill_$(firstword $(subst :, ,$(layer))).gds)" \
+	  -rd output=$(FLOW_BUILD)/final_metal_fill.gds,$(FLOW_BUILD)/gds_fill_merge.log)
 	$(call run_stage,$(KLAYOUT) -zz -r flow/fill_active.py -rd input_gds=$(FLOW_BUILD)/final_metal_fill.gds \
 	  -rd output=$@.tmp.gds -rd top=edpb_chip,$(FLOW_BUILD)/gds_fill_active.log)
 	@mv -f $@.tmp.gds $@
