@@ -472,9 +472,11 @@ for {set piece 0} {$piece < $chain_count} {incr piece} {
       if {[llength $candidates] == 0} { error "chain $chain: every flop of its last tree is a synchronizer's first stage" }
       set last [lindex [nearest_to $candidates $ex $ey] 0]
     } else {
-      # hand over where this tree comes closest to the next
+      # Hand over where this tree comes closest to the next, never from a
+      # synchronizer's first stage: the lockup latch after it would be a
+      # second load, which the crossing check rejects.
       set best_distance 1e30
-      foreach a $ids {
+      foreach a [end_candidates $ids] {
         if {$a == $first && [llength $ids] > 1} { continue }
         foreach b [lindex $parts [expr {$index + 1}]] {
           set distance [expr {abs($X($a) - $X($b)) + abs($Y($a) - $Y($b))}]
