@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by engineers who had no part
-in writing it. They worked concrete cases through it and reported each fault
-with the case that shows it. A second reading of the plan added cases R1 to
-R4. The table keeps each finding, its fix, and the test or run that must show
+The plan was reviewed against the requirements by working concrete cases
+through it, and each fault is given with the case that shows it. A second
+reading of the plan added cases R1 to R4, and reading the layouts and the
+repository during closure added R5 to R12. The table keeps each finding, its fix, and the test or run that must show
 the fix holds. The last section says which of those have been run.
 
 ======= ================================================ ======== ===================================== ==============================
@@ -70,6 +70,28 @@ R3      Scan enable is constant in shift and in          medium   Scan enable is
 R4      Source loss during self-refresh had two          medium   Source loss in self-refresh starts    bench run sourceloss
         readings: a frozen picture or black.                      the exit, and black frames follow
                                                                   until a whole input frame arrives.
+R5      The README quoted figures from three builds, so  low      Every figure of the README and the    README, runs/runs.rst
+        no set of figures belonged to one layout.                 run table comes from one run, named
+                                                                  with its commit.
+R6      The floorplan document described the 2670 um     low      Brought to the 2716 um build.         floorplan report of the build
+        die while the build was 2716 um.
+R7      Stitching was measured as added HPWL against a   low      The chain check measures routed wire  make check-scan on the routed
+        target that is a share of signal wirelength.              on a routed database.                 database
+R8      The slow PHY view gave TMDS_D and RX_LOCK 4.2 ns medium   Each has a held arc of 0 ns beside    make check-views; sign-off's
+        as their only arc, so hold at slow read a 4.2 ns          its valid arc, in a cell mode of      hold on the TMDS inputs at
+        early arrival the interface does not promise.             its own.                              slow
+R9      CI took about 30 minutes against its 20-minute   low      Independent steps run side by side on CI's own run time
+        aim.                                                      eight threads, no check dropped.
+R10     The flow's estimates read Metal5 at 0.086 fF/um  medium   Layer capacitance fitted to the       run fourth_route: setup and
+        against 0.190 extracted, so nets round the SRAMs          extraction and scaled by corner       electrical items after routing
+        read short until routed and missed setup, slew            (flow/layer_rc.tcl).
+        and capacitance.
+R11     A chain handed over to the TMDS tree from        medium   Stitching never hands over from a     crossings item of sign-off
+        u_tx_lock_sync.stage[0], so the synchronizer's            synchronizer's first stage.
+        first stage fed a lockup latch too.
+R12     The kit's metal fill keeps 1.5 um between        medium   Our own Metal1 to Metal5 fill at the  drc item of sign-off (density)
+        squares, so core windows of 800 um stayed under           filler rules' 0.42 um spacing.
+        25% of Metal2 to Metal5.
 ======= ================================================ ======== ===================================== ==============================
 
 What has been run

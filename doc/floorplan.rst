@@ -135,6 +135,7 @@ Arc                            slow   typ    fast
 REFCLK to LINK_CLK             0.45   0.35   0.25
 HDMI_CLK_P to TMDS_CLK         0.60   0.45   0.30
 TMDS_CLK to TMDS_D, RX_LOCK    4.2    2.6    0.0
+  earliest change (held arc)   0.0    0.0    0.0
 LANE_D setup / hold            2.9/0  2.9/0  2.9/0
 ============================== ====== ====== ======
 

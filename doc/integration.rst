@@ -158,6 +158,7 @@ Figure                              slow           typical        fast
 REFCLK to LINK_CLK                  0.45 ns        0.35 ns        0.25 ns
 HDMI_CLK_P rising to TMDS_CLK       0.60 ns        0.45 ns        0.30 ns
 TMDS_CLK rising to TMDS_D, RX_LOCK  4.2 ns         2.6 ns         0.0 ns
+  earliest change (held arc)        0.0 ns         0.0 ns         0.0 ns
 LANE_D, LANE_EIDLE setup / hold     2.9 / 0 ns     2.9 / 0 ns     2.9 / 0 ns
 output transition (C in pF)         0.05 + 0.9 C   0.04 + 0.7 C   0.03 + 0.5 C
 =================================== ============== ============== ==============
