@@ -137,30 +137,12 @@ global_route -start_incremental
 # a placement estimate: a buffer on a net that goes round an SRAM reads short
 # until the next round extracts it. Setup is therefore repaired only by
 # sizing and pin swaps, which keep the nets, and hold buffers sit beside their
-# load with next to no wire. Slew and capacitance are buffered where they miss
-# on the extraction, and the rounds that follow judge the new wires.
-# A round that starts clean changes nothing. repair_design runs only on
-# slew and capacitance misses: it also buffers nets over the fanout limit,
-# which sign-off does not judge, and 23 such buffers once took setup from
-# +0.161 to -0.619 ns after routing.
+# load with next to no wire. A round that starts clean changes nothing.
+# Slew and capacitance are not
+# repaired here: repair_design also buffers every net over the fanout limit,
+# which sign-off does not judge, and has no switch to leave them. Its
+# buffers twice took routed setup from about +0.2 to -0.6 and -0.9 ns.
 if {!$clean_before} {
-  set misses 0
-  foreach corner $corners {
-    incr misses [check_violators $corner -max_slew]
-    incr misses [check_violators $corner -max_capacitance]
-  }
-  if {$misses > 0} {
-    set pad_nets {}
-    foreach iterm [[lindex [instances_of edpb_phy] 0] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { lappend pad_nets [get_nets [$net getName]] }
-    }
-    set_dont_touch $pad_nets
-    set start [clock seconds]
-    repair_design -verbose
-    puts "repair_design: [expr {[clock seconds] - $start}] s"
-    unset_dont_touch $pad_nets
-  }
   set start [clock seconds]
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
   puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
