@@ -50,7 +50,7 @@ $(FLOW_BUILD)/8_eco.sum: $(FLOW_BUILD)/7_route.odb FORCE
 	$(call content_sum,$(FLOW_BUILD)/7_route.odb $(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl $(SDC_INPUTS) $(CORNER_VIEWS))
 
 # Rounds of repair, each on the extraction of the round before, until one
-# reports clean or ECO_ROUNDS have run. The last round's database goes on.
+# reports clean, one changes nothing or ECO_ROUNDS have run. The last round's database goes on.
 ECO_ROUNDS ?= 3
 
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sum
@@ -64,6 +64,7 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sum
 	  echo "8_eco.odb round $$round: $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/times.txt; \
 	  cat $(FLOW_BUILD)/8_eco_$${round}_timing.rpt $(FLOW_BUILD)/8_eco_$$round.rpt; \
 	  grep -q "^clean *yes" $(FLOW_BUILD)/8_eco_$$round.rpt && break; \
+	  if grep -q "^ECO nets *0$$" $(FLOW_BUILD)/8_eco_$$round.rpt; then echo "8_eco: round $$round changed nothing"; break; fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "8_eco: not clean after $$round rounds"; break; fi; \
 	  input=8_eco_$$round; round=$$((round + 1)); \
 	done; \
