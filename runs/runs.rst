@@ -5,7 +5,7 @@ One row per run that decided something. Setup figures are at the slow corner
 with the implementation constraints, before the clock tree unless the stage
 says otherwise; hold is read only once the tree is built. The routed rows
 give sign-off's slack at the slow corner for setup and the fast corner for
-hold, with tdo left out (it misses by 4.13 ns, a listed miss).
+hold, with tdo left out (a listed miss).
 
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 Run                 Commit   Stage reached  WNS (ns)  TNS (ns) Hold (ns) Ovfl  Router DRC     Cell area (um2)
@@ -21,6 +21,7 @@ second_route 3      85d57b2  routed         -2.04     -29.1    -0.163    0     0
 second_route        cef23cf  routed, GDS    -0.519    -4.22    +0.062    0     0              660,830 (2670 um die)
 second_route 2716   26a2b77  routed, GDS    -0.540    -4.58    +0.057    0     0              659,836
 third_route         e45166c  routed, GDS    -0.029    -0.076   +0.050    0     0              661,182
+fourth_route        a443508  routed, GDS    +0.204    0        +0.044    0     0              665,530
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
 The second_route rows 1 to 3 are the one-stage versions of the SRAM input
@@ -32,4 +33,4 @@ deck's result is in the records.
 
 Records: lines_study.rst, trial_placement.rst, first_mutants.rst,
 first_route.rst (which also holds the ECO round), second_route.rst,
-third_route.rst.
+third_route.rst, fourth_route.rst.

@@ -10,56 +10,56 @@ corner, seven 512x64 SRAMs, a JTAG TAP with memory BIST and full scan.
 
 ![routed die](runs/final.png)
 
-The picture is the routed die at 2716 um (`make build/flow/final.png`), with
-the power grid hidden. The PHY is the empty quadrant at the lower left; the
-SRAMs line the arms of the L.
+The picture is the routed die of run fourth_route at 2716 um (`make
+build/flow/final.png`), with the power grid hidden. The PHY is the empty
+quadrant at the lower left; the SRAMs line the arms of the L.
 
-**Status: not signed off.** The chip has been taken from the frozen RTL
-(commit ac40b4c) through scan, clock trees, routing and a timing repair stage
-to a filled GDS with seal ring, and every group of the sign-off has been run
-on it. After run third_route it still misses link-clock setup by 0.029 ns at
-five SRAM input registers, TDO's output budget (as the design review
-expects), slew and capacitance on 19 and 27 wires round the SRAMs, the
-clock-pin slew at one pin (164.59 ps), and the density rules over the PHY's
-empty black box. Each miss is listed in signoff/pending.
+**Status: not signed off.** Run fourth_route (runs/fourth_route.rst) built
+the chip from the frozen RTL (commit ac40b4c) with the flow of commit
+a443508, through scan, clock trees, routing and the repair stage to a GDS
+with seal ring and fill, and ran every sign-off group on it one at a time.
+Setup and hold now pass in every mode and corner, clock-pin slew and slew
+pass everywhere, and logic, gate-level simulation, layout, power and IR
+pass. It still misses TDO's output budget (-3.544 ns at slow, as the design
+review expects), the capacitance limit at one pin (ram_data[302], 376 fF
+against 300), and the density rules over the PHY's empty black box. The DRC
+deck and LVS were still running on this GDS when these figures were
+committed; what they gave is in runs/fourth_route.rst. The figures are not
+yet those of one `make signoff` from a clean checkout. Each miss is listed in
+signoff/pending.
 
 ## Targets and results
 
-Figures come from three builds of the RTL of commit ac40b4c. Run
-third_route (runs/third_route.rst) reran the 2716 um build from the clock
-tree on, with the flow of commit e45166c, and gives the timing, electrical,
-clock and hold-buffer figures; only sign-off's timing and layout groups ran
-on it. Run second_route (runs/second_route.rst) gives the rest: its 2716 um
-build (flow of commit 26a2b77) the layout, power, LVS and own-check figures,
-and its 2670 um build (flow of commit cef23cf) the DRC, logic, gate-level
-and BIST-mode figures. The DRC deck, which takes 75 minutes, has not run on
-a 2716 um GDS.
+Every figure comes from run fourth_route unless the Run column names
+another: the flow of commit a443508 on the RTL of commit ac40b4c, and
+sign-off's groups run on its build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | -0.029 ns on 5 endpoints, the first input register stage of u_line_ram[3] to [5]; the BIST compare miss of second_route (-0.540 ns) is gone | third_route |
-| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.050 ns | third_route |
-| Link clock insertion | at most 2.7 ns | 2.248 / 1.547 / 1.107 ns slow / typical / fast (`make check-insertion`) | third_route |
-| Starting utilization of the L | 52% | 52.03% (54.52% on the 2670 um die) | second_route 2716 um |
-| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis, 35,554 routed (no fill) | second_route 2716 um |
+| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | +0.204 ns worst in every mode (-0.029 in run third_route) | fourth_route |
+| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.044 ns | fourth_route |
+| Link clock insertion | at most 2.7 ns | 2.062 / 1.388 / 1.000 ns slow / typical / fast (`make check-insertion`) | fourth_route |
+| Starting utilization of the L | 52% | 52.03% | fourth_route (`make check-floorplan-targets`) |
+| Die area | at most 7,376,656 um2 | 7,376,656 um2 (2716 um square) | fourth_route |
+| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis (sign-off's count) | fourth_route |
 | SRAMs | seven | seven (LINES = 4) | lines_study |
 | Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both | bench runs workload4, workload2 |
-| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist | second_route 2716 um (`make check-bist-cycles`, `make bist-sim`) |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | sign-off coverage, commit 304e42b |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, commit 304e42b |
-| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 4.61% of signal HPWL on the routed database | second_route 2716 um (`make check-scan`) |
-| Scan shift and BIST on the routed netlist | pass | six chains shift; seven macros pass | second_route 2716 um (`make scan-sim-routed`, `make bist-sim`) |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations, 0 antennas, 2.33 m of wire | second_route 2716 um |
-| TDO | 16 ns output delay into 10 pF | -4.438 / -1.850 / -0.570 ns slow / typical / fast | third_route |
-| Hold buffers | under 8% of cell area | 2.14% (818 buffers, 13,358 um2) | third_route (`make check-hold-buffers`) |
-| Static IR drop | 1.6% per rail at the workload | 1.51% (18.1 mV) at 57.6 mW on four lanes at 1080p60 | second_route 2716 um |
-| IR drop in BIST (estimate) | straps sized for BIST | 1.50% (18.0 mV) at 61.6 mW | second_route 2670 um (`make signoff-bist`) |
-| Slew, capacitance | Liberty's and the SDC's limits | 19 pins over slew and 27 over capacitance at slow (72 and 35 in second_route) | third_route |
-| Clock-pin slew | 150 ps at typical | 164.59 ps at one pin, u_line_ram[1].pin_data[63] (206 ps at 14 TAP pins in second_route) | third_route |
-| Equivalence, RTL match, structure, crossings | pass | pass | second_route 2670 um |
-| Gate-level simulation | every bench run on both netlists | 22 of 22 | second_route 2670 um |
-| LVS | clean | 26 of 26 items pass | second_route 2716 um |
-| DRC | clean, with density | density fails over the PHY's empty quadrant (Activ 34.70%, Metal1 to Metal5 28.0 to 33.6% of the die, against 35%); every other rule passes | second_route 2670 um |
+| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist | fourth_route (`make check-bist-cycles`, `make bist-sim`) |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | CI run of commit 663695e |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | CI run of commit 663695e |
+| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 3.66% of routed signal wire (4.68% as HPWL) | fourth_route (`make check-scan`) |
+| Scan shift and BIST on the routed netlist | pass | six chains shift through the hand-off chain definitions; seven macros pass | fourth_route (`make scan-sim-routed`, `make bist-sim`) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations; routing and antenna groups pass; 2.33 m of wire | fourth_route |
+| TDO | 16 ns output delay into 10 pF | -3.544 / -1.219 / -0.103 ns slow / typical / fast | fourth_route |
+| Hold buffers | under 8% of cell area | 2.38% (913 buffers, 14,938 um2) | fourth_route (`make check-hold-buffers`) |
+| Static IR drop | 1.6% per rail at the workload | 1.28% VDD, 1.49% VSS at 57.6 mW on four lanes at 1080p60 | fourth_route |
+| IR drop in BIST (estimate) | straps sized for BIST | 1.37% VDD, 1.56% VSS at 61.6 mW | fourth_route (`make signoff-bist`) |
+| Slew, capacitance | Liberty's and the SDC's limits | no slew miss; one pin over capacitance (376 fF at slow) | fourth_route |
+| Clock-pin slew | 150 ps at typical | 91.37 ps worst | fourth_route |
+| Equivalence, RTL match, structure, crossings | pass | pass | fourth_route |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | fourth_route |
+| LVS | clean | see runs/fourth_route.rst (26 of 26 items in run second_route) | fourth_route |
+| DRC | clean, with density | see runs/fourth_route.rst | fourth_route |
 
 ## Closed and open
 
@@ -74,27 +74,30 @@ Closed:
   synthesized and routed netlists.
 - Constraints for the five modes; early sign-off passes in all of them.
 - The flow from synthesis through scan, clock trees, routing, timing repair,
-  GDS with seal ring and metal, Activ and poly fill, and the hand-off views.
+  GDS with seal ring and fill, and the hand-off views with chain definitions
+  traced on the routed netlist.
+- Link-clock setup, hold, slew and clock-pin slew, closed in run
+  fourth_route.
 - The project's own checks of the targets that sign-off does not measure,
   each shown failing on a bad input (`make check-targets`, `make
-  check-targets-bad`, doc/test.rst).
+  check-targets-bad`, doc/test.rst); all pass on run fourth_route.
 
 Open, each listed in signoff/pending:
-- Link-clock setup at the first input register stage of the south SRAMs
-  (-0.029 ns on five endpoints). The repair stage sizes only.
-- TDO misses its budget, as the design review expected: even a launch flop
-  on the TCK pad with no buffer would miss by about 3.0 ns at slow.
-- Slew and capacitance on 19 and 27 wires that the router took further round
-  the SRAMs than global route did, and clock-pin slew at one register of
-  u_line_ram[1] (164.59 ps).
+- TDO misses its budget, as the design review expected. The launch flop
+  already sits beside its pad on the TCK pad's own net, and the 30 mA output
+  pad into 10 pF alone misses by 1.5 ns at slow.
+- Capacitance at u_core.u_line_buffer.ram_data[302] (376 fF against 300 at
+  slow), a net that runs round u_line_ram[3] further than global route
+  estimated.
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged.
-- The DRC deck, LVS, power, the logic group and gate-level simulation have
-  not been run on the third_route build, and the DRC deck on no 2716 um GDS.
+- One `make signoff` from a clean checkout at one commit has not yet been
+  run; run fourth_route ran the sign-off groups one at a time on one build.
+- Release 1.0 has not been made.
 
-runs/signoff.csv is sign-off's record of figures, written by `signoff run
---record` from the timing and layout groups of run third_route and
-committed as it came.
+runs/signoff.csv is sign-off's record of figures from the timing and layout
+groups of run third_route, written by `signoff run --record` and committed
+as it came; it has not been recorded again on run fourth_route.
 
 ## Running it
 
