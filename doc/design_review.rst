@@ -100,27 +100,32 @@ What has been run
 All bench runs pass on the RTL at commit ac40b4c, the RTL freeze, so the
 bench rows of findings 2 to 8, 12, R1, R2 and R4 are shown on the RTL. The
 same runs pass on the synthesized and on the routed netlist of run
-second_route (sign-off's gatesim, 22 of 22 items). The assertion of finding 4
+fourth_route (sign-off's gatesim, 22 of 22 items). The assertion of finding 4
 sits in every SRAM wrapper and was active in the RTL runs; the netlists carry
 no assertions.
 
-On the routed layouts of run second_route (runs/second_route.rst), at
-2716 um unless 2670 um is named:
+On the routed layout of run fourth_route (runs/fourth_route.rst), 2716 um:
 
-- Finding 1: TDO misses its output budget in every mode, by 4.322, 1.782 and
-  0.519 ns at the slow, typical and fast corners. From the routed path, a
-  launch flop clocked straight from the TCK pad with no buffer would still
-  miss by about 3.0 ns at slow, and no pad of the kit is faster into 10 pF.
+- Finding 1: TDO misses its output budget in every mode, by 3.544, 1.219 and
+  0.103 ns at the slow, typical and fast corners, with the launch flop beside
+  its pad on the TCK pad's own net. The 30 mA output pad alone takes 4.337 ns
+  into 10 pF at slow against 2.8 ns, and no pad of the kit is faster.
 - Finding 3: the scan shift simulation passes on the routed netlist
   (``make scan-sim-routed``), and the bench run registers passes.
 - Finding 9: the floorplan check runs in CI and passes at the 2716 um die;
   the grid and macros items of sign-off pass on the routed layout.
 - Finding 10: power and IR drop with BIST on all seven macros gave 61.6 mW
-  and a drop of 1.50% at 2670 um (``make signoff-bist``), an estimate within
-  the 1.6% of the workload.
-- Finding 11: the TAP's registers and the other registers on TCK's own tree
-  are listed as a timing offset in shift and capture, where they sat 1.21 to
-  1.23 ns from the mean of the scan port registers against a 1.2 ns window.
-  With that offset, port skew passes in every mode and corner.
+  and drops of 1.37% (VDD) and 1.56% (VSS) (``make signoff-bist``), an
+  estimate within the 1.6% of the workload.
+- Finding 11: port skew passes in every mode and corner with the TAP's
+  registers listed as a timing offset in shift and capture.
 - R3: setup and hold pass at every scan flop in shift at all three corners
   with scan enable free against TCK.
+- R7: stitching is 3.66% of routed signal wire (``make check-scan``).
+- R8: the view check passes and hold passes at the slow corner on every
+  TMDS input with the held arc.
+- R10: setup (+0.204 ns) and slew pass after routing; one pin stays over its
+  capacitance limit, listed.
+- R11: the crossings item passes, 17 of 17.
+- R12: the DRC deck had not finished on this run's GDS when this was
+  written.
