@@ -11,9 +11,8 @@ layout in the floorplan description.
 
 Figures that change from build to build are kept in tables with the run they
 come from, so that they can be replaced when the final build is made. Today
-run third_route gives the timing and clock figures and run second_route the
-power, IR drop and LVS figures. Both are builds of the frozen RTL on the
-2716 um die, and a figure from the earlier 2670 um die says so.
+run fourth_route, a build of the frozen RTL on the 2716 um die, gives them,
+and a figure from an earlier run says so.
 
 Hand-off views
 --------------
@@ -127,19 +126,21 @@ Density
 The kit's density rules are judged over the whole die and over every window
 of 800 um. A window fits inside the quadrant, so the PHY's layout must meet
 the window rules on its own. It must also lift the die-wide figures, which
-fall short while the quadrant is empty. From the die-wide figures of the
-2670 um GDS, bringing Metal2 to 35% needs about 31% Metal2 across the
-quadrant. The DRC deck has not run on a 2716 um GDS, so that figure has to
-be derived again there.
+fall short while the quadrant is empty. The table gives the DRC deck's
+figures on run third_route's GDS, which had the kit's metal fill. Run
+fourth_route fills Metal1 to Metal5 with our own, denser fill, and on run
+third_route's layout that fill alone took Metal2 to 37.1% and Metal3 to
+43.6% of the die. The deck had not finished on run fourth_route's GDS when
+this table was written.
 
 =========================== ============= ==================================== =====================
 Rule                        Limit         With the quadrant empty              Run
 =========================== ============= ==================================== =====================
-Activ, die                  35 to 55%     34.70%                               second_route, 2670 um
-Activ, 800 um window        25 to 65%     9 windows under 25%                  second_route, 2670 um
-GatPoly, die                at least 15%  19.93%                               second_route, 2670 um
-Metal1 to 5, die            35 to 60%     31.28, 28.01, 32.93, 33.64, 32.43%   second_route, 2670 um
-Metal1 to 5, 800 um window  25 to 75%     11 to 17 windows a layer under 25%   second_route, 2670 um
+Activ, die                  35 to 55%     34.70%                               third_route
+Activ, 800 um window        25 to 65%     9 windows under 25%                  third_route
+GatPoly, die                at least 15%  20.23%                               third_route
+Metal1 to 5, die            35 to 60%     30.75, 27.86, 32.75, 33.35, 32.41%   third_route
+Metal1 to 5, 800 um window  25 to 75%     12 to 18 windows a layer under 25%   third_route
 =========================== ============= ==================================== =====================
 
 TopMetal1 and TopMetal2 (25 to 70% over the die) are not among the misses.
@@ -186,9 +187,9 @@ room for that path.
 ====================================== ================================ ===========
 Figure                                 Value                            Run
 ====================================== ================================ ===========
-link clock insertion, limit 2.7 ns     2.248 / 1.547 / 1.107 ns at      third_route
+link clock insertion, limit 2.7 ns     2.062 / 1.388 / 1.000 ns at      fourth_route
                                        slow / typical / fast
-setup at LANE_D and LANE_EIDLE         met                              third_route
+setup at LANE_D and LANE_EIDLE         met                              fourth_route
 ====================================== ================================ ===========
 
 Board
@@ -230,12 +231,14 @@ The static IR drop limit is 1.6% for each rail at the workload's power, which
 stands for 2% at 1.25 times that power. The PHY's views carry no power, so
 its own consumption is in none of these figures.
 
-======================================== ========= ================ ======================
-Workload                                 Power     Static IR drop   Run
-======================================== ========= ================ ======================
-four lanes at 1080p60 (bench workload4)  57.6 mW   1.51% (18.1 mV)  second_route
-BIST on all seven macros (estimate)      61.6 mW   1.50% (18.0 mV)  second_route, 2670 um
-======================================== ========= ================ ======================
+======================================== ========= ================== ======================
+Workload                                 Power     Static IR drop     Run
+======================================== ========= ================== ======================
+four lanes at 1080p60 (bench workload4)  57.6 mW   VDD 1.28%, VSS     fourth_route
+                                                   1.49% (17.8 mV)
+BIST on all seven macros (estimate)      61.6 mW   VDD 1.37%, VSS     fourth_route
+                                                   1.56% (18.7 mV)
+======================================== ========= ================== ======================
 
 Clocks, inputs and loads
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,8 +357,8 @@ rst_n           high while shifting, since it resets every core flop in test mod
 tdo             stays low, as the TAP is not shifting.
 =============== ======================================================================
 
-The six chains, from the stitching of the 2716 um build (run second_route),
-which run third_route kept:
+The six chains, as traced on the routed database of run fourth_route for the
+hand-off's chain definitions:
 
 ===== ========== ============ ====== ========================== =================
 Chain Scan in    Scan out     Length Flops by clock tree        Lockup latch
@@ -423,10 +426,10 @@ counts as changed, so a BIST run with a source present ends self-refresh.
 =========================== ============================================ ============
 Figure                      Value                                        Run
 =========================== ============================================ ============
-BIST length, bench          5,266 to 5,310 link cycles from the start    second_route
+BIST length, bench          5,266 to 5,310 link cycles from the start    fourth_route
                             to the poll that sees done (target under
                             8,000)
-BIST on the routed netlist  5,310 link cycles, all seven macros pass     second_route
+BIST on the routed netlist  5,310 link cycles, all seven macros pass     fourth_route
 =========================== ============================================ ============
 
 Known misses
@@ -438,24 +441,13 @@ integration or test.
 ================================== ================================== ===================== ========================================
 Miss                               Figure                             Run                   What it means
 ================================== ================================== ===================== ========================================
-TDO output budget of 16 ns         -4.438 / -1.850 / -0.570 ns at     third_route           The tester must strobe TDO later than
+TDO output budget of 16 ns         -3.544 / -1.219 / -0.103 ns at     fourth_route          The tester must strobe TDO later than
                                    slow / typical / fast                                    the other pins, see below.
-link clock setup, slow corner      -0.029 ns at 5 endpoints, the      third_route           No margin at the slow corner on the
-                                   first input register stage of                            south SRAMs' write path.
-                                   u_line_ram[3] to [5]
-slew and capacitance, slow         19 pins over slew, 27 over         third_route           On wires round the SRAMs, inside the
-                                   capacitance                                              core.
-clock-pin slew, typical            164.59 ps at one pin, against      third_route           Inside the core.
-                                   150 ps
-density over the PHY's quadrant    see the PHY's density table        second_route, 2670 um The PHY's layout must bring its fill.
-Metal2 windows away from the PHY   three windows at 21.9 to 23.5%,    first_route           Ours to fix. The DRC deck has not run
-                                   lower left corners at (800, 1600),                       on a 2716 um GDS.
-                                   (1600, 1200) and (1600, 800)
-checks not run on the last build   DRC deck, LVS, power and IR, the   third_route           LVS, power and IR figures here come
-                                   logic group, gate-level, scan and                        from run second_route.
-                                   BIST simulation
-hand-off views                     not yet written from the database  third_route           Run make handoff on the final build
-                                   of run third_route                                       before release.
+capacitance, slow                  one pin, ram_data[302] Q, 376 fF   fourth_route          On a wire round u_line_ram[3], inside
+                                   against 300 fF                                           the core.
+density over the PHY's quadrant    see the PHY's density table        third_route           The PHY's layout must bring its fill.
+checks not finished on the last    DRC deck and LVS                   fourth_route          Both were still running when this
+build                                                                                       table was written.
 ================================== ================================== ===================== ========================================
 
 TDO strobe window
@@ -470,14 +462,14 @@ settles, with the uncertainty and the 5% derate included:
 ======== ============ ===================================== ============================ ===========
 Corner   tdo slack    TDO settles after the rising edge     Left before the next edge    Run
 ======== ============ ===================================== ============================ ===========
-slow     -4.438 ns    27.24 ns                              12.76 ns                     third_route
-typical  -1.850 ns    24.65 ns                              15.35 ns                     third_route
-fast     -0.570 ns    23.37 ns                              16.63 ns                     third_route
+slow     -3.544 ns    26.34 ns                              13.66 ns                     fourth_route
+typical  -1.219 ns    24.02 ns                              15.98 ns                     fourth_route
+fast     -0.103 ns    22.90 ns                              17.10 ns                     fourth_route
 ======== ============ ===================================== ============================ ===========
 
-At 25 MHz the tester must therefore strobe TDO in the last 12.7 ns before a
+At 25 MHz the tester must therefore strobe TDO in the last 13.6 ns before a
 rising TCK edge. TDO then holds until after the next falling edge. The
 other way out is a slower TCK for the JTAG scans, since the delay after the
 falling edge does not depend on the period. At 20 MHz the budget is met at
-the slow corner with about 0.5 ns to spare. That figure is derived from the
+the slow corner with about 1.4 ns to spare. That figure is derived from the
 slack above and has not been timed.
