@@ -446,7 +446,7 @@ TDO output budget of 16 ns         -3.544 / -1.219 / -0.103 ns at     fourth_rou
 capacitance, slow                  one pin, ram_data[302] Q, 376 fF   fourth_route          On a wire round u_line_ram[3], inside
                                    against 300 fF                                           the core.
 density over the PHY's quadrant    see the PHY's density table        third_route           The PHY's layout must bring its fill.
-checks not finished on the last    DRC deck and LVS                   fourth_route          Both were still running when this
+checks not finished on the last    DRC deck (LVS passes)              fourth_route          The deck was still running when this
 build                                                                                       table was written.
 ================================== ================================== ===================== ========================================
 

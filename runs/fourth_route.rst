@@ -154,6 +154,8 @@ chains on the routed netlist, driven by the chain definitions that the
 hand-off traces on it. Stitching is 3.66% of routed signal wire. Power and
 IR drop with BIST running read 61.6 mW and 1.37% / 1.56%.
 
-The DRC deck and LVS started on this GDS at 20:56 and had not finished when
-this record was written.
+LVS passes on this GDS, 26 of 26 items. The DRC deck started on it at
+20:56 and had not finished when this record was written; on run
+third_route's GDS it took 104 minutes and failed only the density rules
+listed in signoff/pending.
 

@@ -17,14 +17,15 @@ quadrant at the lower left; the SRAMs line the arms of the L.
 **Status: not signed off.** Run fourth_route (runs/fourth_route.rst) built
 the chip from the frozen RTL (commit ac40b4c) with the flow of commit
 a443508, through scan, clock trees, routing and the repair stage to a GDS
-with seal ring and fill, and ran every sign-off group on it one at a time.
+with seal ring and fill, and ran the sign-off groups on it one at a time.
 Setup and hold now pass in every mode and corner, clock-pin slew and slew
 pass everywhere, and logic, gate-level simulation, layout, power and IR
 pass. It still misses TDO's output budget (-3.544 ns at slow, as the design
 review expects), the capacitance limit at one pin (ram_data[302], 376 fF
-against 300), and the density rules over the PHY's empty black box. The DRC
-deck and LVS were still running on this GDS when these figures were
-committed; what they gave is in runs/fourth_route.rst. The figures are not
+against 300), and the density rules over the PHY's empty black box. LVS
+passes on its GDS. The DRC deck, which took 104 minutes on run
+third_route's GDS, was still running on this one when these figures were
+committed. The figures are not
 yet those of one `make signoff` from a clean checkout. Each miss is listed in
 signoff/pending.
 
@@ -58,8 +59,8 @@ sign-off's groups run on its build.
 | Clock-pin slew | 150 ps at typical | 91.37 ps worst | fourth_route |
 | Equivalence, RTL match, structure, crossings | pass | pass | fourth_route |
 | Gate-level simulation | every bench run on both netlists | 22 of 22 | fourth_route |
-| LVS | clean | see runs/fourth_route.rst (26 of 26 items in run second_route) | fourth_route |
-| DRC | clean, with density | see runs/fourth_route.rst | fourth_route |
+| LVS | clean | 26 of 26 items pass | fourth_route |
+| DRC | clean, with density | still running on this GDS at this commit; on run third_route's GDS, with the kit's fill, only density failed (die-wide and 800 um windows, several windows in the core) | third_route |
 
 ## Closed and open
 
