@@ -19,15 +19,13 @@ the chip from the frozen RTL (commit ac40b4c) with the flow of commit
 a443508, through scan, clock trees, routing and the repair stage to a GDS
 with seal ring and fill, and ran the sign-off groups on it one at a time.
 Setup and hold now pass in every mode and corner, clock-pin slew and slew
-pass everywhere, and logic, gate-level simulation, layout, power and IR
+pass everywhere, and logic, gate-level simulation, layout, LVS, power and IR
 pass. It still misses TDO's output budget (-3.544 ns at slow, as the design
-review expects), the capacitance limit at one pin (ram_data[302], 376 fF
-against 300), and the density rules over the PHY's empty black box. LVS
-passes on its GDS. The DRC deck, which took 104 minutes on run
-third_route's GDS, was still running on this one when these figures were
-committed. The figures are not
-yet those of one `make signoff` from a clean checkout. Each miss is listed in
-signoff/pending.
+review expects) and the capacitance limit at one pin (ram_data[302], 376 fF
+against 300). The DRC deck, which took 104 minutes on run third_route's GDS
+and failed only density there, was still running on this GDS when these
+figures were committed. The figures are not yet those of one `make signoff`
+from a clean checkout. Each miss is listed in signoff/pending.
 
 ## Targets and results
 
