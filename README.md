@@ -121,7 +121,8 @@ the checks share the job slots, which grow as the function runs end. It
 takes about 15 minutes, and each target in the list also runs on its own.
 `make signoff` builds the whole chip to the GDS with the hand-off views,
 runs the whole sign-off, the BIST-mode power run and the project's own
-checks, which takes hours (the DRC deck alone took 75 minutes on this die).
+checks, which takes hours (the DRC deck alone took 104 minutes on run
+third_route's GDS).
 `make handoff` writes the hand-off views into build/handoff. `make place`,
 `make image` and the stage targets in flow/flow.mk and flow/backend.mk build
 the parts on their own.
