@@ -95,8 +95,10 @@ Open, each listed in signoff/pending:
 - Release 1.0 has not been made.
 
 runs/signoff.csv is sign-off's record of figures from the timing and layout
-groups of run third_route, written by `signoff run --record` and committed
-as it came; it has not been recorded again on run fourth_route.
+groups of run fourth_route, written by `signoff run --only timing,layout
+--record` and committed as it came. That run ended with slack and
+electrical open, both on their pending rows, and every other group it ran
+passing.
 
 ## Running it
 
