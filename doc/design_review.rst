@@ -127,5 +127,6 @@ On the routed layout of run fourth_route (runs/fourth_route.rst), 2716 um:
 - R10: setup (+0.204 ns) and slew pass after routing; one pin stays over its
   capacitance limit, listed.
 - R11: the crossings item passes, 17 of 17.
-- R12: the DRC deck had not finished on this run's GDS when this was
-  written.
+- R12: the deck's density rules on this run's GDS fail only Activ over the
+  die and the 800 um windows that overlap the PHY's quadrant. Metal1 to
+  Metal5 read 39.3 to 48.8% over the die.

@@ -125,22 +125,20 @@ Density
 
 The kit's density rules are judged over the whole die and over every window
 of 800 um. A window fits inside the quadrant, so the PHY's layout must meet
-the window rules on its own. It must also lift the die-wide figures, which
-fall short while the quadrant is empty. The table gives the DRC deck's
-figures on run third_route's GDS, which had the kit's metal fill. Run
-fourth_route fills Metal1 to Metal5 with our own, denser fill, and on run
-third_route's layout that fill alone took Metal2 to 37.1% and Metal3 to
-43.6% of the die. The deck had not finished on run fourth_route's GDS when
-this table was written.
+the window rules on its own. It must also lift the die-wide Activ figure,
+which falls short while the quadrant is empty. The table gives the density rules
+of the DRC deck on run fourth_route's GDS, whose Metal1 to Metal5 fill is
+our own. Only Activ over the die and the windows that overlap the quadrant
+fail.
 
 =========================== ============= ==================================== =====================
 Rule                        Limit         With the quadrant empty              Run
 =========================== ============= ==================================== =====================
-Activ, die                  35 to 55%     34.70%                               third_route
-Activ, 800 um window        25 to 65%     9 windows under 25%                  third_route
-GatPoly, die                at least 15%  20.23%                               third_route
-Metal1 to 5, die            35 to 60%     30.75, 27.86, 32.75, 33.35, 32.41%   third_route
-Metal1 to 5, 800 um window  25 to 75%     12 to 18 windows a layer under 25%   third_route
+Activ, die                  35 to 55%     34.72%                               fourth_route
+Activ, 800 um window        25 to 65%     9 windows under 25%                  fourth_route
+GatPoly, die                at least 15%  20.22%                               fourth_route
+Metal1 to 5, die            35 to 60%     42.64, 39.31, 43.59, 48.14, 48.77%   fourth_route
+Metal1 to 5, 800 um window  25 to 75%     8 or 9 windows a layer under 25%     fourth_route
 =========================== ============= ==================================== =====================
 
 TopMetal1 and TopMetal2 (25 to 70% over the die) are not among the misses.
@@ -445,7 +443,7 @@ TDO output budget of 16 ns         -3.544 / -1.219 / -0.103 ns at     fourth_rou
                                    slow / typical / fast                                    the other pins, see below.
 capacitance, slow                  one pin, ram_data[302] Q, 376 fF   fourth_route          On a wire round u_line_ram[3], inside
                                    against 300 fF                                           the core.
-density over the PHY's quadrant    see the PHY's density table        third_route           The PHY's layout must bring its fill.
+density over the PHY's quadrant    see the PHY's density table        fourth_route          The PHY's layout must bring its fill.
 checks not finished on the last    DRC deck (LVS passes)              fourth_route          The deck was still running when this
 build                                                                                       table was written.
 ================================== ================================== ===================== ========================================

@@ -155,7 +155,21 @@ hand-off traces on it. Stitching is 3.66% of routed signal wire. Power and
 IR drop with BIST running read 61.6 mW and 1.37% / 1.56%.
 
 LVS passes on this GDS, 26 of 26 items. The DRC deck started on it at
-20:56 and had not finished when this record was written; on run
-third_route's GDS it took 104 minutes and failed only the density rules
-listed in signoff/pending.
+20:56. Its density rules finished at 21:30, and the rest of the deck had not
+finished when this record was written (on run third_route's GDS it took
+104 minutes and failed only density). From the deck's density log:
+
+.. code-block:: text
+
+   Activ      Density % = 34.72%  [Min = 35.00%,  Max = 55.00%]
+   Metal1     Density % = 42.64%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 39.31%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 43.59%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 48.14%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 48.77%  [Min = 35.00%,  Max = 60.00%]
+
+With the kit's fill in run third_route these were 27.86 to 33.35%. The
+windows under 25% are now only those that overlap the PHY's quadrant: nine
+each for Activ and Metal1 to Metal3 (lower left corners from (0, 0) to
+(800, 800)) and eight for Metal4 and Metal5.
 

@@ -22,9 +22,11 @@ Setup and hold now pass in every mode and corner, clock-pin slew and slew
 pass everywhere, and logic, gate-level simulation, layout, LVS, power and IR
 pass. It still misses TDO's output budget (-3.544 ns at slow, as the design
 review expects) and the capacitance limit at one pin (ram_data[302], 376 fF
-against 300). The DRC deck, which took 104 minutes on run third_route's GDS
-and failed only density there, was still running on this GDS when these
-figures were committed. The figures are not yet those of one `make signoff`
+against 300), and the density rules over the PHY's empty black box (Activ
+over the die and the windows that overlap the quadrant). The rest of the DRC
+deck, which took 104 minutes on run third_route's GDS and failed only
+density there, was still running on this GDS when these figures were
+committed. The figures are not yet those of one `make signoff`
 from a clean checkout. Each miss is listed in signoff/pending.
 
 ## Targets and results
@@ -58,7 +60,7 @@ sign-off's groups run on its build.
 | Equivalence, RTL match, structure, crossings | pass | pass | fourth_route |
 | Gate-level simulation | every bench run on both netlists | 22 of 22 | fourth_route |
 | LVS | clean | 26 of 26 items pass | fourth_route |
-| DRC | clean, with density | still running on this GDS at this commit; on run third_route's GDS, with the kit's fill, only density failed (die-wide and 800 um windows, several windows in the core) | third_route |
+| DRC | clean, with density | density rules: Metal1 to Metal5 pass over the die (39.3 to 48.8%), and only Activ over the die (34.72%) and the 800 um windows that overlap the PHY's quadrant fail; the rest of the deck was still running at this commit (on run third_route's GDS only density failed) | fourth_route |
 
 ## Closed and open
 
@@ -89,7 +91,9 @@ Open, each listed in signoff/pending:
   slow), a net that runs round u_line_ram[3] further than global route
   estimated.
 - Density over the PHY quadrant, which is an empty black box until the PHY's
-  own layout is merged.
+  own layout is merged: Activ over the die (34.72%) and the 800 um windows
+  that overlap the quadrant. The project's own metal fill closed every
+  other window and the die-wide Metal1 to Metal5 rules.
 - One `make signoff` from a clean checkout at one commit has not yet been
   run; run fourth_route ran the sign-off groups one at a time on one build.
 - Release 1.0 has not been made.
