@@ -83,7 +83,7 @@ Closed:
   each shown failing on a bad input (`make check-targets`, `make
   check-targets-bad`, doc/test.rst); all pass on run fourth_route.
 
-Open, each listed in signoff/pending:
+Open (the first three are rows of signoff/pending):
 - TDO misses its budget, as the design review expected. The launch flop
   already sits beside its pad on the TCK pad's own net, and the 30 mA output
   pad into 10 pF alone misses by 1.5 ns at slow.
@@ -95,7 +95,8 @@ Open, each listed in signoff/pending:
   that overlap the quadrant. The project's own metal fill closed every
   other window and the die-wide Metal1 to Metal5 rules.
 - One `make signoff` from a clean checkout at one commit has not yet been
-  run; run fourth_route ran the sign-off groups one at a time on one build.
+  run. Run fourth_route ran the sign-off groups one at a time on one build,
+  and the DRC deck had not finished on it.
 - Release 1.0 has not been made.
 
 runs/signoff.csv is sign-off's record of figures from the timing and layout
