@@ -173,3 +173,8 @@ windows under 25% are now only those that overlap the PHY's quadrant: nine
 each for Activ and Metal1 to Metal3 (lower left corners from (0, 0) to
 (800, 800)) and eight for Metal4 and Metal5.
 
+Of the rest, five of the six parts of the extra rules had finished by 21:55
+with no marker, among them the filler rules of width and spacing (M1Fil.a1
+to M5Fil.d). The main deck's front-end and back-end parts and the first
+extra part had not.
+
