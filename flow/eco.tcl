@@ -151,6 +151,65 @@ if {!$clean_before} {
   puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
 }
 
+# Capacitance by upsizing
+# A driver over its capacitance limit on the extraction gets the next drive
+# strength of its own cell, since the stronger cells of a family carry twice
+# the limit. The net and its wire stay, so the extracted load still holds.
+proc capacitance_drivers {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -scenes $corner -max_count 100000
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 5 || [lindex $fields 4] ne "(VIOLATED)"} { continue }
+    set pin [lindex $fields 0]
+    if {[string match u_pad_*/pad $pin]} { continue }
+    lappend drivers [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  }
+  return $drivers
+}
+
+set upsized [dict create]
+foreach corner $corners {
+  foreach name [capacitance_drivers $corner] {
+    if {[dict exists $upsized $name]} { continue }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      # the database keeps the netlist's escapes before bus brackets
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "ERROR: capacitance driver $name is not in the database"
+      exit 1
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+      puts "capacitance driver $name ($master) has no drive strength in its name"
+      continue
+    }
+    set stronger ""
+    foreach candidate [lsort -dictionary [get_lib_cells ${family}*]] {
+      set candidate [get_name $candidate]
+      if {![regexp "^${family}(\\d+)\$" $candidate -> size] || $size <= $drive} { continue }
+      set barred 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $candidate]} { set barred 1 }
+      }
+      if {$barred} { continue }
+      set stronger $candidate
+      break
+    }
+    if {$stronger eq ""} {
+      puts "capacitance driver $name ($master) has no stronger cell"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    dict set upsized $name $stronger
+    puts "capacitance driver $name: $master to $stronger"
+  }
+}
+
 # Only new and resized cells move: the rest is locked for the legalizer.
 set locked {}
 foreach inst [$block getInsts] {

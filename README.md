@@ -83,13 +83,17 @@ Closed:
   each shown failing on a bad input (`make check-targets`, `make
   check-targets-bad`, doc/test.rst); all pass on run fourth_route.
 
-Open (the first three are rows of signoff/pending):
+Open (TDO and the densities are rows of signoff/pending):
 - TDO misses its budget, as the design review expected. The launch flop
   already sits beside its pad on the TCK pad's own net, and the 30 mA output
   pad into 10 pF alone misses by 1.5 ns at slow.
 - Capacitance at u_core.u_line_buffer.ram_data[302] (376 fF against 300 at
-  slow), a net that runs round u_line_ram[3] further than global route
-  estimated.
+  slow in run fourth_route), a net that runs round u_line_ram[3] further
+  than global route estimated. The repair stage now gives a driver over its
+  limit the next drive of its own cell; a repair round with that step on
+  fourth_route's repaired database ended clean (sg13g2_sdfrbpq_1 to _2,
+  whose limit is 600 fF), and the row is no longer in signoff/pending. The
+  release run measures it again.
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged: Activ over the die (34.72%) and the 800 um windows
   that overlap the quadrant. The project's own metal fill closed every
