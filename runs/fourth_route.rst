@@ -178,3 +178,25 @@ with no marker, among them the filler rules of width and spacing (M1Fil.a1
 to M5Fil.d). The main deck's front-end and back-end parts and the first
 extra part had not.
 
+
+The whole deck was run again on the same GDS (4,604 s with three parts side
+by side). Of 863 rules only density and four grid rules of our own metal
+fill failed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 14 items passed, 4604 s
+     fail rule/metal1_filler_Offgrid: 12856 of '3.1 metal1_filler_Offgrid: metal1_filler
+       layer is Offgrid (All features are on a drawing grid of 5 nm)' at (2535.72, 2546.04)
+     fail rule/metal3_filler_Offgrid: 13544 of ...
+     fail rule/metal4_filler_Offgrid: 25076 of ...
+     fail rule/metal5_filler_Offgrid: 13544 of ...
+
+The fill's multi_origin mode had placed 519, 323, 347 and 323 arrays on
+Metal1, 3, 4 and 5 at origins off the 5 nm grid (x = 315.132 um, for one),
+in the pad ring along the north and east edges. Their 3,214, 3,386, 6,269
+and 3,386 squares give four markers each, exactly the counts above. Snapping
+the fill area to the grid left those origins where they were, so
+flow/fill_metal.py now leaves such arrays out. On this build's layout that
+drops under 3% of the squares of each of those layers, all in the pad ring.
+The release run measures the deck again.
