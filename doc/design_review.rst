@@ -99,12 +99,13 @@ What has been run
 
 All bench runs pass on the RTL at commit ac40b4c, the RTL freeze, so the
 bench rows of findings 2 to 8, 12, R1, R2 and R4 are shown on the RTL. The
-same runs pass on the synthesized and on the routed netlist of run
-fourth_route (sign-off's gatesim, 22 of 22 items). The assertion of finding 4
+same runs pass on the synthesized and on the routed netlist of the release
+run (sign-off's gatesim, 22 of 22 items). The assertion of finding 4
 sits in every SRAM wrapper and was active in the RTL runs; the netlists carry
 no assertions.
 
-On the routed layout of run fourth_route (runs/fourth_route.rst), 2716 um:
+On the routed layout of the release run, the ``make signoff`` of release 1.0
+(runs/release.rst), 2716 um:
 
 - Finding 1: TDO misses its output budget in every mode, by 3.544, 1.219 and
   0.103 ns at the slow, typical and fast corners, with the launch flop beside
@@ -124,9 +125,9 @@ On the routed layout of run fourth_route (runs/fourth_route.rst), 2716 um:
 - R7: stitching is 3.66% of routed signal wire (``make check-scan``).
 - R8: the view check passes and hold passes at the slow corner on every
   TMDS input with the held arc.
-- R10: setup (+0.204 ns) and slew pass after routing; one pin stays over its
-  capacitance limit, listed.
+- R10: setup (+0.204 ns), slew and capacitance pass after routing, the last
+  after the repair stage upsized one driver.
 - R11: the crossings item passes, 17 of 17.
-- R12: the deck's density rules on this run's GDS fail only Activ over the
-  die and the 800 um windows that overlap the PHY's quadrant. Metal1 to
-  Metal5 read 39.3 to 48.8% over the die.
+- R12: the DRC deck on this run's GDS fails only Activ over the die and the
+  800 um windows that overlap the PHY's quadrant. Metal1 to Metal5 read 39.3
+  to 48.7% over the die.

@@ -10,9 +10,9 @@ specification, the reasons behind the design in the design plan, and the
 layout in the floorplan description.
 
 Figures that change from build to build are kept in tables with the run they
-come from, so that they can be replaced when the final build is made. Today
-run fourth_route, a build of the frozen RTL on the 2716 um die, gives them,
-and a figure from an earlier run says so.
+come from. They come from the release run, the ``make signoff`` of release 1.0
+(commit 0b81f96) from a clean checkout, which built the frozen RTL on the
+2716 um die (runs/release.rst).
 
 Hand-off views
 --------------
@@ -23,9 +23,9 @@ Hand-off views
 =========================== ===================================================== ==========================
 File                        Content                                               Written by
 =========================== ===================================================== ==========================
-edpb_chip.gds               The layout, with the kit's seal ring and metal fill   GDS stage, from the final
-                            and our own Activ and GatPoly fill. The PHY is a      DEF
-                            black box.
+edpb_chip.gds               The layout, with the kit's seal ring and TopMetal     GDS stage, from the final
+                            fill and our own fill on Activ, GatPoly and Metal1    DEF
+                            to Metal5. The PHY is a black box.
 edpb_chip.v                 The routed netlist with the six scan chains. Pads,    final stage
                             bond pads, corner and fill cells, the SRAMs and the
                             PHY are instances in it.
@@ -51,6 +51,13 @@ corner's session also logs that corner's worst slacks and its link clock
 insertion. Note that the Liberty views describe functional mode only. Timing
 in the scan, BIST and JTAG modes is read from the netlist, a SPEF and the
 mode's SDC.
+
+The functional SDC gives phy_refclk and hdmi_clk_p an sg13g2_buf_8 as
+driving cell, standing for the board's clock buffers, and the Liberty views
+are written with it. OpenSTA's write_timing_model can count a clock port's
+driving cell into the arcs of that clock, so the arcs timed from those two
+ports may carry the buffer's delay. We have not measured how much. An
+integrator who models the board buffers separately should check it.
 
 The PHY
 -------
@@ -127,18 +134,18 @@ The kit's density rules are judged over the whole die and over every window
 of 800 um. A window fits inside the quadrant, so the PHY's layout must meet
 the window rules on its own. It must also lift the die-wide Activ figure,
 which falls short while the quadrant is empty. The table gives the density rules
-of the DRC deck on run fourth_route's GDS, whose Metal1 to Metal5 fill is
+of the DRC deck on the release run's GDS, whose Metal1 to Metal5 fill is
 our own. Only Activ over the die and the windows that overlap the quadrant
 fail.
 
 =========================== ============= ==================================== =====================
 Rule                        Limit         With the quadrant empty              Run
 =========================== ============= ==================================== =====================
-Activ, die                  35 to 55%     34.72%                               fourth_route
-Activ, 800 um window        25 to 65%     9 windows under 25%                  fourth_route
-GatPoly, die                at least 15%  20.22%                               fourth_route
-Metal1 to 5, die            35 to 60%     42.64, 39.31, 43.59, 48.14, 48.77%   fourth_route
-Metal1 to 5, 800 um window  25 to 75%     8 or 9 windows a layer under 25%     fourth_route
+Activ, die                  35 to 55%     34.72%                               release
+Activ, 800 um window        25 to 65%     9 windows under 25%                  release
+GatPoly, die                at least 15%  20.22%                               release
+Metal1 to 5, die            35 to 60%     42.53, 39.31, 43.48, 47.93, 48.65%   release
+Metal1 to 5, 800 um window  25 to 75%     8 or 9 windows a layer under 25%     release
 =========================== ============= ==================================== =====================
 
 TopMetal1 and TopMetal2 (25 to 70% over the die) are not among the misses.
@@ -185,9 +192,9 @@ room for that path.
 ====================================== ================================ ===========
 Figure                                 Value                            Run
 ====================================== ================================ ===========
-link clock insertion, limit 2.7 ns     2.062 / 1.388 / 1.000 ns at      fourth_route
+link clock insertion, limit 2.7 ns     2.062 / 1.388 / 0.999 ns at      release
                                        slow / typical / fast
-setup at LANE_D and LANE_EIDLE         met                              fourth_route
+setup at LANE_D and LANE_EIDLE         met                              release
 ====================================== ================================ ===========
 
 Board
@@ -232,9 +239,9 @@ its own consumption is in none of these figures.
 ======================================== ========= ================== ======================
 Workload                                 Power     Static IR drop     Run
 ======================================== ========= ================== ======================
-four lanes at 1080p60 (bench workload4)  57.6 mW   VDD 1.28%, VSS     fourth_route
+four lanes at 1080p60 (bench workload4)  57.6 mW   VDD 1.28%, VSS     release
                                                    1.49% (17.8 mV)
-BIST on all seven macros (estimate)      61.6 mW   VDD 1.37%, VSS     fourth_route
+BIST on all seven macros (estimate)      61.6 mW   VDD 1.37%, VSS     release
                                                    1.56% (18.7 mV)
 ======================================== ========= ================== ======================
 
@@ -355,7 +362,7 @@ rst_n           high while shifting, since it resets every core flop in test mod
 tdo             stays low, as the TAP is not shifting.
 =============== ======================================================================
 
-The six chains, as traced on the routed database of run fourth_route for the
+The six chains, as traced on the routed database of the release run for the
 hand-off's chain definitions:
 
 ===== ========== ============ ====== ========================== =================
@@ -424,10 +431,10 @@ counts as changed, so a BIST run with a source present ends self-refresh.
 =========================== ============================================ ============
 Figure                      Value                                        Run
 =========================== ============================================ ============
-BIST length, bench          5,266 to 5,310 link cycles from the start    fourth_route
+BIST length, bench          5,266 to 5,310 link cycles from the start    release
                             to the poll that sees done (target under
                             8,000)
-BIST on the routed netlist  5,310 link cycles, all seven macros pass     fourth_route
+BIST on the routed netlist  5,310 link cycles, all seven macros pass     release
 =========================== ============================================ ============
 
 Known misses
@@ -439,13 +446,9 @@ integration or test.
 ================================== ================================== ===================== ========================================
 Miss                               Figure                             Run                   What it means
 ================================== ================================== ===================== ========================================
-TDO output budget of 16 ns         -3.544 / -1.219 / -0.103 ns at     fourth_route          The tester must strobe TDO later than
+TDO output budget of 16 ns         -3.544 / -1.219 / -0.103 ns at     release               The tester must strobe TDO later than
                                    slow / typical / fast                                    the other pins, see below.
-capacitance, slow                  one pin, ram_data[302] Q, 376 fF   fourth_route          On a wire round u_line_ram[3], inside
-                                   against 300 fF                                           the core.
-density over the PHY's quadrant    see the PHY's density table        fourth_route          The PHY's layout must bring its fill.
-checks not finished on the last    DRC deck (LVS passes)              fourth_route          The deck was still running when this
-build                                                                                       table was written.
+density over the PHY's quadrant    see the PHY's density table        release               The PHY's layout must bring its fill.
 ================================== ================================== ===================== ========================================
 
 TDO strobe window
@@ -460,9 +463,9 @@ settles, with the uncertainty and the 5% derate included:
 ======== ============ ===================================== ============================ ===========
 Corner   tdo slack    TDO settles after the rising edge     Left before the next edge    Run
 ======== ============ ===================================== ============================ ===========
-slow     -3.544 ns    26.34 ns                              13.66 ns                     fourth_route
-typical  -1.219 ns    24.02 ns                              15.98 ns                     fourth_route
-fast     -0.103 ns    22.90 ns                              17.10 ns                     fourth_route
+slow     -3.544 ns    26.34 ns                              13.66 ns                     release
+typical  -1.219 ns    24.02 ns                              15.98 ns                     release
+fast     -0.103 ns    22.90 ns                              17.10 ns                     release
 ======== ============ ===================================== ============================ ===========
 
 At 25 MHz the tester must therefore strobe TDO in the last 13.6 ns before a

@@ -310,25 +310,27 @@ clock tree can take its neighbour's new value. The build takes about 75 s
 and the run under a second. ``make scan-sim-routed`` runs the shift
 simulation above on the routed database in the same way.
 
-Figures on the routed database of run second_route at 2716 um
-(runs/second_route.rst):
+Figures on the routed database of the release run, the ``make signoff``
+of release 1.0 (runs/release.rst):
 
 =================================== ======================================
 Figure                              Value
 =================================== ======================================
-hold buffers                        830 (sg13g2_dlygate4sd3_1), 13,554 um2,
-                                    2.18% of 622,067 um2
-link clock insertion                2.314 ns slow, 1.547 ns typical,
-                                    1.107 ns fast
+hold buffers                        913 (912 sg13g2_dlygate4sd3_1, one
+                                    sg13g2_buf_16), 14,938 um2, 2.38% of
+                                    627,762 um2
+link clock insertion                2.062 ns slow, 1.388 ns typical,
+                                    0.999 ns fast
 L utilization at the floorplan      52.03%
 pads                                64 sites: PHY 24, VDD 6, VSS 6, I/O
                                     supply 8, signal 20, 12 shared
 chains on the routed database       925 to 926 flops, two lockups,
-                                    stitching 4.61% of signal HPWL
+                                    stitching 3.66% of routed signal
+                                    wire (4.68% as HPWL)
 BIST length, bench                  5,266 to 5,310 link cycles in the
                                     five runs
-BIST length, routed netlist         5,310 link cycles, all macros pass
-scan shift, routed netlist          six chains shift
+BIST length, routed netlist         5,310 link cycles, all seven macros pass
+scan shift, routed netlist          six chains shift through the hand-off chain definitions
 reset simulation                    no output X or Z in 4,336 samples
 =================================== ======================================
 

@@ -22,6 +22,7 @@ second_route        cef23cf  routed, GDS    -0.519    -4.22    +0.062    0     0
 second_route 2716   26a2b77  routed, GDS    -0.540    -4.58    +0.057    0     0              659,836
 third_route         e45166c  routed, GDS    -0.029    -0.076   +0.050    0     0              661,182
 fourth_route        a443508  routed, GDS    +0.204    0        +0.044    0     0              665,530
+release             0b81f96  make signoff   +0.204    0        +0.044    0     0              665,531
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
 The second_route rows 1 to 3 are the one-stage versions of the SRAM input
@@ -33,4 +34,5 @@ deck's result is in the records.
 
 Records: lines_study.rst, trial_placement.rst, first_mutants.rst,
 first_route.rst (which also holds the ECO round), second_route.rst,
-third_route.rst, fourth_route.rst.
+third_route.rst, fourth_route.rst, release.rst (the ``make signoff`` of
+release 1.0 from a clean checkout).

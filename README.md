@@ -10,57 +10,68 @@ corner, seven 512x64 SRAMs, a JTAG TAP with memory BIST and full scan.
 
 ![routed die](runs/final.png)
 
-The picture is the routed die of run fourth_route at 2716 um (`make
+The picture is the routed die of the release run at 2716 um (`make
 build/flow/final.png`), with the power grid hidden. The PHY is the empty
 quadrant at the lower left; the SRAMs line the arms of the L.
 
-**Status: not signed off.** Run fourth_route (runs/fourth_route.rst) built
-the chip from the frozen RTL (commit ac40b4c) with the flow of commit
-a443508, through scan, clock trees, routing and the repair stage to a GDS
-with seal ring and fill, and ran the sign-off groups on it one at a time.
-Setup and hold now pass in every mode and corner, clock-pin slew and slew
-pass everywhere, and logic, gate-level simulation, layout, LVS, power and IR
-pass. It still misses TDO's output budget (-3.544 ns at slow, as the design
-review expects) and the capacitance limit at one pin (ram_data[302], 376 fF
-against 300), and the density rules over the PHY's empty black box (Activ
-over the die and the windows that overlap the quadrant). The rest of the DRC
-deck, which took 104 minutes on run third_route's GDS and failed only
-density there, was still running on this GDS when these figures were
-committed. The figures are not yet those of one `make signoff`
-from a clean checkout. Each miss is listed in signoff/pending.
+**Status: not signed off.** Release 1.0 is commit 0b81f96. Its `make
+signoff` from a clean checkout (runs/release.rst) rebuilt the chip from the
+frozen RTL (commit ac40b4c) to the GDS with seal ring and fill and the
+hand-off views, ran the whole sign-off and the project's own checks, and
+ended in SIGNOFF OPEN. Setup, hold, slew, capacitance and clock-pin slew pass
+in every mode and corner, and the logic, gate-level simulation, layout, LVS,
+power and IR groups pass. What stays open, each a row of signoff/pending:
+
+- TDO's output budget, -3.544 ns at slow, which the design review expected:
+  the 30 mA output pad into 10 pF alone misses by 1.5 ns.
+- The density rules over the PHY's empty black box (Activ over the die at
+  34.72%, and the 800 um windows that overlap the quadrant). No other DRC
+  rule fails.
+
+One caveat on that verdict. The committed runs/signoff.csv of the release
+commit lacked two figures (the bench's pixels per TMDS cycle and the
+synthesized cell count), because it had been written by a run of the timing
+and layout groups only. `signoff run --release`, run on the same build while
+the DRC deck of `make signoff` was still going, failed its record check on
+them, besides the TDO and density rows that the release bars turn into
+failures. A `--record` run on the same build then rewrote the file in that
+checkout with all 14 figures, and `make signoff`'s sign-off, whose record
+check comes last, read that file. The file is committed after the release,
+so the OPEN verdict holds for the release commit with that file, which no
+run from a clean checkout has yet shown.
 
 ## Targets and results
 
-Every figure comes from run fourth_route unless the Run column names
-another: the flow of commit a443508 on the RTL of commit ac40b4c, and
-sign-off's groups run on its build.
+Every figure comes from the release run: `make signoff` at commit 0b81f96,
+sign-off's groups in its sign-off run, and the project's own checks on its
+build.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | +0.204 ns worst in every mode (-0.029 in run third_route) | fourth_route |
-| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.044 ns | fourth_route |
-| Link clock insertion | at most 2.7 ns | 2.062 / 1.388 / 1.000 ns slow / typical / fast (`make check-insertion`) | fourth_route |
-| Starting utilization of the L | 52% | 52.03% | fourth_route (`make check-floorplan-targets`) |
-| Die area | at most 7,376,656 um2 | 7,376,656 um2 (2716 um square) | fourth_route |
-| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis (sign-off's count) | fourth_route |
-| SRAMs | seven | seven (LINES = 4) | lines_study |
-| Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both | bench runs workload4, workload2 |
-| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist | fourth_route (`make check-bist-cycles`, `make bist-sim`) |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | CI run of commit 663695e |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | CI run of commit 663695e |
-| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 3.66% of routed signal wire (4.68% as HPWL) | fourth_route (`make check-scan`) |
-| Scan shift and BIST on the routed netlist | pass | six chains shift through the hand-off chain definitions; seven macros pass | fourth_route (`make scan-sim-routed`, `make bist-sim`) |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations; routing and antenna groups pass; 2.33 m of wire | fourth_route |
-| TDO | 16 ns output delay into 10 pF | -3.544 / -1.219 / -0.103 ns slow / typical / fast | fourth_route |
-| Hold buffers | under 8% of cell area | 2.38% (913 buffers, 14,938 um2) | fourth_route (`make check-hold-buffers`) |
-| Static IR drop | 1.6% per rail at the workload | 1.28% VDD, 1.49% VSS at 57.6 mW on four lanes at 1080p60 | fourth_route |
-| IR drop in BIST (estimate) | straps sized for BIST | 1.37% VDD, 1.56% VSS at 61.6 mW | fourth_route (`make signoff-bist`) |
-| Slew, capacitance | Liberty's and the SDC's limits | no slew miss; one pin over capacitance (376 fF at slow) | fourth_route |
-| Clock-pin slew | 150 ps at typical | 91.37 ps worst | fourth_route |
-| Equivalence, RTL match, structure, crossings | pass | pass | fourth_route |
-| Gate-level simulation | every bench run on both netlists | 22 of 22 | fourth_route |
-| LVS | clean | 26 of 26 items pass | fourth_route |
-| DRC | clean, with density | density rules: Metal1 to Metal5 pass over the die (39.3 to 48.8%), and only Activ over the die (34.72%) and the 800 um windows that overlap the PHY's quadrant fail; the rest of the deck was still running at this commit (on run third_route's GDS only density failed) | fourth_route |
+| Target | Specification | Measured |
+|---|---|---|
+| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | +0.204 ns worst in every mode |
+| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.044 ns (fast) |
+| Link clock insertion | at most 2.7 ns | 2.062 / 1.388 / 0.999 ns slow / typical / fast (`make check-insertion`) |
+| Starting utilization of the L | 52% | 52.03% (`make check-floorplan-targets`) |
+| Die area | at most 7,376,656 um2 | 7,376,656 um2 (2716 um square) |
+| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis (23,660 buffers and ties aside) |
+| SRAMs | seven | seven (LINES = 4, run lines_study) |
+| Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both (bench runs workload4, workload2) |
+| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist (`make check-bist-cycles`, `make bist-sim`) |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 |
+| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 3.66% of routed signal wire (4.68% as HPWL) (`make check-scan`) |
+| Scan shift and BIST on the routed netlist | pass | six chains shift through the hand-off chain definitions; seven macros pass (`make scan-sim-routed`, `make bist-sim`) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations; routing and antenna groups pass; 2.33 m of wire |
+| TDO | 16 ns output delay into 10 pF | -3.544 / -1.219 / -0.103 ns slow / typical / fast (listed) |
+| Hold buffers | under 8% of cell area | 2.38% (913 buffers, 14,938 um2) (`make check-hold-buffers`) |
+| Static IR drop | 1.6% per rail at the workload | 1.28% VDD, 1.49% VSS at 57.6 mW on four lanes at 1080p60 |
+| IR drop in BIST (estimate) | straps sized for BIST | 1.37% VDD, 1.56% VSS at 61.6 mW (`make signoff-bist`) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over at any corner (the output pads into 10 pF judged against their tables) |
+| Clock-pin slew | 150 ps at typical | 91.37 ps worst |
+| Equivalence, RTL match, structure, crossings | pass | pass |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 |
+| LVS | clean | 26 of 26 items pass |
+| DRC | clean, with density | only the density rules over the PHY's quadrant fail (listed); Metal1 to Metal5 reach 42.5, 39.3, 43.5, 47.9 and 48.7% over the die |
 
 ## Closed and open
 
@@ -74,40 +85,28 @@ Closed:
   and a fault-injecting SRAM model; all runs pass on the RTL and on the
   synthesized and routed netlists.
 - Constraints for the five modes; early sign-off passes in all of them.
-- The flow from synthesis through scan, clock trees, routing, timing repair,
-  GDS with seal ring and fill, and the hand-off views with chain definitions
-  traced on the routed netlist.
-- Link-clock setup, hold, slew and clock-pin slew, closed in run
-  fourth_route.
+- The flow from synthesis through scan, clock trees, routing, the repair
+  stage, the GDS with seal ring and fill, and the hand-off views with chain
+  definitions traced on the routed netlist, all from one `make signoff`.
+- Setup, hold, slew, capacitance and clock-pin slew in every mode and
+  corner, and every DRC rule away from the PHY's quadrant.
 - The project's own checks of the targets that sign-off does not measure,
   each shown failing on a bad input (`make check-targets`, `make
-  check-targets-bad`, doc/test.rst); all pass on run fourth_route.
+  check-targets-bad`, doc/test.rst); all pass on the release build.
 
 Open (TDO and the densities are rows of signoff/pending):
 - TDO misses its budget, as the design review expected. The launch flop
-  already sits beside its pad on the TCK pad's own net, and the 30 mA output
-  pad into 10 pF alone misses by 1.5 ns at slow.
-- Capacitance at u_core.u_line_buffer.ram_data[302] (376 fF against 300 at
-  slow in run fourth_route), a net that runs round u_line_ram[3] further
-  than global route estimated. The repair stage now gives a driver over its
-  limit the next drive of its own cell; a repair round with that step on
-  fourth_route's repaired database ended clean (sg13g2_sdfrbpq_1 to _2,
-  whose limit is 600 fF), and the row is no longer in signoff/pending. The
-  release run measures it again.
+  sits beside its pad on the TCK pad's own net, and the 30 mA output pad
+  into 10 pF alone misses by 1.5 ns at slow.
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged: Activ over the die (34.72%) and the 800 um windows
-  that overlap the quadrant. The project's own metal fill closed every
-  other window and the die-wide Metal1 to Metal5 rules.
-- One `make signoff` from a clean checkout at one commit has not yet been
-  run. Run fourth_route ran the sign-off groups one at a time on one build,
-  and the DRC deck had not finished on it.
-- Release 1.0 has not been made.
+  that overlap the quadrant.
+- A `make signoff` from a clean checkout of a commit whose runs/signoff.csv
+  holds every figure, to show the OPEN verdict without the caveat above.
 
-runs/signoff.csv is sign-off's record of figures from the timing and layout
-groups of run fourth_route, written by `signoff run --only timing,layout
---record` and committed as it came. That run ended with slack and
-electrical open, both on their pending rows, and every other group it ran
-passing.
+runs/signoff.csv is sign-off's record of figures from the release build,
+written by `signoff run --only timing,layout,bench,size,power --record` on
+it and committed as it came.
 
 ## Running it
 
@@ -132,8 +131,8 @@ the checks share the job slots, which grow as the function runs end. It
 takes about 15 minutes, and each target in the list also runs on its own.
 `make signoff` builds the whole chip to the GDS with the hand-off views,
 runs the whole sign-off, the BIST-mode power run and the project's own
-checks, which takes hours (the DRC deck alone took 104 minutes on run
-third_route's GDS).
+checks, which takes hours (2 h 54 min in the release run, of which the
+DRC deck took 86 minutes).
 `make handoff` writes the hand-off views into build/handoff. `make place`,
 `make image` and the stage targets in flow/flow.mk and flow/backend.mk build
 the parts on their own.
