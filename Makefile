@@ -77,13 +77,17 @@ $(UNIT_TESTS): unit-%:
 	@echo "== tests/unit/run_$*.sh"; bash tests/unit/run_$*.sh
 
 # The whole flow to the GDS, sign-off on it, and the project's own checks.
-# It takes hours.
+# It takes hours. Each step runs even when one before it fails, so that one
+# run reports every miss, and the target fails if any step did.
 signoff: gds handoff views-built
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/edpb_chip
-	$(MAKE) --no-print-directory signoff-bist
-	$(MAKE) --no-print-directory check-views
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb
-	$(MAKE) --no-print-directory check-targets
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/edpb_chip || status=1; \
+	$(MAKE) --no-print-directory signoff-bist || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAILED: make signoff, see the steps above"; fi; \
+	exit $$status
 
 # four-state reset simulation of the RTL, and its bad case
 ci-reset: reset-sim reset-sim-bad

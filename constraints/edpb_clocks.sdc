@@ -24,7 +24,10 @@ set_timing_derate -late 1.05
 
 # board: the PHY's clock pads are driven by the board's clock buffers. Each
 # pad with its receiver is 1.5 pF, over the 1.2 pF that a buf_4 may drive, so
-# a buf_8 stands for the board's buffer.
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {phy_refclk hdmi_clk_p}]
+# a buf_8 stands for the board's buffer. The Liberty views are written without
+# it, since the integrator's own model of that buffer drives the pins.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {phy_refclk hdmi_clk_p}]
+}
 set_load 10.0 [all_outputs]
 set_input_transition 0.5 [all_inputs]

@@ -53,11 +53,14 @@ in the scan, BIST and JTAG modes is read from the netlist, a SPEF and the
 mode's SDC.
 
 The functional SDC gives phy_refclk and hdmi_clk_p an sg13g2_buf_8 as
-driving cell, standing for the board's clock buffers, and the Liberty views
-are written with it. OpenSTA's write_timing_model can count a clock port's
-driving cell into the arcs of that clock, so the arcs timed from those two
-ports may carry the buffer's delay. We have not measured how much. An
-integrator who models the board buffers separately should check it.
+driving cell, standing for the board's clock buffers. The Liberty views are
+written without it, so that the integrator's own model of those buffers
+drives the pins' 1.5 pF. OpenSTA's write_timing_model counts a clock port's
+driving cell into every arc timed from that clock. On the release build the
+slow view written with the buffer gave hdmi_clk_p clock-tree arcs of
+0.828 ns (rise) against 0.001 ns without it, and phy_refclk a latest
+clock-tree arc of 3.245 ns against 2.417 ns, so each clock's arcs carried
+about 0.83 ns of the board's buffer.
 
 The PHY
 -------

@@ -20,6 +20,7 @@ if {[info exists ::env(HANDOFF_MODE)]} {
 set corner $::env(HANDOFF_CORNER)
 load_stage_corners final.odb [list $corner]
 set ::clock_tree_built 1
+set ::timing_model_view 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/final_$corner.spef
