@@ -104,8 +104,8 @@ run (sign-off's gatesim, 22 of 22 items). The assertion of finding 4
 sits in every SRAM wrapper and was active in the RTL runs; the netlists carry
 no assertions.
 
-On the routed layout of the release run, the ``make signoff`` of release 1.0
-(runs/release.rst), 2716 um:
+On the routed layout of the final run, the ``make signoff`` of release 1.1
+(runs/final.rst), 2716 um:
 
 - Finding 1: TDO misses its output budget in every mode, by 3.544, 1.219 and
   0.103 ns at the slow, typical and fast corners, with the launch flop beside

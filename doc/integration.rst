@@ -10,9 +10,10 @@ specification, the reasons behind the design in the design plan, and the
 layout in the floorplan description.
 
 Figures that change from build to build are kept in tables with the run they
-come from. They come from the release run, the ``make signoff`` of release 1.0
-(commit 0b81f96) from a clean checkout, which built the frozen RTL on the
-2716 um die (runs/release.rst).
+come from. They come from the final run, the ``make signoff`` of release 1.1
+(commit d5c557d) from a clean checkout, which built the frozen RTL on the
+2716 um die (runs/final.rst). Its layout is byte-identical to release 1.0's
+(runs/release.rst).
 
 Hand-off views
 --------------
@@ -56,11 +57,11 @@ The functional SDC gives phy_refclk and hdmi_clk_p an sg13g2_buf_8 as
 driving cell, standing for the board's clock buffers. The Liberty views are
 written without it, so that the integrator's own model of those buffers
 drives the pins' 1.5 pF. OpenSTA's write_timing_model counts a clock port's
-driving cell into every arc timed from that clock. On the release build the
-slow view written with the buffer gave hdmi_clk_p clock-tree arcs of
-0.828 ns (rise) against 0.001 ns without it, and phy_refclk a latest
-clock-tree arc of 3.245 ns against 2.417 ns, so each clock's arcs carried
-about 0.83 ns of the board's buffer.
+driving cell into every arc timed from that clock. Release 1.0's slow view,
+written with the buffer, gave hdmi_clk_p clock-tree arcs of 0.828 ns (rise)
+against 0.001 ns without it, and phy_refclk a latest clock-tree arc of
+3.245 ns against 2.417 ns, so each clock's arcs carried about 0.83 ns of the
+board's buffer (runs/final.rst).
 
 The PHY
 -------
@@ -137,18 +138,18 @@ The kit's density rules are judged over the whole die and over every window
 of 800 um. A window fits inside the quadrant, so the PHY's layout must meet
 the window rules on its own. It must also lift the die-wide Activ figure,
 which falls short while the quadrant is empty. The table gives the density rules
-of the DRC deck on the release run's GDS, whose Metal1 to Metal5 fill is
+of the DRC deck on the final run's GDS, whose Metal1 to Metal5 fill is
 our own. Only Activ over the die and the windows that overlap the quadrant
 fail.
 
 =========================== ============= ==================================== =====================
 Rule                        Limit         With the quadrant empty              Run
 =========================== ============= ==================================== =====================
-Activ, die                  35 to 55%     34.72%                               release
-Activ, 800 um window        25 to 65%     9 windows under 25%                  release
-GatPoly, die                at least 15%  20.22%                               release
-Metal1 to 5, die            35 to 60%     42.53, 39.31, 43.48, 47.93, 48.65%   release
-Metal1 to 5, 800 um window  25 to 75%     8 or 9 windows a layer under 25%     release
+Activ, die                  35 to 55%     34.72%                               final
+Activ, 800 um window        25 to 65%     9 windows under 25%                  final
+GatPoly, die                at least 15%  20.22%                               final
+Metal1 to 5, die            35 to 60%     42.53, 39.31, 43.48, 47.93, 48.65%   final
+Metal1 to 5, 800 um window  25 to 75%     8 or 9 windows a layer under 25%     final
 =========================== ============= ==================================== =====================
 
 TopMetal1 and TopMetal2 (25 to 70% over the die) are not among the misses.
@@ -195,9 +196,9 @@ room for that path.
 ====================================== ================================ ===========
 Figure                                 Value                            Run
 ====================================== ================================ ===========
-link clock insertion, limit 2.7 ns     2.062 / 1.388 / 0.999 ns at      release
+link clock insertion, limit 2.7 ns     2.062 / 1.388 / 0.999 ns at      final
                                        slow / typical / fast
-setup at LANE_D and LANE_EIDLE         met                              release
+setup at LANE_D and LANE_EIDLE         met                              final
 ====================================== ================================ ===========
 
 Board
@@ -242,9 +243,9 @@ its own consumption is in none of these figures.
 ======================================== ========= ================== ======================
 Workload                                 Power     Static IR drop     Run
 ======================================== ========= ================== ======================
-four lanes at 1080p60 (bench workload4)  57.6 mW   VDD 1.28%, VSS     release
+four lanes at 1080p60 (bench workload4)  57.6 mW   VDD 1.28%, VSS     final
                                                    1.49% (17.8 mV)
-BIST on all seven macros (estimate)      61.6 mW   VDD 1.37%, VSS     release
+BIST on all seven macros (estimate)      61.6 mW   VDD 1.37%, VSS     final
                                                    1.56% (18.7 mV)
 ======================================== ========= ================== ======================
 
@@ -365,7 +366,7 @@ rst_n           high while shifting, since it resets every core flop in test mod
 tdo             stays low, as the TAP is not shifting.
 =============== ======================================================================
 
-The six chains, as traced on the routed database of the release run for the
+The six chains, as traced on the routed database of the final run for the
 hand-off's chain definitions:
 
 ===== ========== ============ ====== ========================== =================
@@ -434,10 +435,10 @@ counts as changed, so a BIST run with a source present ends self-refresh.
 =========================== ============================================ ============
 Figure                      Value                                        Run
 =========================== ============================================ ============
-BIST length, bench          5,266 to 5,310 link cycles from the start    release
+BIST length, bench          5,266 to 5,310 link cycles from the start    final
                             to the poll that sees done (target under
                             8,000)
-BIST on the routed netlist  5,310 link cycles, all seven macros pass     release
+BIST on the routed netlist  5,310 link cycles, all seven macros pass     final
 =========================== ============================================ ============
 
 Known misses
@@ -449,9 +450,9 @@ integration or test.
 ================================== ================================== ===================== ========================================
 Miss                               Figure                             Run                   What it means
 ================================== ================================== ===================== ========================================
-TDO output budget of 16 ns         -3.544 / -1.219 / -0.103 ns at     release               The tester must strobe TDO later than
+TDO output budget of 16 ns         -3.544 / -1.219 / -0.103 ns at     final                 The tester must strobe TDO later than
                                    slow / typical / fast                                    the other pins, see below.
-density over the PHY's quadrant    see the PHY's density table        release               The PHY's layout must bring its fill.
+density over the PHY's quadrant    see the PHY's density table        final                 The PHY's layout must bring its fill.
 ================================== ================================== ===================== ========================================
 
 TDO strobe window
@@ -466,9 +467,9 @@ settles, with the uncertainty and the 5% derate included:
 ======== ============ ===================================== ============================ ===========
 Corner   tdo slack    TDO settles after the rising edge     Left before the next edge    Run
 ======== ============ ===================================== ============================ ===========
-slow     -3.544 ns    26.34 ns                              13.66 ns                     release
-typical  -1.219 ns    24.02 ns                              15.98 ns                     release
-fast     -0.103 ns    22.90 ns                              17.10 ns                     release
+slow     -3.544 ns    26.34 ns                              13.66 ns                     final
+typical  -1.219 ns    24.02 ns                              15.98 ns                     final
+fast     -0.103 ns    22.90 ns                              17.10 ns                     final
 ======== ============ ===================================== ============================ ===========
 
 At 25 MHz the tester must therefore strobe TDO in the last 13.6 ns before a

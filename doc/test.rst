@@ -310,8 +310,8 @@ clock tree can take its neighbour's new value. The build takes about 75 s
 and the run under a second. ``make scan-sim-routed`` runs the shift
 simulation above on the routed database in the same way.
 
-Figures on the routed database of the release run, the ``make signoff``
-of release 1.0 (runs/release.rst):
+Figures on the routed database of the final run, the ``make signoff``
+of release 1.1 (runs/final.rst):
 
 =================================== ======================================
 Figure                              Value

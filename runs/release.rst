@@ -158,7 +158,8 @@ What went unchecked
 -------------------
 
 - A ``make signoff`` from a clean checkout of a commit whose
-  runs/signoff.csv holds every figure.
+  runs/signoff.csv holds every figure. It was run afterwards, at commit
+  70b787e, and is recorded in runs/final.rst.
 - The sign-off of ``make signoff`` and the release run shared the machine's
   15 cores, and the record run overlapped both, so the times above are not
   those of a run alone.

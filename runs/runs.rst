@@ -23,6 +23,8 @@ second_route 2716   26a2b77  routed, GDS    -0.540    -4.58    +0.057    0     0
 third_route         e45166c  routed, GDS    -0.029    -0.076   +0.050    0     0              661,182
 fourth_route        a443508  routed, GDS    +0.204    0        +0.044    0     0              665,530
 release             0b81f96  make signoff   +0.204    0        +0.044    0     0              665,531
+record check        70b787e  make signoff   +0.204    0        +0.044    0     0              665,531
+final               d5c557d  make signoff   +0.204    0        +0.044    0     0              665,531
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
 The second_route rows 1 to 3 are the one-stage versions of the SRAM input
@@ -35,4 +37,5 @@ deck's result is in the records.
 Records: lines_study.rst, trial_placement.rst, first_mutants.rst,
 first_route.rst (which also holds the ECO round), second_route.rst,
 third_route.rst, fourth_route.rst, release.rst (the ``make signoff`` of
-release 1.0 from a clean checkout).
+release 1.0 from a clean checkout), final.rst (the ``make signoff`` runs of
+commit 70b787e and of release 1.1, commit d5c557d, from clean checkouts).

@@ -10,17 +10,21 @@ corner, seven 512x64 SRAMs, a JTAG TAP with memory BIST and full scan.
 
 ![routed die](runs/final.png)
 
-The picture is the routed die of the release run at 2716 um (`make
-build/flow/final.png`), with the power grid hidden. The PHY is the empty
-quadrant at the lower left; the SRAMs line the arms of the L.
+The picture is the routed die at 2716 um (`make build/flow/final.png`),
+with the power grid hidden. The PHY is the empty quadrant at the lower left;
+the SRAMs line the arms of the L.
 
-**Status: not signed off.** Release 1.0 is commit 0b81f96. Its `make
-signoff` from a clean checkout (runs/release.rst) rebuilt the chip from the
-frozen RTL (commit ac40b4c) to the GDS with seal ring and fill and the
-hand-off views, ran the whole sign-off and the project's own checks, and
-ended in SIGNOFF OPEN. Setup, hold, slew, capacitance and clock-pin slew pass
-in every mode and corner, and the logic, gate-level simulation, layout, LVS,
-power and IR groups pass. What stays open, each a row of signoff/pending:
+**Status: not signed off.** The hand-off is commit d5c557d (release 1.1).
+Against release 1.0 (commit 0b81f96) it changes only the hand-off Liberty
+views, which now leave out the board's clock buffer, the committed record
+of figures and the way `make signoff` reports its steps. Its `make signoff`
+from a clean checkout (runs/final.rst) rebuilt the chip from the frozen RTL
+(commit ac40b4c) to the GDS with seal ring and fill and the hand-off views,
+ran the whole sign-off and the project's own checks, and ended in SIGNOFF
+OPEN. Setup, hold, slew, capacitance and clock-pin slew pass in every mode
+and corner, and the logic, gate-level simulation, layout, LVS, power, IR and
+record groups pass. Its netlist, DEF and GDS are byte-identical to release
+1.0's. What stays open, each a row of signoff/pending:
 
 - TDO's output budget, -3.544 ns at slow, which the design review expected:
   the 30 mA output pad into 10 pF alone misses by 1.5 ns.
@@ -28,21 +32,9 @@ power and IR groups pass. What stays open, each a row of signoff/pending:
   34.72%, and the 800 um windows that overlap the quadrant). No other DRC
   rule fails.
 
-One caveat on that verdict. The committed runs/signoff.csv of the release
-commit lacked two figures (the bench's pixels per TMDS cycle and the
-synthesized cell count), because it had been written by a run of the timing
-and layout groups only. `signoff run --release`, run on the same build while
-the DRC deck of `make signoff` was still going, failed its record check on
-them, besides the TDO and density rows that the release bars turn into
-failures. A `--record` run on the same build then rewrote the file in that
-checkout with all 14 figures, and `make signoff`'s sign-off, whose record
-check comes last, read that file. The file is committed after the release,
-so the OPEN verdict holds for the release commit with that file, which no
-run from a clean checkout has yet shown.
-
 ## Targets and results
 
-Every figure comes from the release run: `make signoff` at commit 0b81f96,
+Every figure comes from the final run: `make signoff` at commit d5c557d,
 sign-off's groups in its sign-off run, and the project's own checks on its
 build.
 
@@ -92,7 +84,7 @@ Closed:
   corner, and every DRC rule away from the PHY's quadrant.
 - The project's own checks of the targets that sign-off does not measure,
   each shown failing on a bad input (`make check-targets`, `make
-  check-targets-bad`, doc/test.rst); all pass on the release build.
+  check-targets-bad`, doc/test.rst); all pass on the final run's build.
 
 Open (TDO and the densities are rows of signoff/pending):
 - TDO misses its budget, as the design review expected. The launch flop
@@ -101,12 +93,10 @@ Open (TDO and the densities are rows of signoff/pending):
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged: Activ over the die (34.72%) and the 800 um windows
   that overlap the quadrant.
-- A `make signoff` from a clean checkout of a commit whose runs/signoff.csv
-  holds every figure, to show the OPEN verdict without the caveat above.
 
-runs/signoff.csv is sign-off's record of figures from the release build,
-written by `signoff run --only timing,layout,bench,size,power --record` on
-it and committed as it came.
+runs/signoff.csv is sign-off's record of figures, written by `signoff run
+--only timing,layout,bench,size,power --record` on the release 1.0 build and
+committed as it came. The final run's record check passes against it.
 
 ## Running it
 
@@ -131,8 +121,9 @@ the checks share the job slots, which grow as the function runs end. It
 takes about 15 minutes, and each target in the list also runs on its own.
 `make signoff` builds the whole chip to the GDS with the hand-off views,
 runs the whole sign-off, the BIST-mode power run and the project's own
-checks, which takes hours (2 h 54 min in the release run, of which the
-DRC deck took 86 minutes).
+checks, which takes hours (2 h 47 min in the final run, of which the
+DRC deck took 68 minutes). Each step runs even when one before it fails, and
+the target then fails at the end.
 `make handoff` writes the hand-off views into build/handoff. `make place`,
 `make image` and the stage targets in flow/flow.mk and flow/backend.mk build
 the parts on their own.
