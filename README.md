@@ -17,7 +17,8 @@ the SRAMs line the arms of the L.
 **Status: not signed off.** The hand-off is commit d5c557d (release 1.1).
 Against release 1.0 (commit 0b81f96) it changes only the hand-off Liberty
 views, which now leave out the board's clock buffer, the committed record
-of figures and the way `make signoff` reports its steps. Its `make signoff`
+of figures, and `make signoff`, which now runs every step even when one
+fails. Later commits change only documents and run records. Its `make signoff`
 from a clean checkout (runs/final.rst) rebuilt the chip from the frozen RTL
 (commit ac40b4c) to the GDS with seal ring and fill and the hand-off views,
 ran the whole sign-off and the project's own checks, and ended in SIGNOFF
