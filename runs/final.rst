@@ -108,6 +108,17 @@ PHY view check, the scan check and the project's target checks followed.
 
 The DRC deck took 4,054 s of the 10,028.
 
+``signoff run --release`` then ran on the final run's build alone, in
+1,941 s. The release bars turn the open rows into failures, and nothing
+else fails. The record check, which failed on release 1.0, passes:
+
+.. code-block:: text
+
+   FAIL  slack        90 of 105 items passed, 177 s
+   FAIL  drc          3 of 10 items passed, 1930 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL edpb_chip (not signed off): 29 passed; failed: drc, slack; not applicable: frozen, levels, faults
+
 Figures
 -------
 
@@ -139,9 +150,9 @@ DRC                                         density over the PHY only
 What went unchecked
 -------------------
 
-- ``signoff run --release`` was not run on either build. It was started on
-  run 70b787e's build and stopped after 12 minutes to free cores for the
-  two flows, and the release bars fail the two open groups in any case.
+- ``signoff run --release`` on run 70b787e's build was stopped after
+  12 minutes to free cores for the two flows, so only the final run's build
+  has its result.
 - The new Liberty views were read only for their arcs. No timing run of a
   board or package was made with them.
 - The two runs and, for 13 minutes, the landing check shared the machine,
