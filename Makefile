@@ -7,6 +7,7 @@ ifneq ($(wildcard flow/dft.mk),)
   include flow/dft.mk
 endif
 include flow/checks.mk
+include flow/eco_sources.mk
 
 .PHONY: synth floorplan place image congestion views check-views check-views-bad \
   check-floorplan check-floorplan-bad ci-flow ci clean-flow
@@ -49,19 +50,25 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/edpb_chip.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci-function ci-bench ci-mutants ci-early ci-reset ci-own ci-checks unit signoff-bist
+.PHONY: ci-function ci-bench ci-mutants ci-eco-bench ci-early ci-reset ci-own ci-checks unit signoff-bist
 
 # Sign-off's function groups in two runs side by side, on four cores in all.
 # Each of the three bench models waits mostly on one long file that compiles
 # on one core, so bench and coverage take one core and the mutants, with their
 # many short runs, take three.
-ci-function: ci-bench ci-mutants
+ci-function: ci-bench ci-mutants ci-eco-bench
 
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 1 --out $(SIGNOFF_OUT)/ci_function
 
 ci-mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants -j 3 --out $(SIGNOFF_OUT)/ci_mutants
+
+# the panel timing ECO's bench and coverage on its patched sources
+ECO_SIGNOFF_CONFIG := signoff/edpb_chip_eco_panel_timing.toml
+
+ci-eco-bench: eco-sources
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 1 --out $(SIGNOFF_OUT)/ci_eco_function
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early

@@ -291,6 +291,40 @@ Bring-up
    the bridge retrains and sends black frames by itself, but they are worth
    logging.
 
+Panel timing
+~~~~~~~~~~~~
+
+From release 1.2 the panel timing generator follows the input line by line.
+The source's clock is never exactly LINE_CYCLES link cycles per line, so the
+panel sees its active lines at the input's own line period, up to 0.1% and
+a link cycle or two away from LINE_CYCLES. The counted blanking lines last
+LINE_CYCLES exactly, and the last blanking line of each frame takes up the
+drift of the vertical blanking, about 83 cycles either way at 1080p60 with
+CEA timing at the 0.1% bound. Every frame has V_TOTAL lines in order, and
+VB-ID always announces the line that follows. Release 1.1 instead moved
+once a frame and, near the bound, sent lines twice, skipped them or
+announced an active line that did not come.
+
+The panel sees a frame of another length only when the generator moves:
+after a reset, a BIST run, the source's return, a change of the frame
+settings with CTRL.enable set, or an input outside its bounds. A move
+skips or repeats blanking lines and never touches active lines, and the
+panel frames round it can be up to about two frames long while the bridge
+waits for an input frame start in the right place.
+
+Choosing LAG and blanking:
+
+- Any LAG of 1, 2 or 3 works at 1080p60 with CEA or CVT reduced blanking,
+  on two or four lanes, with any TU_VALID that the fit rule allows. LAG 2
+  has the widest margins (over 1,800 link cycles both ways). LAG 3 keeps
+  only 44 to 103 cycles between a line's last read and its reuse at the
+  smallest TU_VALID, so use it only with the TU_VALID that the pixel rate
+  needs (30 on four lanes), which leaves over 1,000.
+- The input's vertical blanking must be LAG + 2 to 240 lines, and its
+  frame V_TOTAL lines.
+- The fit rule keeps ceil(LINE_CYCLES / 200) + 4 cycles free at the end of
+  each active line for lines that follow a fast input.
+
 Production test
 ---------------
 
