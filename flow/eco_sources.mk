@@ -8,15 +8,15 @@ ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_PATCH := eco/panel_timing.patch
-ECO_COPIED := rtl tb doc design.json
+ECO_COPIED := rtl tb doc/interface.rst design.json
 
 .PHONY: eco-sources eco-patch
 
 eco-sources: $(ECO_DESIGN)
 
-$(ECO_DESIGN): $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv doc/*.rst) FORCE
+$(ECO_DESIGN): $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv) doc/interface.rst FORCE
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	@cp -r $(ECO_COPIED) $(ECO_SRC).new/
+	@cp -r --parents $(ECO_COPIED) $(ECO_SRC).new/
 	@patch -s -p1 -d $(ECO_SRC).new < $(ECO_PATCH)
 	@$(PYTHON) scripts/eco_design.py $(ECO_SRC).new/design.json $(ECO_SRC) > $(ECO_BUILD)/design.json.new
 	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
@@ -27,5 +27,7 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv doc/*.rst) F
 ECO_WORK ?= $(ECO_BUILD)/work
 
 eco-patch:
-	@rm -rf $(ECO_BUILD)/frozen && mkdir -p $(ECO_BUILD)/frozen && cp -r $(ECO_COPIED) $(ECO_BUILD)/frozen/
-	cd $(ECO_BUILD) && diff -ruN frozen $(abspath $(ECO_WORK)) | sed -e 's|^--- frozen/|--- a/|' -e 's|^+++ $(abspath $(ECO_WORK))/|+++ b/|' -e '/^diff -ruN/d' > $(abspath $(ECO_PATCH)) || test $$? -eq 1
+	@rm -rf $(ECO_BUILD)/frozen $(ECO_BUILD)/changed && mkdir -p $(ECO_BUILD)/frozen $(ECO_BUILD)/changed
+	@cp -r --parents $(ECO_COPIED) $(ECO_BUILD)/frozen/
+	@cd $(ECO_WORK) && cp -r --parents $(ECO_COPIED) $(abspath $(ECO_BUILD))/changed/
+	cd $(ECO_BUILD) && diff -ruN frozen changed | sed -e 's|^--- frozen/\([^\t]*\).*|--- a/\1|' -e 's|^+++ changed/\([^\t]*\).*|+++ b/\1|' -e '/^diff -ruN/d' > $(abspath $(ECO_PATCH)) || test $$? -eq 1

@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of the RTL: reset_sim.sh OUT_FOLDER [SED_SCRIPT RTL_FILE]
 # A sed script, when given, is applied to a copy of one RTL file, which then
-# stands in for it. Exit status 1 when an output is X or Z or wrong after
-# reset, 2 when the run cannot be made.
+# stands in for it. RESET_SIM_DESIGN names another design.json, and
+# RESET_SIM_NETLIST a routed netlist to simulate in place of the RTL. Exit
+# status 1 when an output is X or Z or wrong after reset, 2 when the run
+# cannot be made.
 set -u -o pipefail
 
 out=$1
@@ -17,8 +19,20 @@ give_up() {
 
 # RTL as the design lists it, with the bench's PHY model in place of the
 # synthesis black box
-files=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/edpb_phy.sv"))') ||
-  give_up "cannot read the file list of design.json"
+design=${RESET_SIM_DESIGN:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.endswith("rtl/edpb_phy.sv")))' "$design") ||
+  give_up "cannot read the file list of $design"
+
+# A netlist loses its physical-only cells, which have no function here.
+netlist=${RESET_SIM_NETLIST:-}
+if [ -n "$netlist" ]; then
+  [ -s "$netlist" ] || give_up "$netlist is missing"
+  grep -Ev '^ (sg13g2_fill_[0-9]+|sg13g2_decap_[0-9]+|sg13g2_Filler[0-9]+|sg13g2_Corner|bondpad_70x70) [^ ]+ \(.*\);$' \
+    "$netlist" > "$out/netlist.v" || give_up "cannot read $netlist"
+  grep -q "^module edpb_chip" "$out/netlist.v" || give_up "$netlist holds no edpb_chip"
+  files="$out/netlist.v"
+  echo "reset_sim: netlist $netlist"
+fi
 if [ $# -eq 3 ]; then
   changed="$out/$(basename "$3")"
   sed -f "$2" "$3" > "$changed" || give_up "cannot apply $2 to $3"

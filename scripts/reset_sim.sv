@@ -66,8 +66,8 @@ module reset_sim;
 
   // control outputs and the PHY's control inputs
   wire [7:0] outputs = {tdo, irq_n, spi_miso, hdmi_hpd, panel_vdd_en, panel_bl_en, sr_active, link_ready};
-  wire [3:0] lane_idle = u_chip.lane_eidle;
-  wire [79:0] lane_data = u_chip.lane_data;
+  wire [3:0] lane_idle = u_chip.u_phy.LANE_EIDLE;
+  wire [79:0] lane_data = u_chip.u_phy.LANE_D;
   localparam string NAMES = "tdo irq_n spi_miso hdmi_hpd panel_vdd_en panel_bl_en sr_active link_ready";
 
   function automatic string output_name(input int position);
