@@ -1,6 +1,7 @@
 # edpb_chip physical design: synthesis to the GDS, its checks and sign-off
 
 .DEFAULT_GOAL := place
+HANDOFF := build/flow/handoff
 include flow/flow.mk
 include flow/backend.mk
 ifneq ($(wildcard flow/dft.mk),)
@@ -8,6 +9,8 @@ ifneq ($(wildcard flow/dft.mk),)
 endif
 include flow/checks.mk
 include flow/eco_sources.mk
+include flow/eco_panel_timing.mk
+include flow/eco_checks.mk
 
 .PHONY: synth floorplan place image congestion views check-views check-views-bad \
   check-floorplan check-floorplan-bad ci-flow ci clean-flow
@@ -34,7 +37,8 @@ final: $(FLOW_BUILD)/final.odb
 
 gds: $(FLOW_BUILD)/final.gds
 
-handoff: $(HANDOFF_FILES)
+# the ECO's views in build/handoff, and the release's beside its database
+handoff: $(HANDOFF_FILES) eco-handoff
 
 images: $(FLOW_BUILD)/cts.png $(FLOW_BUILD)/route.png
 
@@ -83,17 +87,34 @@ unit: $(UNIT_TESTS)
 $(UNIT_TESTS): unit-%:
 	@echo "== tests/unit/run_$*.sh"; bash tests/unit/run_$*.sh
 
-# The whole flow to the GDS, sign-off on it, and the project's own checks.
-# It takes hours. Each step runs even when one before it fails, so that one
-# run reports every miss, and the target fails if any step did.
-signoff: gds handoff views-built
+# Both levels from a clean checkout: release 1.1 to its GDS, then its
+# sign-off and checks beside the panel timing ECO, which starts from the
+# release's final database. It takes hours. Each step runs even when one
+# before it fails, so that one run reports every miss, and the target fails
+# if any step did.
+signoff: gds views-built
+	$(MAKE) --no-print-directory -k -j2 -O line signoff-release signoff-eco
+
+.PHONY: signoff-release signoff-eco
+
+signoff-release: gds handoff-files views-built
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/edpb_chip || status=1; \
 	$(MAKE) --no-print-directory signoff-bist || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
-	if [ $$status -ne 0 ]; then echo "FAILED: make signoff, see the steps above"; fi; \
+	$(MAKE) --no-print-directory reset-sim-routed || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAILED: make signoff-release, see the steps above"; fi; \
+	exit $$status
+
+signoff-eco: gds
+	$(MAKE) --no-print-directory eco-gds
+	status=0; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAILED: make signoff-eco, see the steps above"; fi; \
 	exit $$status
 
 # four-state reset simulation of the RTL, and its bad case

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of the RTL: reset_sim.sh OUT_FOLDER [SED_SCRIPT RTL_FILE]
 # A sed script, when given, is applied to a copy of one RTL file, which then
-# stands in for it. RESET_SIM_DESIGN names another design.json, and
+# stands in for it. RESET_SIM_DESIGN (or DESIGN_JSON) names another design.json, and
 # RESET_SIM_NETLIST a routed netlist to simulate in place of the RTL. Exit
 # status 1 when an output is X or Z or wrong after reset, 2 when the run
 # cannot be made.
@@ -19,7 +19,7 @@ give_up() {
 
 # RTL as the design lists it, with the bench's PHY model in place of the
 # synthesis black box
-design=${RESET_SIM_DESIGN:-design.json}
+design=${RESET_SIM_DESIGN:-${DESIGN_JSON:-design.json}}
 files=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.endswith("rtl/edpb_phy.sv")))' "$design") ||
   give_up "cannot read the file list of $design"
 

@@ -1,0 +1,54 @@
+# Sign-off and the project's own checks of the panel timing ECO
+#
+# The ECO's level lives in ECO_FLOW. Its checks are the release's check
+# targets, run again by make with the ECO's folders, and -o keeps that make
+# from rebuilding the ECO's database from stages that only the release has.
+
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_HANDOFF := build/handoff
+ECO_VARS := FLOW_BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN) HANDOFF=$(ECO_HANDOFF) \
+  CHECKS_BUILD=$(ECO_BUILD)/checks DFT_BUILD=$(ECO_BUILD)/dft
+ECO_KEEP := -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.gds -o $(ECO_FLOW)/final.def \
+  -o $(ECO_FLOW)/final.v -o $(ECO_FLOW)/final.spef
+ECO_MAKE = $(MAKE) --no-print-directory $(ECO_VARS) $(ECO_KEEP)
+ECO_SIGNOFF_OUT = $(SIGNOFF_OUT)/edpb_chip_eco_panel_timing
+
+# The release's own views and chain definitions stay beside its database;
+# build/handoff is the ECO's.
+RELEASE_HANDOFF := build/flow/handoff
+
+ECO_CHECK_TARGETS := check-hold-buffers check-insertion reset-sim reset-sim-routed bist-sim scan-chains \
+  scan-sim-routed
+
+.PHONY: eco-handoff eco-signoff eco-check-scan eco-check-bist-cycles eco-checks reset-sim-routed \
+  reset-sim-routed-bad handoff-files
+
+handoff-files: $(HANDOFF_FILES) $(HANDOFF)/scan_chains.txt
+
+eco-handoff: eco-gds
+	$(ECO_MAKE) handoff-files
+
+eco-signoff: eco-gds eco-handoff
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT)
+
+eco-check-scan:
+	$(ECO_MAKE) check-scan SCAN_DB=$(ECO_FLOW)/final.odb
+
+# BIST length from the bist run of the ECO's own sign-off
+eco-check-bist-cycles:
+	$(ECO_MAKE) check-bist-cycles BIST_LOG=$(ECO_SIGNOFF_OUT)/bench/run.test=bist.log
+
+eco-checks:
+	@failed=""; for target in $(ECO_CHECK_TARGETS); do \
+	  echo "== $$target (ECO)"; $(ECO_MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	for target in eco-check-scan eco-check-bist-cycles; do \
+	  echo "== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-checks: all pass"
+
+# four-state reset simulation of a level's routed netlist
+reset-sim-routed:
+	$(call need,$(ROUTED_NETLIST))
+	RESET_SIM_NETLIST=$(ROUTED_NETLIST) bash scripts/reset_sim.sh $(CHECKS_BUILD)/reset_routed
