@@ -165,6 +165,17 @@ The workload runs print ``FIGURE pixels_per_tmds_cycle N``, where N is the numbe
 lanes in three whole video frames divided by the TMDS_CLK cycles of their active lines (H_ACTIVE / 2 for each line).
 It is 2.0 when every pixel arrives.
 
+Timing exceptions inside one clock
+----------------------------------
+
+The hold check from the PHY's TX_LOCK pin is cut (constraints/edpb_crossings.sdc). TX_LOCK has no clock in the
+PHY's view and ends only at link-clock flops, so sign-off counts the cut inside the link clock. It is safe
+because only the two-flop synchronizer reads the pin, and a change may be taken one link cycle early or late.
+The bench shows that either capture works. Runs resets and reset_sweep drop TX_LOCK for 100 ns and fail if the
+lanes are not in electrical idle within 8 link cycles of its rise, if no retrain follows, or if
+IRQ.tx_lock_lost is not set. reset_sweep also drops and raises it at five phases of the link clock and fails if
+any of those drops is missed. Sign-off's crossings item checks that the synchronizer is the pin's only reader.
+
 Readings of the specification
 -----------------------------
 
@@ -237,12 +248,53 @@ the earlier draw also planted a fault in the test-mode block of macro 0's enable
        start, so both load the same value at the same edge. In training and electrical idle the kind is not
        used, and the next line start loads it again.
 
+Panel timing ECO
+----------------
+
+Release 1.2 changes the panel timing generator by an ECO, and its bench, model, RTL and interface specification
+are the patch eco/panel_timing.patch on the files above (``make eco-sources`` applies it to a copy in
+build/eco/src). The bench in the patch was written from the patched specification. What it changes:
+
+- Every line is checked exactly. Lines V_ACTIVE - 1 to V_TOTAL - 2 last LINE_CYCLES. Every anchored line starts
+  D link cycles after its input line's arrival plus LAG x LINE_CYCLES, with D between 20 and 90 and within 2
+  cycles over each frame, so active lines follow their input lines and line V_TOTAL - 1 ends on the next frame's
+  anchor. A locked frame has V_TOTAL lines, and every VB-ID bit 0 is held to the line that follows it.
+- With the input within its bounds no move is allowed at all. Elsewhere only the moves that the specification
+  names pass: a blanking line cut to 17 cycles or more and followed by LAG lines, or line V_TOTAL - LAG - 1
+  repeated at most V_TOTAL - 1 times.
+- The TMDS clock is set from LINE_CYCLES x 8.23 ns x (1 + offset) / H_TOTAL on an exact time grid: workload4 runs
+  at +0.1%, workload2 at -0.1%, bist at +0.1% with LAG 1, sourceloss at -0.1% with LAG 3, and the runs with
+  small frames at 93 ppm slow.
+- The new run tall sends 1,125-line frames (1,080 active) of 113-cycle lines on two lanes, H_ACTIVE 120 and
+  H_TOTAL 136, at LAG 3 and -0.1%, with TU_VALID 60, the smallest that the TU_VALID rule allows there, so that a
+  line's data ends at 0.84 of the line as at 1080p60 and the input drifts 1.1 lines a frame. One frame takes
+  about 1.4 s.
+- content replaces its late frame start with four moves (a frame start 5 lines late in the active lines, 1.5
+  lines early in line V_ACTIVE, in the first cycles of line V_ACTIVE, and a late one with CTRL.enable clear) and
+  writes LAG down and up with the link enabled, each giving exactly one move.
+- A short input frame keeps a blanking line after VSYNC. A VSYNC that ends at the first active line makes the
+  line after it a frame start too (the front end compares each control period with the level before the line),
+  which the release front end does as well.
+
+On the patched RTL all 12 runs pass in 17.7 s (sign-off's bench, commit 69913d7's patch plus the changes to
+content above). On release 1.1's RTL the same bench fails 10 of 12 (``make eco-bad-case``, records in
+runs/eco_panel_timing.rst): workload4 at +0.1% and tall fail on D and on frames of other lengths in normal
+operation, the others on lines of LINE_CYCLES plus or minus one and on VB-ID. registers and bist pass there,
+since registers sends no video and bist's 12-line frames drift under 2 cycles a frame, so the release's move
+in blanking never needs to go back over an active line.
+
+Not checked by the ECO's bench: an anchor that comes earlier than LINE_CYCLES - W (it needs an input line shorter
+than its own active part and blanking), the read times inside the line buffer (shown only by every pixel
+arriving right), D from frame to frame other than through line V_TOTAL - 1, and a source that changes its
+timing with the link enabled one input frame after CTRL.enable was set (the runs wait for two frame starts).
+
 Known weaknesses
 ----------------
 
-- With the input line period 0.09% longer than LINE_CYCLES, inside the specification's 0.1% bound, a probe
-  (a temporary change of the bench, not a committed run) saw the panel timing generator cut one blanking line to
-  17 cycles in every frame, because each input frame start moves it back. The committed workload runs use the
-  exact period, so no run shows it yet; the checks of the line structure would reject it.
+- Release 1.1: with the input line period 0.09% longer than LINE_CYCLES, inside the specification's 0.1% bound,
+  the panel timing generator cuts one blanking line to 17 cycles in every frame, because each input frame start
+  moves it back, and at 1080p60 frame sizes it sends lines twice or black frames. The ECO's bench shows it on the
+  release RTL in runs workload4 (+0.1%) and tall (1,125 lines at -0.1%, LAG 3), which fail there. Release 1.2
+  closes it: both pass on the patched RTL and on the ECO's netlists.
 - Every run passes on the synthesized and the routed netlist of run second_route (sign-off's gatesim, from three
   random starts and from all ones), but without delays: the netlist runs show function, not timing.

@@ -20,7 +20,7 @@ RELEASE_HANDOFF := build/flow/handoff
 ECO_CHECK_TARGETS := check-hold-buffers check-insertion reset-sim reset-sim-routed bist-sim scan-chains \
   scan-sim-routed
 
-.PHONY: eco-handoff eco-signoff eco-check-scan eco-check-bist-cycles eco-checks reset-sim-routed \
+.PHONY: eco-handoff eco-signoff eco-check-scan eco-check-bist-cycles eco-checks reset-sim-routed eco-bad-case \
   reset-sim-routed-bad handoff-files
 
 handoff-files: $(HANDOFF_FILES) $(HANDOFF)/scan_chains.txt
@@ -52,3 +52,17 @@ eco-checks:
 reset-sim-routed:
 	$(call need,$(ROUTED_NETLIST))
 	RESET_SIM_NETLIST=$(ROUTED_NETLIST) bash scripts/reset_sim.sh $(CHECKS_BUILD)/reset_routed
+
+# The ECO's bench on the frozen RTL must fail its runs at +0.1% (workload4)
+# and on the 1,125-line frames at -0.1% (tall), which release 1.1 cannot pass.
+ECO_BAD_DESIGN := $(ECO_BUILD)/frozen_rtl_design.json
+ECO_BAD_OUT = $(SIGNOFF_OUT)/edpb_chip_eco_bad_case
+
+eco-bad-case: eco-sources
+	@$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) --frozen-rtl > $(ECO_BAD_DESIGN)
+	@$(SIGNOFF) run signoff/edpb_chip_eco_bad_case.toml --only bench -j $(THREADS) --out $(ECO_BAD_OUT) \
+	  > $(ECO_BUILD)/bad_case.log 2>&1; status=$$?; grep "^FAIL\|^PASS\|fail run\|^SIGNOFF" $(ECO_BUILD)/bad_case.log; \
+	if [ $$status -ne 1 ]; then echo "expected the bench to fail on the frozen RTL, sign-off gave status $$status"; exit 1; fi; \
+	grep -q "fail run/test=workload4: BENCH FAIL" $(ECO_BUILD)/bad_case.log && \
+	grep -q "fail run/test=tall: BENCH FAIL" $(ECO_BUILD)/bad_case.log && \
+	echo "eco-bad-case: the ECO's bench rejected release 1.1's panel timing at the input's bounds, as it must"
