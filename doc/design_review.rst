@@ -94,6 +94,78 @@ R12     The kit's metal fill keeps 1.5 um between        medium   Our own Metal1
         25% of Metal2 to Metal5.
 ======= ================================================ ======== ===================================== ==============================
 
+Panel timing ECO
+----------------
+
+After release 1.1 two functional ECOs were planned, and each plan was read
+by one reviewer with no part in it. The TDO release outside Shift-IR and
+Shift-DR was not taken up: no kit pad that can release its output is
+characterized to the board's 10 pF (sg13g2_IOPadTriOut30mA's tables end at
+10 pF and its pad pin adds 0.345 pF), the pad cannot be swapped in place
+(six pins against seven), and the reset simulation and the planned test
+would have needed changes. TDO stays driven low, as the integration notes
+say. The panel timing ECO was taken up with these findings:
+
+======= ================================================ ======== ===================================== ==============================
+Finding Failing case                                     Severity Fix, or reason for none               Covered by
+======= ================================================ ======== ===================================== ==============================
+P1      Four lines do not absorb a correction made once  high     The generator follows the input line  bench run tall (1,125
+        a frame. Real 1080p60 frames drift 2,025 cycles           by line from anchors. The interface   lines, LAG 3, smallest
+        a frame at 0.1%, so LAG 3 at -0.1% reuses slots           specification derives both buffer     TU_VALID, -0.1%)
+        before their last read from about line 150,               conditions per word, and they hold
+        LAG 1 at +0.1% sends every frame black, and               for LAG 1 to 3 at 1080p60 with CEA
+        LAG 2 with TU_VALID 27 fails near line 1,050.             and reduced blanking at 0.1%.
+P2      Renaming the line round the move does not help.  high     The specification forbids sending a   bench checks of every line's
+        At +0.09% on 1,125 lines the move comes after             line twice, skipping one and a false  length, every frame's line
+        line 1,124's BS announced an active line, and             VB-ID, and the generator only moves   count and every VB-ID, exact
+        lines 1,123 and 1,124 go out again.                       in blanking lines whose BS announced
+                                                                  another blanking line.
+P3      A long frame of 130-cycle lines cannot judge     medium   The long run keeps the 1080p60 read   bench run tall
+        1080p60: the old bench's length allowance grew            span, and no check has an allowance
+        to 294 cycles and its last read fell at 0.38              that grows with the frame.
+        of a line, not 0.84.
+P4      Only the touched nets cannot be rerouted: the    medium   The ECO's target on nets_rerouted     frozen item of the ECO's
+        router also moves neighbours and clock nets of            states an allowance for them.         sign-off
+        leaves that gain a register.
+P5      Not every new run fails on the release: -0.1%    low      Only the runs that fail form the bad  runs/eco_panel_timing.rst
+        and 100 ppm pass at the bench's frame sizes,              case, and the offsets are set
+        and offsets set against 6.734 ns land 54 ppm              against LINE_CYCLES x 8.23 ns.
+        high.
+V1      A LAG change with CTRL.enable set unlocked the   medium   Every anchor of an input frame takes  bench run content (LAG
+        new generator in mid-frame, since anchors                 the LAG of that frame's start, so a   down and up, link enabled)
+        queued before the panel frame start had the old           new LAG shows as a frame start out
+        lag; at LAG 3 to 1 the rest of the frame went             of step and moves in blanking.
+        black.
+V2      The latency D of 20 to 60 link cycles does not   low      The range is 20 to 90 link cycles,    bench lag check in every
+        hold at low TMDS clocks, since about 7 of its             with at most 2 cycles of change in a  run
+        cycles are TMDS cycles (about 87 at 12.5 MHz).            locked frame.
+V3      The list of times at which a move happens did    low      Restated: a move comes only when an   bench runs sourceloss and bist
+        not match the design: a BIST run or a source              input frame start finds the
+        gap that keeps the input's phase needs none,              generator unlocked or out of step,
+        and a return inside the active lines moves at             and it can wait for a second frame
+        the second frame start.                                   start.
+V4      The margin table's read-after-write column took  low      The first word's margin is taken      interface specification
+        only the last word, while the first word binds            too (1,786 and 1,811 cycles).
+        when the data ends after the input's active
+        time.
+V5      The lane datapath reads up to nine words ahead,  low      Stated as nine words.                 interface specification
+        not six.
+V6      A 16-bit cycle count never reaches LINE_CYCLES   low      The count is 17 bits.                 none at that size; the bench
+        + W once LINE_CYCLES is 52,422 or more, so a                                                    keeps LINE_CYCLES under 2,000
+        stopped source hangs the line.
+V7      The in-step window and the move had no           low      Both are stated against the anchor    bench acquisition checks
+        reference at the pins and an asymmetry of one             of line 0, from -W to W - 1.
+        cycle.
+======= ================================================ ======== ===================================== ==============================
+
+The reviewer's own model of the generator, driven with 1080p60 frames with
+CEA and reduced blanking at +-0.09% and +-0.1% and LAG 1 to 3, found every
+locked frame whole, in order and with true VB-IDs, and the slot reuse
+distance at LAG 3 and -0.1% at 1,791 cycles against data ends of 1,701 to
+1,771. Its sweep of 5,766 source-return phases made moves only from lines
+V_ACTIVE to V_TOTAL - 2. Those runs were of the generator alone and are not
+part of the bench.
+
 What has been run
 -----------------
 
