@@ -15,7 +15,9 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks link_clk]
 set_max_delay 8.0 -from [get_clocks link_clk] -to [get_clocks tck] -ignore_clock_latency
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks tck]
 
-# TX_LOCK is asynchronous at the PHY and enters through a synchronizer
+# TX_LOCK is asynchronous at the PHY and enters through a synchronizer. Hold
+# is not timed, since the first stage may take a change a cycle early or
+# late; the bench runs resets and reset_sweep show that either capture works.
 set_max_delay 8.0 -from [get_pins u_phy/TX_LOCK] -ignore_clock_latency
 set_false_path -hold -from [get_pins u_phy/TX_LOCK]
 

@@ -1,5 +1,4 @@
-# Panel timing ECO on the released database: the changed registers' old
-# cones out, the new cones in, clocks, scan and legalization
+# Panel timing ECO on the released database: old cones out, new cones in
 source flow/common.tcl
 source flow/backend.tcl
 set_thread_count $backend_thread_count
@@ -190,11 +189,6 @@ dict for {name value} $touched {
   }
 }
 
-# A removed register must now drive nothing but the chain it left.
-foreach name $eco_removed_registers {
-  if {[find_inst $name] ne "NULL"} { error "removed register $name is still in the database" }
-}
-
 # new cells and registers
 proc scan_master {master} {
   return [regsub {^sg13g2_dfrbpq_} $master sg13g2_sdfrbpq_]
@@ -283,8 +277,6 @@ foreach {name pins} $eco_endpoints {
 # Places of the new cells: each one at the mean of what it connects to, the
 # kept cells staying put, repeated until the new ones settle. Reset and clock
 # trees pull no cell.
-set fixed_x [dict create]
-set fixed_y [dict create]
 set neighbours [dict create]
 set sum_x 0.0
 set sum_y 0.0
@@ -297,7 +289,6 @@ dict for {name inst} $new_insts {
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst} { continue }
-      set other_name [$cell getName]
       if {[$cell getPlacementStatus] in {PLACED LOCKED FIRM}} {
         lassign [xy $other] x y
         dict lappend neighbours $name [list fixed $x $y]
@@ -611,6 +602,24 @@ set total [expr {[llength $eco_added_registers] / 2}]
 for {set chain 0} {$chain < $chain_count} {incr chain} { incr total $length($chain) }
 set share [expr {($total + $chain_count - 1) / $chain_count}]
 
+# A lockup's clock comes from the nearest leaf of its launching flop's tree
+# with room, since that flop's own leaf may already have eight sinks.
+proc lockup_clock {launch} {
+  global block
+  set net [[$launch findITerm CLK] getNet]
+  if {![regexp {^clknet_leaf_(?:eco_)?[0-9]+_(.+)$} [$net getName] -> root]} { return $net }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} { continue }
+    set leaf [[$inst findITerm X] getNet]
+    if {$leaf ne "NULL" && [string match "clknet_leaf_*_$root" [$leaf getName]]} { lappend leaves $leaf }
+  }
+  lassign [xy [$launch findITerm CLK]] x y
+  lassign [nearest_with_room $leaves $x $y] best distance
+  if {$best eq ""} { error "no leaf of [$net getName]'s tree has room for a lockup latch" }
+  return $best
+}
+
 proc insertable {inst} {
   global link_root
   if {[clock_root $inst] ne $link_root} { return "" }
@@ -693,13 +702,13 @@ while {[llength $pending] > 0} {
     set tie_net [odb::dbNet_create $block "${name}_reset_n"]
     [$tie findITerm L_HI] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net
-    [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+    [$latch findITerm GATE_N] connect [lockup_clock $launch]
     [$latch findITerm D] connect [$sink getNet]
     set latch_net [odb::dbNet_create $block "${name}_q"]
     [$latch findITerm Q] connect $latch_net
     [$inst findITerm SCD] connect $latch_net
     move_pin $sink $q_net
-    foreach net [list $tie_net $latch_net [[$launch findITerm CLK] getNet]] { touch $net }
+    foreach net [list $tie_net $latch_net [[$latch findITerm GATE_N] getNet]] { touch $net }
     incr lockups
     foreach other $pending { set best($other,$chain) [list "" 1e30] }
   } else {

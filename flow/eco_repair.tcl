@@ -58,8 +58,11 @@ set start [clock seconds]
 repair_design -verbose
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 
+# The new cones read 0.25 ns worse on the extraction of their routed wires
+# than on these estimates (+0.156 before routing, -0.090 after), so setup is
+# repaired with the tree stage's margin rather than the global route's.
 set start [clock seconds]
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin -verbose

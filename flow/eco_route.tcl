@@ -14,20 +14,33 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Nets that the earlier stages left without wires are marked for the
-# incremental router by taking a pin off and putting it back.
+# The incremental router of a new session knows only the nets made after
+# its start: a net that an earlier stage left without wires is made again
+# under its own name, with its pins, so that the router takes it.
 global_route -start_incremental
-set unrouted 0
+set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} { continue }
-  set iterms [$net getITerms]
-  if {[llength $iterms] + [llength [$net getBTerms]] < 2} { continue }
-  set iterm [lindex $iterms 0]
-  $iterm disconnect
-  $iterm connect $net
-  incr unrouted
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+  lappend unrouted $net
 }
-puts "nets to route: $unrouted"
+foreach net $unrouted {
+  set name [$net getName]
+  set type [$net getSigType]
+  $net rename "${name}_unrouted"
+  set fresh [odb::dbNet_create $block $name]
+  $fresh setSigType $type
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+}
+puts "nets to route: [llength $unrouted]"
 global_route -end_incremental -congestion_report_file $build/eco_3_congestion.rpt
 
 set route_args [list -output_drc $build/eco_3_route_drc.rpt -output_maze $build/eco_3_route_maze.log \
@@ -61,7 +74,14 @@ if {[file exists $build/eco_3_route_drc.rpt]} {
   close $drc
 }
 set report [open $build/eco_3_route.rpt w]
-foreach line [list "nets routed          $unrouted" "router violations    $violations" "antenna rounds       $rounds"] {
+# every signal net with two pins or more must now have wires
+set left 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} { continue }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr left }
+}
+foreach line [list "nets routed          [llength $unrouted]" "nets without wires   $left" \
+  "router violations    $violations" "antenna rounds       $rounds"] {
   puts $line
   puts $report $line
 }

@@ -50,7 +50,7 @@ def liberty_functions(path):
         match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
         if match and cell and pin:
             text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
-            text = re.sub(r"\b1\b", "-1", re.sub(r"\b0\b", "0", text))
+            text = re.sub(r"\b1\b", "-1", text)
             functions[cell][pin] = compile(text, cell + "/" + pin, "eval")
     return functions
 
@@ -83,10 +83,7 @@ def parse_netlist(path):
 
 
 def split_concat(text):
-    items = []
-    for item in re.finditer(r"\\\S+|[^,\s]+", text):
-        items.append(item.group(0))
-    return items
+    return re.findall(r"\\\S+|[^,\s]+", text)
 
 
 def unescape(name):
@@ -103,13 +100,10 @@ class Netlist:
         self.instances, self.ports = parse_netlist(path)
         self.outputs = outputs
         self.driver = {}
-        self.loads = defaultdict(list)
         for name, (master, pins) in self.instances.items():
             for pin, net in pins.items():
                 if self.is_output(master, pin):
                     self.driver[net] = (name, pin)
-                else:
-                    self.loads[net].append((name, pin))
         self.registers = {base_name(name): name for name, (master, _) in self.instances.items()
                           if REGISTER.match(master)}
 
@@ -304,7 +298,7 @@ def main():
     mask = (1 << width) - 1
     different = set()
     for _ in range(args.patterns // width):
-        values = {point: generator.getrandbits(width) for point in all_inputs}
+        values = {point: generator.getrandbits(width) for point in sorted(all_inputs)}
         old_values = old.simulate(old_inputs, values, functions)
         new_values = new.simulate(new_inputs, values, functions)
         for point in shared - different:
