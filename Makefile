@@ -56,10 +56,10 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci-function ci-bench ci-mutants ci-eco-bench ci-early ci-reset ci-own ci-checks unit signoff-bist
 
-# Sign-off's function groups in two runs side by side, on four cores in all.
-# Each of the three bench models waits mostly on one long file that compiles
-# on one core, so bench and coverage take one core and the mutants, with their
-# many short runs, take three.
+# Sign-off's function groups in three runs side by side, on five cores in
+# all. Each of the three bench models waits mostly on one long file that
+# compiles on one core, so each bench and coverage run takes one core and the
+# mutants, with their many short runs, take three.
 ci-function: ci-bench ci-mutants ci-eco-bench
 
 ci-bench:

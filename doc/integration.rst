@@ -18,8 +18,11 @@ come from. They come from the final run, the ``make signoff`` of release 1.1
 Hand-off views
 --------------
 
-``make handoff`` writes these files from the final database of a build into
-``build/handoff``.
+``make handoff`` writes these files from the panel timing ECO's final
+database into ``build/handoff``, and release 1.1's into
+``build/flow/handoff``. The tables below give release 1.1's figures. The
+ECO's, from its development build, are in runs/eco_panel_timing.rst, and its
+chains hold 949 to 954 flops with four lockup latches.
 
 =========================== ===================================================== ==========================
 File                        Content                                               Written by

@@ -14,57 +14,77 @@ The picture is the routed die at 2716 um (`make build/flow/final.png`),
 with the power grid hidden. The PHY is the empty quadrant at the lower left;
 the SRAMs line the arms of the L.
 
-**Status: not signed off.** The hand-off is commit d5c557d (release 1.1).
-Against release 1.0 (commit 0b81f96) it changes only the hand-off Liberty
-views, which now leave out the board's clock buffer, the committed record
-of figures, and `make signoff`, which now runs every step even when one
-fails. Later commits change only documents and run records. Its `make signoff`
-from a clean checkout (runs/final.rst) rebuilt the chip from the frozen RTL
-(commit ac40b4c) to the GDS with seal ring and fill and the hand-off views,
-ran the whole sign-off and the project's own checks, and ended in SIGNOFF
-OPEN. Setup, hold, slew, capacitance and clock-pin slew pass in every mode
-and corner, and the logic, gate-level simulation, layout, LVS, power, IR and
-record groups pass. Its netlist, DEF and GDS are byte-identical to release
-1.0's. What stays open, each a row of signoff/pending:
+**Status: not signed off.** The hand-off of record is still release 1.1,
+commit d5c557d. Its `make signoff` from a clean checkout (runs/final.rst)
+rebuilt the chip from the frozen RTL (commit ac40b4c) to the GDS with seal
+ring and fill and ended in SIGNOFF OPEN, with TDO's output budget and the
+densities over the PHY's black box as its only open rows.
 
-- TDO's output budget, -3.544 ns at slow, which the design review expected:
-  the 30 mA output pad into 10 pF alone misses by 1.5 ns.
-- The density rules over the PHY's empty black box (Activ over the die at
-  34.72%, and the 800 um windows that overlap the quadrant). No other DRC
-  rule fails.
+The panel timing ECO, which is to become release 1.2, is built and signed
+off on a development build but not yet from a clean checkout. Release 1.1's
+panel timing generator corrected its phase once a frame, and at the input's
+0.1% line-period bound it sent lines twice, skipped them, announced active
+lines that did not come, or sent black frames. The ECO's generator follows
+the input line by line: every active input line sets an anchor for its
+panel line, the counted blanking lines last LINE_CYCLES exactly, and the
+last one takes up the drift of the vertical blanking (doc/integration.rst,
+Panel timing). The change is a patch in eco/ to the specification, bench,
+model and RTL, applied to a copy, and a scripted ECO on release 1.1's final
+database that takes out the cones of the 79 changed and 28 removed
+registers (800 cells), puts in the new ones (2,514 cells with 196 new
+registers) with no other cell moved, and routes them incrementally. `make`
+still rebuilds release 1.1 byte for byte.
+
+The ECO's sign-off on its development build (runs/eco_panel_timing.rst)
+passes everything that release 1.1 passes. What stays open, each a row of
+signoff/pending:
+
+- TDO's output budget, -3.544 ns at slow on both levels, which the design
+  review expected: the 30 mA output pad into 10 pF alone misses by 1.5 ns.
+- The density rules over the PHY's empty black box (Activ over the die and
+  the 800 um windows that overlap the quadrant) on both levels. No other
+  DRC rule fails.
+- The ECO's nets_rerouted, 3,737 against the goal of 1,600 that was set
+  before its first run, because sign-off also counts the nets of the
+  removed and added cells.
+- A clean `make signoff` of both levels, which is what makes the ECO
+  release 1.2, has not been run.
 
 ## Targets and results
 
-Every figure comes from the final run: `make signoff` at commit d5c557d,
-sign-off's groups in its sign-off run, and the project's own checks on its
-build.
+Release 1.1's figures come from the final run, `make signoff` at commit
+d5c557d. The ECO's come from the sign-off of its development build and the
+project's own checks on it (runs/eco_panel_timing.rst, scripts of commit
+e4ac7a5).
 
-| Target | Specification | Measured |
-|---|---|---|
-| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | +0.204 ns worst in every mode |
-| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.044 ns (fast) |
-| Link clock insertion | at most 2.7 ns | 2.062 / 1.388 / 0.999 ns slow / typical / fast (`make check-insertion`) |
-| Starting utilization of the L | 52% | 52.03% (`make check-floorplan-targets`) |
-| Die area | at most 7,376,656 um2 | 7,376,656 um2 (2716 um square) |
-| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis (23,660 buffers and ties aside) |
-| SRAMs | seven | seven (LINES = 4, run lines_study) |
-| Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both (bench runs workload4, workload2) |
-| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist (`make check-bist-cycles`, `make bist-sim`) |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 |
-| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 3.66% of routed signal wire (4.68% as HPWL) (`make check-scan`) |
-| Scan shift and BIST on the routed netlist | pass | six chains shift through the hand-off chain definitions; seven macros pass (`make scan-sim-routed`, `make bist-sim`) |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations; routing and antenna groups pass; 2.33 m of wire |
-| TDO | 16 ns output delay into 10 pF | -3.544 / -1.219 / -0.103 ns slow / typical / fast (listed) |
-| Hold buffers | under 8% of cell area | 2.38% (913 buffers, 14,938 um2) (`make check-hold-buffers`) |
-| Static IR drop | 1.6% per rail at the workload | 1.28% VDD, 1.49% VSS at 57.6 mW on four lanes at 1080p60 |
-| IR drop in BIST (estimate) | straps sized for BIST | 1.37% VDD, 1.56% VSS at 61.6 mW (`make signoff-bist`) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over at any corner (the output pads into 10 pF judged against their tables) |
-| Clock-pin slew | 150 ps at typical | 91.37 ps worst |
-| Equivalence, RTL match, structure, crossings | pass | pass |
-| Gate-level simulation | every bench run on both netlists | 22 of 22 |
-| LVS | clean | 26 of 26 items pass |
-| DRC | clean, with density | only the density rules over the PHY's quadrant fail (listed); Metal1 to Metal5 reach 42.5, 39.3, 43.5, 47.9 and 48.7% over the die |
+| Target | Specification | Release 1.1 | Panel timing ECO |
+|---|---|---|---|
+| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | +0.204 ns worst in every mode | +0.230 ns |
+| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.044 ns (fast) | worst +0.044 ns (fast) |
+| Link clock insertion | at most 2.7 ns | 2.062 / 1.388 / 0.999 ns slow / typical / fast (`make check-insertion`) | 2.062 / 1.388 / 0.999 ns |
+| Starting utilization of the L | 52% | 52.03% (`make check-floorplan-targets`) | the release's floorplan, frozen |
+| Die area | at most 7,376,656 um2 | 7,376,656 um2 (2716 um square) | the same |
+| Cells | about 32,000 planned, 64,000 ceiling | 28,889 after synthesis (23,660 buffers and ties aside) | 30,171 after synthesis |
+| SRAMs | seven | seven (LINES = 4, run lines_study) | seven |
+| Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both (bench runs workload4, workload2) | 2.000 on both, at +0.1% and -0.1% |
+| Input line period at the 0.1% bound | every frame whole, in order, with a true VB-ID | fails (ECO bench runs workload4 and tall, `make eco-bad-case`) | 12 of 12 ECO bench runs pass |
+| BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist (`make check-bist-cycles`, `make bist-sim`) | 5,310 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | ECO_COVERAGE |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | ECO_MUTANTS |
+| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 3.66% of routed signal wire (4.68% as HPWL) (`make check-scan`) | 949 to 954 flops, four lockups, 3.89% (4.95% as HPWL) |
+| Scan shift, BIST and reset on the routed netlist | pass | six chains shift through the hand-off chain definitions; seven macros pass (`make scan-sim-routed`, `make bist-sim`) | the same, and the four-state reset simulation on the routed netlist (`make eco-checks`) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations; routing and antenna groups pass; 2.33 m of wire | 0 violations; 2.41 m |
+| TDO | 16 ns output delay into 10 pF | -3.544 / -1.219 / -0.103 ns slow / typical / fast (listed) | the same (listed) |
+| Hold buffers | under 8% of cell area | 2.38% (913 buffers, 14,938 um2) (`make check-hold-buffers`) | 2.29% |
+| Static IR drop | 1.6% per rail at the workload | 1.28% VDD, 1.49% VSS at 57.6 mW on four lanes at 1080p60 | 1.33% VDD, 1.53% VSS at 60.6 mW |
+| IR drop in BIST (estimate) | straps sized for BIST | 1.37% VDD, 1.56% VSS at 61.6 mW (`make signoff-bist`) | not run |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over at any corner (the output pads into 10 pF judged against their tables) | no pin over |
+| Clock-pin slew | 150 ps at typical | 91.37 ps worst | 91.36 ps |
+| Equivalence, RTL match, structure, crossings | pass | pass | ECO_LOGIC |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | ECO_GATESIM |
+| LVS | clean | 26 of 26 items pass | ECO_LVS |
+| DRC | clean, with density | only the density rules over the PHY's quadrant fail (listed); Metal1 to Metal5 reach 42.5, 39.3, 43.5, 47.9 and 48.7% over the die | ECO_DRC |
+| ECO's frozen figures | goals set before the first run | | cells removed 800 (goal 800), added 2,514 (2,850), moved 0 (20), nets rerouted 3,737 (1,600, missed) |
 
 ## Closed and open
 
@@ -86,25 +106,38 @@ Closed:
 - The project's own checks of the targets that sign-off does not measure,
   each shown failing on a bad input (`make check-targets`, `make
   check-targets-bad`, doc/test.rst); all pass on the final run's build.
+- The panel timing ECO: its specification, bench, model and RTL patch, the
+  design review of the change, the ECO stages on release 1.1's database,
+  its sign-off configuration with a frozen table and goals, and the
+  project's own checks on its routed netlist (`make eco-checks`), all on
+  the development build.
 
-Open (TDO and the densities are rows of signoff/pending):
+Open (TDO, the densities and the ECO's nets_rerouted are rows of
+signoff/pending):
 - TDO misses its budget, as the design review expected. The launch flop
   sits beside its pad on the TCK pad's own net, and the 30 mA output pad
   into 10 pF alone misses by 1.5 ns at slow.
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged: Activ over the die (34.72%) and the 800 um windows
   that overlap the quadrant.
+- The ECO's nets_rerouted goal, missed as above.
+- A clean `make signoff` of both levels, which would make the ECO release
+  1.2. Until it has run, the ECO's figures are those of its development
+  build.
 
 runs/signoff.csv is sign-off's record of figures, written by `signoff run
---only timing,layout,bench,size,power --record` on the release 1.0 build and
-committed as it came. The final run's record check passes against it.
+--only timing,layout,bench,size,power --record`, for edpb_chip on the
+release 1.0 build and for the ECO on its development build, and committed as
+it came. The final run's record check passes against edpb_chip's rows.
 
 ## Running it
 
 The test command is `make ci`. It runs, from a clean checkout:
 
 - `signoff run signoff/edpb_chip.toml` on the groups lock, design, bench and
-  coverage, and in a second run on mutants (`make ci-function`)
+  coverage, in a second run on mutants, and
+  `signoff run signoff/edpb_chip_eco_panel_timing.toml` on lock, design,
+  bench and coverage of the ECO's patched sources (`make ci-function`)
 - the unit testbenches (`make unit`)
 - the four-state reset simulation of the RTL and its bad case (`make ci-reset`)
 - synthesis through global placement with the view and floorplan checks,
@@ -114,18 +147,26 @@ The test command is `make ci`. It runs, from a clean checkout:
 - `signoff run --early` on the placed database (`make ci-early`)
 
 CI uses eight threads at most and runs whatever does not wait on something
-else side by side. The two function runs of sign-off take four threads
+else side by side. The three function runs of sign-off take five threads
 between them. The flow stages up to scan stitching take the other four, one
 stage at a time and with the thread counts they have when run alone, so
 their results are the same. Every check after them runs on one thread, and
 the checks share the job slots, which grow as the function runs end. It
-takes about 15 minutes, and each target in the list also runs on its own.
-`make signoff` builds the whole chip to the GDS with the hand-off views,
-runs the whole sign-off, the BIST-mode power run and the project's own
-checks, which takes hours (2 h 47 min in the final run, of which the
-DRC deck took 68 minutes). Each step runs even when one before it fails, and
-the target then fails at the end.
-`make handoff` writes the hand-off views into build/handoff. `make place`,
+takes about 14 minutes, and each target in the list also runs on its own.
+`make signoff` builds release 1.1 to the GDS, then runs its sign-off, the
+BIST-mode power run and its own checks beside the ECO, which starts from the
+release's final database (`make eco-gds`, about 23 minutes on the
+development build), and then the ECO's sign-off, its own checks (`make
+eco-checks`) and the ECO bench's bad case on the frozen RTL (`make
+eco-bad-case`). It takes hours. Release 1.1's final run took 2 h 47 min,
+of which the DRC deck took 68 minutes, with a second `make signoff` sharing
+the machine; a clean `make signoff` of commit af7d6d7, the same design, alone on an
+idle machine of 15 cores took 3,979 s and gave the same DEF and GDS.
+Each step runs even when one before it fails, and the target then fails at
+the end.
+`make handoff` writes the ECO's hand-off views into build/handoff and
+release 1.1's beside its database in build/flow/handoff. `make
+eco-sources` applies eco/panel_timing.patch to a copy in build/eco/src. `make place`,
 `make image` and the stage targets in flow/flow.mk and flow/backend.mk build
 the parts on their own.
 
