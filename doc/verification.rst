@@ -283,6 +283,19 @@ operation, the others on lines of LINE_CYCLES plus or minus one and on VB-ID. re
 since registers sends no video and bist's 12-line frames drift under 2 cycles a frame, so the release's move
 in blanking never needs to go back over an active line.
 
+Sign-off's mutant check on the patched RTL (development build, runs/eco_panel_timing.rst) draws another 30 and
+20. Two of its survivors are new, in the new generator, and the rest are the release's, listed below:
+
+- panel_timing: write_pointer[0] stuck at 1 where a frame start or a lost lock empties the anchor queue without
+  a push. The read pointer set there is used only if a later push comes at a line start that is not a frame
+  start with the queue still empty and the generator still locked. Pushes stop when the lock is lost, so this
+  needs a locked generator whose V_ACTIVE goes from 0 to more while the link runs, which the bench never does.
+- panel_timing: the frame settings taken in every cycle instead of at the panel frame start, for the line that
+  a move goes to. It changes only when LAG is written between a panel frame start and the next input frame
+  start, where it makes the move one frame early. The content run writes LAG at an arbitrary point and checks
+  one move, not which frame it comes in. A run that writes LAG just after a panel frame start and checks that
+  the next input frame start is still in step would catch it; it has not been written.
+
 Not checked by the ECO's bench: an anchor that comes earlier than LINE_CYCLES - W (it needs an input line shorter
 than its own active part and blanking), the read times inside the line buffer (shown only by every pixel
 arriving right), D from frame to frame other than through line V_TOTAL - 1, and a source that changes its
