@@ -290,11 +290,14 @@ Sign-off's mutant check on the patched RTL (development build, runs/eco_panel_ti
   a push. The read pointer set there is used only if a later push comes at a line start that is not a frame
   start with the queue still empty and the generator still locked. Pushes stop when the lock is lost, so this
   needs a locked generator whose V_ACTIVE goes from 0 to more while the link runs, which the bench never does.
-- panel_timing: the frame settings taken in every cycle instead of at the panel frame start, for the line that
-  a move goes to. It changes only when LAG is written between a panel frame start and the next input frame
-  start, where it makes the move one frame early. The content run writes LAG at an arbitrary point and checks
-  one move, not which frame it comes in. A run that writes LAG just after a panel frame start and checks that
-  the next input frame start is still in step would catch it; it has not been written.
+- panel_timing: the line that a move goes to taken in every cycle instead of at the panel frame start. It
+  differs only after LAG is written, until the next panel frame start. In that time the in-step test still
+  passes on the other of its two lines, since a locked input frame start comes in the last cycle of line
+  V_TOTAL - LAG - 1, and the move's line is used only when a frame start finds the panel in the move's line
+  itself. The content run now writes LAG just after a panel frame start and fails if the panel timing moves in
+  that frame, which the specification forbids, but the mutant does not move there either (checked with the
+  mutant built into the bench by hand). A frame start that comes early in line V_TOTAL - LAG right after a LAG
+  write would show it; no run makes one.
 
 Not checked by the ECO's bench: an anchor that comes earlier than LINE_CYCLES - W (it needs an input line shorter
 than its own active part and blanking), the read times inside the line buffer (shown only by every pixel
