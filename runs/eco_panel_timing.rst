@@ -85,8 +85,8 @@ Sign-off against release 1.1
 ----------------------------
 
 Sign-off of the ECO's configuration, groups timing, layout, bench, size and
-power with ``--record`` (runs/signoff.csv now holds its rows), then the
-whole configuration, on the development build. The release column is
+power with ``--record`` (runs/signoff.csv now holds its rows), and the
+whole configuration, both on the development build. The release column is
 runs/final.rst's.
 
 ============================== ========================== ==========================
@@ -110,6 +110,39 @@ routing, antenna               pass                       pass
 
 The power is that of the ECO's own workload4 run, whose input is now 0.1%
 slow, so the two figures come from different activity.
+
+The whole configuration on the same build gave SIGNOFF FAIL with these
+groups failing:
+
+.. code-block:: text
+
+   FAIL  mutants   all 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   FAIL  drc       rule/AFil.g 1, AFil.g2 9, M1Fil.h 9, M2Fil.h 10, M3Fil.h 9, M4Fil.h 8, M5Fil.h 8
+   FAIL  slack     output_setup/*: tdo_core$_DFF_NN0_/Q to tdo, -3.544 ns at slow
+   FAIL  exceptions, record   (the SDC edited during the run, see below)
+   PASS  lock design bench coverage gatesim size equiv rtl structure crossings frozen placement
+         macros grid routing antenna power ir lvs corners parasitics clocks electrical sdc
+         constrained rebuilt goals
+
+Coverage is 98.6% of lines and 97.6% of branches, gate-level simulation 24
+of 24 items (12 runs on both netlists from three random starts and all
+ones), LVS 26 of 26, equivalence and the RTL match proved with nothing left
+in points.txt. The DRC deck fails only the density rules over the PHY's
+black box, as on release 1.1, with Activ at 34.76% over the die. Metal2
+gains one window, with its lower left corner at (800, 1200), at 24.5%; it
+overlaps the quadrant by 84 um and passes on release 1.1, since the ECO
+takes the fill out and puts it back round its new cells. The goals passed
+here against a nets_rerouted goal that had been raised to 4,100 after the
+measurement; the goal is back at the 1,600 set before the first run, and
+the miss is listed.
+
+The comment beside the TX_LOCK hold cut was added to the SDC while this run
+was reading it, so its exceptions check counted 26 exceptions and read one
+without its reason, and its record check compared 26 with 22. The record
+run, which started after the edit, passes the exceptions check (3 of 3) and
+recorded 22. Mutants, gate-level simulation and coverage ran with the
+content run before its last change (LAG now written just after a panel frame
+start); sign-off's bench passes all 12 runs with the final patch (217 s).
 
 Frozen figures
 --------------
@@ -146,6 +179,10 @@ BIST length check reads the bench's bist run: 5,310 link cycles at most.
 Unchecked
 ---------
 
-- A clean ``make signoff`` of both levels has not been run.
+- A clean ``make signoff`` of both levels has not been run, so no commit is
+  release 1.2 yet, and ``signoff run --release`` was not run on the ECO.
 - The IR drop with BIST running (``make signoff-bist``) was not run on the
   ECO's build.
+- ``make eco-handoff`` and ``make eco-checks`` ran as the make rules give
+  them, except that the BIST length was read from the record run's bench log,
+  since the ECO's sign-off had not written its own where the rule looks.

@@ -124,12 +124,10 @@ max = 2850
 figure = "cells_moved"
 max = 20
 
-# Sign-off counts a net as rerouted when its wires differ from the start,
-# and so counts the removed cells' 800 nets and the new cells' nets as well.
-# To those come the old nets whose pins change (about 300 before routing:
-# leaves and trees that take new loads, clock branches and scan nets) and
-# the neighbours and clock nets that the router moves round the new cells,
-# for which half as many again are allowed.
+# The old nets whose pins change: 1,077 on the database before routing (the
+# removed cones' nets, the leaves and trees that take new loads, the clock
+# branches and the scan nets). The router also moves neighbours and clock
+# nets round the new cells, for which half as many again are allowed.
 [[goal]]
 figure = "nets_rerouted"
-max = 4100
+max = 1600

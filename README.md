@@ -36,8 +36,8 @@ registers) with no other cell moved, and routes them incrementally. `make`
 still rebuilds release 1.1 byte for byte.
 
 The ECO's sign-off on its development build (runs/eco_panel_timing.rst)
-passes everything that release 1.1 passes. What stays open, each a row of
-signoff/pending:
+passes everything that release 1.1 passes except the mutant score. What
+stays open, each a row of signoff/pending:
 
 - TDO's output budget, -3.544 ns at slow on both levels, which the design
   review expected: the 30 mA output pad into 10 pF alone misses by 1.5 ns.
@@ -47,6 +47,10 @@ signoff/pending:
 - The ECO's nets_rerouted, 3,737 against the goal of 1,600 that was set
   before its first run, because sign-off also counts the nets of the
   removed and added cells.
+- The ECO's mutant score, 25 of 30 (83.3%) against 85%. Of the five
+  survivors four are the release's, listed in the verification plan with
+  their reasons, and one is in the new generator and is unused within the
+  specification's use.
 - A clean `make signoff` of both levels, which is what makes the ECO
   release 1.2, has not been run.
 
@@ -69,8 +73,8 @@ e4ac7a5).
 | Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both (bench runs workload4, workload2) | 2.000 on both, at +0.1% and -0.1% |
 | Input line period at the 0.1% bound | every frame whole, in order, with a true VB-ID | fails (ECO bench runs workload4 and tall, `make eco-bad-case`) | 12 of 12 ECO bench runs pass |
 | BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist (`make check-bist-cycles`, `make bist-sim`) | 5,310 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | ECO_COVERAGE |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | ECO_MUTANTS |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | 98.6% of lines, 97.6% of branches |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 25 of 30 (83.3%, below the bar, listed), 17 of 20 |
 | Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 3.66% of routed signal wire (4.68% as HPWL) (`make check-scan`) | 949 to 954 flops, four lockups, 3.89% (4.95% as HPWL) |
 | Scan shift, BIST and reset on the routed netlist | pass | six chains shift through the hand-off chain definitions; seven macros pass (`make scan-sim-routed`, `make bist-sim`) | the same, and the four-state reset simulation on the routed netlist (`make eco-checks`) |
 | Routing | no violation, signals on Metal1 to Metal5 | 0 router violations; routing and antenna groups pass; 2.33 m of wire | 0 violations; 2.41 m |
@@ -80,10 +84,10 @@ e4ac7a5).
 | IR drop in BIST (estimate) | straps sized for BIST | 1.37% VDD, 1.56% VSS at 61.6 mW (`make signoff-bist`) | not run |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over at any corner (the output pads into 10 pF judged against their tables) | no pin over |
 | Clock-pin slew | 150 ps at typical | 91.37 ps worst | 91.36 ps |
-| Equivalence, RTL match, structure, crossings | pass | pass | ECO_LOGIC |
-| Gate-level simulation | every bench run on both netlists | 22 of 22 | ECO_GATESIM |
-| LVS | clean | 26 of 26 items pass | ECO_LVS |
-| DRC | clean, with density | only the density rules over the PHY's quadrant fail (listed); Metal1 to Metal5 reach 42.5, 39.3, 43.5, 47.9 and 48.7% over the die | ECO_DRC |
+| Equivalence, RTL match, structure, crossings | pass | pass | pass (equivalence against the resynthesized patched RTL) |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | 24 of 24, with the patched bench |
+| LVS | clean | 26 of 26 items pass | 26 of 26 items pass |
+| DRC | clean, with density | only the density rules over the PHY's quadrant fail (listed); Metal1 to Metal5 reach 42.5, 39.3, 43.5, 47.9 and 48.7% over the die | only the density rules over the PHY's quadrant fail (listed): Activ 34.76% over the die, and Metal2 gains one window, at (800, 1200), which overlaps the quadrant by 84 um |
 | ECO's frozen figures | goals set before the first run | | cells removed 800 (goal 800), added 2,514 (2,850), moved 0 (20), nets rerouted 3,737 (1,600, missed) |
 
 ## Closed and open
@@ -120,7 +124,7 @@ signoff/pending):
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged: Activ over the die (34.72%) and the 800 um windows
   that overlap the quadrant.
-- The ECO's nets_rerouted goal, missed as above.
+- The ECO's nets_rerouted goal and mutant score, missed as above.
 - A clean `make signoff` of both levels, which would make the ECO release
   1.2. Until it has run, the ECO's figures are those of its development
   build.
