@@ -276,8 +276,8 @@ build/eco/src). The bench in the patch was written from the patched specificatio
   line after it a frame start too (the front end compares each control period with the level before the line),
   which the release front end does as well.
 
-On the patched RTL all 12 runs pass in 17.7 s (sign-off's bench, commit 69913d7's patch plus the changes to
-content above). On release 1.1's RTL the same bench fails 10 of 12 (``make eco-bad-case``, records in
+On the patched RTL all 12 runs pass, in 17.7 s of simulation before the last change to content and again
+with the final patch (sign-off's bench). On release 1.1's RTL the same bench fails 10 of 12 (``make eco-bad-case``, records in
 runs/eco_panel_timing.rst): workload4 at +0.1% and tall fail on D and on frames of other lengths in normal
 operation, the others on lines of LINE_CYCLES plus or minus one and on VB-ID. registers and bist pass there,
 since registers sends no video and bist's 12-line frames drift under 2 cycles a frame, so the release's move
