@@ -14,14 +14,17 @@ The picture is the routed die at 2716 um (`make build/flow/final.png`),
 with the power grid hidden. The PHY is the empty quadrant at the lower left;
 the SRAMs line the arms of the L.
 
-**Status: not signed off.** The hand-off of record is still release 1.1,
-commit d5c557d. Its `make signoff` from a clean checkout (runs/final.rst)
-rebuilt the chip from the frozen RTL (commit ac40b4c) to the GDS with seal
-ring and fill and ended in SIGNOFF OPEN, with TDO's output budget and the
-densities over the PHY's black box as its only open rows.
+**Status: release 1.2, not yet signed off from a clean checkout.** Release
+1.2 is the commit whose message begins "Release 1.2": release 1.1's chip
+with the panel timing ECO below. The figures in this README are still those
+of the ECO's development build until that commit's clean `make signoff` is
+recorded. The hand-off of record until then is release 1.1, commit d5c557d.
+Its `make signoff` from a clean checkout (runs/final.rst) rebuilt the chip
+from the frozen RTL (commit ac40b4c) to the GDS with seal ring and fill and
+ended in SIGNOFF OPEN, with TDO's output budget and the densities over the
+PHY's black box as its only open rows.
 
-The panel timing ECO, which is to become release 1.2, is built and signed
-off on a development build but not yet from a clean checkout. Release 1.1's
+The panel timing ECO is built and signed off on a development build. Release 1.1's
 panel timing generator corrected its phase once a frame, and at the input's
 0.1% line-period bound it sent lines twice, skipped them, announced active
 lines that did not come, or sent black frames. The ECO's generator follows
@@ -51,8 +54,8 @@ stays open, each a row of signoff/pending:
   survivors four are the release's, listed in the verification plan with
   their reasons, and one is in the new generator and is unused within the
   specification's use.
-- A clean `make signoff` of both levels, which is what makes the ECO
-  release 1.2, has not been run.
+- A clean `make signoff` of release 1.2 (both levels) has not yet been
+  recorded.
 
 ## Targets and results
 
@@ -116,7 +119,7 @@ Closed:
   project's own checks on its routed netlist (`make eco-checks`), all on
   the development build.
 
-Open (TDO, the densities and the ECO's nets_rerouted are rows of
+Open (TDO, the densities, the ECO's nets_rerouted and its mutant score are rows of
 signoff/pending):
 - TDO misses its budget, as the design review expected. The launch flop
   sits beside its pad on the TCK pad's own net, and the 30 mA output pad
@@ -125,9 +128,8 @@ signoff/pending):
   own layout is merged: Activ over the die (34.72%) and the 800 um windows
   that overlap the quadrant.
 - The ECO's nets_rerouted goal and mutant score, missed as above.
-- A clean `make signoff` of both levels, which would make the ECO release
-  1.2. Until it has run, the ECO's figures are those of its development
-  build.
+- A clean `make signoff` of release 1.2 (both levels). Until it is
+  recorded, the ECO's figures are those of its development build.
 
 runs/signoff.csv is sign-off's record of figures, written by `signoff run
 --only timing,layout,bench,size,power --record`, for edpb_chip on the
