@@ -113,6 +113,7 @@ signoff-eco: gds
 	status=0; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-bist || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-bad-case || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAILED: make signoff-eco, see the steps above"; fi; \

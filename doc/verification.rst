@@ -271,13 +271,20 @@ build/eco/src). The bench in the patch was written from the patched specificatio
   about 1.4 s.
 - content replaces its late frame start with four moves (a frame start 5 lines late in the active lines, 1.5
   lines early in line V_ACTIVE, in the first cycles of line V_ACTIVE, and a late one with CTRL.enable clear) and
-  writes LAG down and up with the link enabled, each giving exactly one move.
+  writes LAG down and up with the link enabled, each giving exactly one move. Then it writes LAG down again
+  and up once more, this time while the input frame in progress runs short, so that the next input frame start
+  comes early in line V_TOTAL - LAG of the new LAG, inside the panel frame of the write. That frame still runs
+  with the old LAG, for which the frame start is out of step in a blanking line: the run requires two moves,
+  the first a cut of line V_TOTAL - LAG - 1 of the old LAG in the frame of the write (line 10 cut to 27
+  cycles), the second at the next input frame start. The bench's parser takes the new LAG at the next panel
+  frame start for this write.
 - A short input frame keeps a blanking line after VSYNC. A VSYNC that ends at the first active line makes the
   line after it a frame start too (the front end compares each control period with the level before the line),
   which the release front end does as well.
 
-On the patched RTL all 12 runs pass, in 17.7 s of simulation before the last change to content and again
-with the final patch (sign-off's bench). On release 1.1's RTL the same bench fails 10 of 12 (``make eco-bad-case``, records in
+On the patched RTL all 12 runs pass. With the content run's last LAG write added, their simulations took
+19.2 s of wall time in all, in a bench-only sign-off run beside a flow run (17.7 s before it, with the machine
+less loaded). On release 1.1's RTL the same bench fails 10 of 12 (``make eco-bad-case``, records in
 runs/eco_panel_timing.rst): workload4 at +0.1% and tall fail on D and on frames of other lengths in normal
 operation, the others on lines of LINE_CYCLES plus or minus one and on VB-ID. registers and bist pass there,
 since registers sends no video and bist's 12-line frames drift under 2 cycles a frame, so the release's move
@@ -294,10 +301,13 @@ Sign-off's mutant check on the patched RTL (development build, runs/eco_panel_ti
   differs only after LAG is written, until the next panel frame start. In that time the in-step test still
   passes on the other of its two lines, since a locked input frame start comes in the last cycle of line
   V_TOTAL - LAG - 1, and the move's line is used only when a frame start finds the panel in the move's line
-  itself. The content run now writes LAG just after a panel frame start and fails if the panel timing moves in
-  that frame, which the specification forbids, but the mutant does not move there either (checked with the
-  mutant built into the bench by hand). A frame start that comes early in line V_TOTAL - LAG right after a LAG
-  write would show it; no run makes one.
+  itself. The content run's first LAG writes, just after a panel frame start, fail if the panel timing moves
+  in that frame, which the specification forbids, but the mutant does not move there either (checked with the
+  mutant built into the bench by hand). The content run's last LAG write, with the early input frame start
+  described above, now catches it: with the mutant built into the bench by hand, that frame start is found in
+  step, the frame of the write is not moved, there is one move instead of two, and eight panel lines carry
+  pixels where no input frame stands behind them. This came after release 1.2's sign-off drew the mutant, so
+  the mutant check of release 1.2 still counts it as a survivor.
 
 Not checked by the ECO's bench: an anchor that comes earlier than LINE_CYCLES - W (it needs an input line shorter
 than its own active part and blanking), the read times inside the line buffer (shown only by every pixel

@@ -20,7 +20,7 @@ RELEASE_HANDOFF := build/flow/handoff
 ECO_CHECK_TARGETS := check-hold-buffers check-insertion reset-sim reset-sim-routed bist-sim scan-chains \
   scan-sim-routed
 
-.PHONY: eco-handoff eco-signoff eco-check-scan eco-check-bist-cycles eco-checks reset-sim-routed eco-bad-case \
+.PHONY: eco-handoff eco-signoff eco-signoff-bist eco-check-scan eco-check-bist-cycles eco-checks reset-sim-routed eco-bad-case \
   reset-sim-routed-bad handoff-files
 
 handoff-files: $(HANDOFF_FILES) $(HANDOFF)/scan_chains.txt
@@ -30,6 +30,11 @@ eco-handoff: eco-gds
 
 eco-signoff: eco-gds eco-handoff
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT)
+
+# Power and IR drop of the ECO with BIST running on all seven macros, as
+# signoff-bist does for the release
+eco-signoff-bist:
+	$(SIGNOFF) run signoff/edpb_chip_eco_bist.toml --only power,ir --out $(SIGNOFF_OUT)/edpb_chip_eco_bist
 
 eco-check-scan:
 	$(ECO_MAKE) check-scan SCAN_DB=$(ECO_FLOW)/final.odb
