@@ -291,12 +291,16 @@ since registers sends no video and bist's 12-line frames drift under 2 cycles a 
 in blanking never needs to go back over an active line.
 
 Sign-off's mutant check on the patched RTL (development build, runs/eco_panel_timing.rst) draws another 30 and
-20. Two of its survivors are new, in the new generator, and the rest are the release's, listed below:
+20. Two of its survivors were new, in the new generator, and the rest are the release's, listed above. The
+first of the two still survives, and the second is now caught:
 
 - panel_timing: write_pointer[0] stuck at 1 where a frame start or a lost lock empties the anchor queue without
   a push. The read pointer set there is used only if a later push comes at a line start that is not a frame
-  start with the queue still empty and the generator still locked. Pushes stop when the lock is lost, so this
-  needs a locked generator whose V_ACTIVE goes from 0 to more while the link runs, which the bench never does.
+  start with the queue still empty and the generator still locked. Pushes stop when the lock is lost, and every
+  input frame start is also an input line start, which pushes unless V_ACTIVE is 0 or four anchors are still
+  queued. An anchor is due LAG x LINE_CYCLES after its line starts, so with the vertical blanking at LAG + 2
+  lines or more the queue is empty at every input frame start. This leaves a locked generator whose V_ACTIVE
+  goes from 0 to more while the link runs, which the bench never does.
 - panel_timing: the line that a move goes to taken in every cycle instead of at the panel frame start. It
   differs only after LAG is written, until the next panel frame start. In that time the in-step test still
   passes on the other of its two lines, since a locked input frame start comes in the last cycle of line
@@ -306,8 +310,9 @@ Sign-off's mutant check on the patched RTL (development build, runs/eco_panel_ti
   mutant built into the bench by hand). The content run's last LAG write, with the early input frame start
   described above, now catches it: with the mutant built into the bench by hand, that frame start is found in
   step, the frame of the write is not moved, there is one move instead of two, and eight panel lines carry
-  pixels where no input frame stands behind them. This came after release 1.2's sign-off drew the mutant, so
-  the mutant check of release 1.2 still counts it as a survivor.
+  pixels where no input frame stands behind them. Sign-off's mutant check with this bench (a mutants-only run
+  on the sources of commit d74e68d) draws the same mutants and catches it: 18 of 20 in control (90%), and
+  still 25 of 30 over all.
 
 Not checked by the ECO's bench: an anchor that comes earlier than LINE_CYCLES - W (it needs an input line shorter
 than its own active part and blanking), the read times inside the line buffer (shown only by every pixel

@@ -39,8 +39,10 @@ define eco_stage
 	if [ $$status -ne 0 ]; then tail -20 $(2); echo "FAILED: see $(2)"; exit 1; fi
 endef
 
-# resynthesis with the release's script, and the SRAM views of the folder
-$(ECO_FLOW)/1_synth.v: FORCE
+# resynthesis with the release's script, and the SRAM views of the folder.
+# The patched sources are made first, so that a clean checkout builds the
+# ECO; the stages hash what they read, so a copy laid anew redoes nothing.
+$(ECO_FLOW)/1_synth.v: $(ECO_DESIGN) FORCE
 	@test -s $(ECO_DESIGN) || { echo "FAILED: $(ECO_DESIGN) is missing, run make eco-sources"; exit 1; }
 	@$(ECO_STAGE_MAKE) $@
 

@@ -15,8 +15,11 @@ with the power grid hidden. The PHY is the empty quadrant at the lower left;
 the SRAMs line the arms of the L.
 
 **Status: release 1.2, not yet signed off from a clean checkout.** Release
-1.2 is the commit whose message begins "Release 1.2": release 1.1's chip
-with the panel timing ECO below. The figures in this README are still those
+1.2 is the last commit whose message begins "Release 1.2": release 1.1's
+chip with the panel timing ECO below. An earlier commit, 25edf2a, began so
+too, but its clean `make signoff` stopped the ECO at once, since nothing
+made the patched sources (build/eco/design.json) before the ECO's
+synthesis; its release level rebuilt release 1.1 byte for byte. The figures in this README are still those
 of the ECO's development build until that commit's clean `make signoff` is
 recorded. The hand-off of record until then is release 1.1, commit d5c557d.
 Its `make signoff` from a clean checkout (runs/final.rst) rebuilt the chip
