@@ -27,7 +27,7 @@ ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM
   $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PHY_SLOW_LIB)
 ECO_STAGE_COMMON := $(COMMON) flow/backend.tcl flow/layer_rc.tcl flow/reports.tcl
 
-.PHONY: eco-synth eco-cones eco-route eco-gds
+.PHONY: eco-synth eco-cones eco-route eco-gds eco-picture
 
 # $(call eco_stage,COMMAND,LOG): run_stage for the ECO's folder
 define eco_stage
@@ -100,5 +100,16 @@ $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.v: $(ECO_FLOW)/7_route.odb FORCE
 	@$(ECO_STAGE_MAKE) THREADS=$(ECO_THREADS) $(ECO_ROUTED) $@
 
 eco-gds: $(ECO_FLOW)/final.gds
+
+# The ECO's cells on the die against the release's (runs/eco_cells.png): new
+# red, removed blue, moved or resized orange, the rest grey. It reads the two
+# final DEFs as they are and never rebuilds them.
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+eco-picture:
+	@test -s $(ECO_RELEASE)/final.def -a -s $(ECO_FLOW)/final.def || \
+	  { echo "FAILED: $(ECO_RELEASE)/final.def or $(ECO_FLOW)/final.def is missing, run make eco-gds"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_RELEASE)/final.def $(ECO_FLOW)/final.def \
+	  $(PLATFORM_DIR)/lef $(PHY_LEF) -o $(ECO_FLOW)/eco_cells.png
 
 endif
