@@ -10,8 +10,9 @@ comes from the development build in /var/cache/edpb/b6, made by ``make
 eco-gds`` from the scripts of commit e4ac7a5 on the release database that a
 clean ``make gds`` of release 1.1 gives (byte-identical to runs/final.rst's).
 The one later change is the comment beside the TX_LOCK hold cut in
-constraints/edpb_crossings.sdc, which changes no constraint. A ``make
-signoff`` of both levels from a clean checkout has not been run yet.
+constraints/edpb_crossings.sdc, which changes no constraint. The clean
+``make signoff`` of release 1.2 (runs/release_1_2.rst) later rebuilt this
+build's DEF and GDS byte for byte.
 
 Bad case on release 1.1
 -----------------------
@@ -179,10 +180,9 @@ BIST length check reads the bench's bist run: 5,310 link cycles at most.
 Unchecked
 ---------
 
-- A clean ``make signoff`` of both levels has not been run, so no commit is
-  release 1.2 yet, and ``signoff run --release`` was not run on the ECO.
-- The IR drop with BIST running (``make signoff-bist``) was not run on the
-  ECO's build.
+- On this build, no clean ``make signoff``, no ``signoff run --release`` on
+  the ECO and no IR drop with BIST running were run. All three are in
+  runs/release_1_2.rst, on the clean build of release 1.2.
 - ``make eco-handoff`` and ``make eco-checks`` ran as the make rules give
   them, except that the BIST length was read from the record run's bench log,
   since the ECO's sign-off had not written its own where the rule looks.

@@ -26,6 +26,7 @@ release             0b81f96  make signoff   +0.204    0        +0.044    0     0
 record check        70b787e  make signoff   +0.204    0        +0.044    0     0              665,531
 final               d5c557d  make signoff   +0.204    0        +0.044    0     0              665,531
 eco_panel_timing    e4ac7a5  ECO, GDS       +0.230    0        +0.044    0     0              690,383 (development build)
+release_1_2         75e411b  make signoff   +0.230    0        +0.044    0     0              690,383 (release 1.2, ECO)
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
 The second_route rows 1 to 3 are the one-stage versions of the SRAM input
@@ -41,4 +42,6 @@ third_route.rst, fourth_route.rst, release.rst (the ``make signoff`` of
 release 1.0 from a clean checkout), final.rst (the ``make signoff`` runs of
 commit 70b787e and of release 1.1, commit d5c557d, from clean checkouts),
 eco_panel_timing.rst (the panel timing ECO on release 1.1's database, its
-development build, and the ECO bench's bad case on release 1.1).
+development build, and the ECO bench's bad case on release 1.1),
+release_1_2.rst (the ``make signoff`` of release 1.2, commit 75e411b, from a
+clean checkout, with the picture of the ECO's cells, eco_cells.png).

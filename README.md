@@ -14,36 +14,35 @@ The picture is the routed die at 2716 um (`make build/flow/final.png`),
 with the power grid hidden. The PHY is the empty quadrant at the lower left;
 the SRAMs line the arms of the L.
 
-**Status: release 1.2, not yet signed off from a clean checkout.** Release
-1.2 is the last commit whose message begins "Release 1.2": release 1.1's
-chip with the panel timing ECO below. An earlier commit, 25edf2a, began so
-too, but its clean `make signoff` stopped the ECO at once, since nothing
-made the patched sources (build/eco/design.json) before the ECO's
-synthesis; its release level rebuilt release 1.1 byte for byte. The figures in this README are still those
-of the ECO's development build until that commit's clean `make signoff` is
-recorded. The hand-off of record until then is release 1.1, commit d5c557d.
-Its `make signoff` from a clean checkout (runs/final.rst) rebuilt the chip
-from the frozen RTL (commit ac40b4c) to the GDS with seal ring and fill and
-ended in SIGNOFF OPEN, with TDO's output budget and the densities over the
-PHY's black box as its only open rows.
+**Status: release 1.2, SIGNOFF OPEN on the ECO, not signed off.**
+Release 1.2 is commit 75e411b: release 1.1's chip with the panel timing ECO
+below. Its `make signoff` from a clean checkout (runs/release_1_2.rst)
+rebuilt release 1.1 byte for byte from the frozen RTL (commit ac40b4c),
+built the ECO on its final database with the same DEF and GDS as the
+development build, and gave SIGNOFF OPEN for the ECO: only listed rows
+fail. Its release-level sign-off was killed for want of memory while a
+third sign-off (`signoff run --release` on the ECO, started by hand beside
+it) shared the machine, and was run again by hand on the same build
+(runs/release_1_2.rst). An earlier commit, 25edf2a, was also named release 1.2, but its clean
+`make signoff` stopped the ECO at once, since nothing made the patched
+sources (build/eco/design.json) before the ECO's synthesis. The hand-off
+views from `make handoff` are the ECO's.
 
-The panel timing ECO is built and signed off on a development build. Release 1.1's
-panel timing generator corrected its phase once a frame, and at the input's
-0.1% line-period bound it sent lines twice, skipped them, announced active
-lines that did not come, or sent black frames. The ECO's generator follows
-the input line by line: every active input line sets an anchor for its
-panel line, the counted blanking lines last LINE_CYCLES exactly, and the
-last one takes up the drift of the vertical blanking (doc/integration.rst,
-Panel timing). The change is a patch in eco/ to the specification, bench,
-model and RTL, applied to a copy, and a scripted ECO on release 1.1's final
-database that takes out the cones of the 79 changed and 28 removed
-registers (800 cells), puts in the new ones (2,514 cells with 196 new
-registers) with no other cell moved, and routes them incrementally. `make`
-still rebuilds release 1.1 byte for byte.
+Release 1.1's panel timing generator corrected its phase once a frame, and
+at the input's 0.1% line-period bound it sent lines twice, skipped them,
+announced active lines that did not come, or sent black frames. Release
+1.2's generator follows the input line by line: every active input line
+sets an anchor for its panel line, the counted blanking lines last
+LINE_CYCLES exactly, and the last one takes up the drift of the vertical
+blanking (doc/integration.rst, Panel timing). The change is a patch in eco/
+to the specification, bench, model and RTL, applied to a copy, and a
+scripted ECO on release 1.1's final database that takes out the cones of
+the 79 changed and 28 removed registers (800 cells), puts in the new ones
+(2,514 cells with 196 new registers) with no other cell moved, and routes
+them incrementally (runs/eco_cells.png shows where). `make` still rebuilds
+release 1.1 byte for byte.
 
-The ECO's sign-off on its development build (runs/eco_panel_timing.rst)
-passes everything that release 1.1 passes except the mutant score. What
-stays open, each a row of signoff/pending:
+What stays open, each a row of signoff/pending:
 
 - TDO's output budget, -3.544 ns at slow on both levels, which the design
   review expected: the 30 mA output pad into 10 pF alone misses by 1.5 ns.
@@ -53,21 +52,26 @@ stays open, each a row of signoff/pending:
 - The ECO's nets_rerouted, 3,737 against the goal of 1,600 that was set
   before its first run, because sign-off also counts the nets of the
   removed and added cells.
+- The ECO's IR drop with BIST running on all seven macros, an estimate
+  for the macro straps: 1.65% on VSS against 1.6% at 67.0 mW, where
+  release 1.1 had 1.56% at 61.6 mW. The ECO keeps the release's grid; how
+  much of the 5.4 mW comes from the new logic has not been measured.
 - The ECO's mutant score, 25 of 30 (83.3%) against 85%. Of the five
   survivors four are the release's, listed in the verification plan with
-  their reasons, and one is in the new generator and is unused within the
-  specification's use.
-- A clean `make signoff` of release 1.2 (both levels) has not yet been
-  recorded.
+  their reasons, and one is in the new generator and is used only outside
+  the specification's bounds or with V_ACTIVE written from 0.
+
+`signoff run --release` on the ECO's configuration, on the same build, gave
+SIGNOFF FAIL with exactly these groups failing (mutants, drc, slack, goals).
 
 ## Targets and results
 
 Release 1.1's figures come from the final run, `make signoff` at commit
-d5c557d. The ECO's come from the sign-off of its development build and the
-project's own checks on it (runs/eco_panel_timing.rst, scripts of commit
-e4ac7a5).
+d5c557d, whose DEF and GDS release 1.2's run rebuilt byte for byte. Release
+1.2's come from its `make signoff` at commit 75e411b and the project's own
+checks in it (runs/release_1_2.rst).
 
-| Target | Specification | Release 1.1 | Panel timing ECO |
+| Target | Specification | Release 1.1 | Release 1.2 (panel timing ECO) |
 |---|---|---|---|
 | Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | +0.204 ns worst in every mode | +0.230 ns |
 | Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.044 ns (fast) | worst +0.044 ns (fast) |
@@ -80,18 +84,18 @@ e4ac7a5).
 | Input line period at the 0.1% bound | every frame whole, in order, with a true VB-ID | fails (ECO bench runs workload4 and tall, `make eco-bad-case`) | 12 of 12 ECO bench runs pass |
 | BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist (`make check-bist-cycles`, `make bist-sim`) | 5,310 |
 | Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | 98.6% of lines, 97.6% of branches |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 25 of 30 (83.3%, below the bar, listed), 17 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 25 of 30 (83.3%, below the bar, listed), 18 of 20 |
 | Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 3.66% of routed signal wire (4.68% as HPWL) (`make check-scan`) | 949 to 954 flops, four lockups, 3.89% (4.95% as HPWL) |
 | Scan shift, BIST and reset on the routed netlist | pass | six chains shift through the hand-off chain definitions; seven macros pass (`make scan-sim-routed`, `make bist-sim`) | the same, and the four-state reset simulation on the routed netlist (`make eco-checks`) |
 | Routing | no violation, signals on Metal1 to Metal5 | 0 router violations; routing and antenna groups pass; 2.33 m of wire | 0 violations; 2.41 m |
 | TDO | 16 ns output delay into 10 pF | -3.544 / -1.219 / -0.103 ns slow / typical / fast (listed) | the same (listed) |
 | Hold buffers | under 8% of cell area | 2.38% (913 buffers, 14,938 um2) (`make check-hold-buffers`) | 2.29% |
 | Static IR drop | 1.6% per rail at the workload | 1.28% VDD, 1.49% VSS at 57.6 mW on four lanes at 1080p60 | 1.33% VDD, 1.53% VSS at 60.6 mW |
-| IR drop in BIST (estimate) | straps sized for BIST | 1.37% VDD, 1.56% VSS at 61.6 mW (`make signoff-bist`) | not run |
+| IR drop in BIST (estimate) | straps sized for BIST | 1.37% VDD, 1.56% VSS at 61.6 mW (`make signoff-bist`) | 1.48% VDD, 1.65% VSS at 67.0 mW (`make eco-signoff-bist`): VSS over 1.6%, listed |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over at any corner (the output pads into 10 pF judged against their tables) | no pin over |
 | Clock-pin slew | 150 ps at typical | 91.37 ps worst | 91.36 ps |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass (equivalence against the resynthesized patched RTL) |
-| Gate-level simulation | every bench run on both netlists | 22 of 22 | 24 of 24, with the patched bench |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | 24 of 24, with the patched bench (12 runs on both netlists) |
 | LVS | clean | 26 of 26 items pass | 26 of 26 items pass |
 | DRC | clean, with density | only the density rules over the PHY's quadrant fail (listed); Metal1 to Metal5 reach 42.5, 39.3, 43.5, 47.9 and 48.7% over the die | only the density rules over the PHY's quadrant fail (listed): Activ 34.76% over the die, and Metal2 gains one window, at (800, 1200), which overlaps the quadrant by 84 um |
 | ECO's frozen figures | goals set before the first run | | cells removed 800 (goal 800), added 2,514 (2,850), moved 0 (20), nets rerouted 3,737 (1,600, missed) |
@@ -119,25 +123,32 @@ Closed:
 - The panel timing ECO: its specification, bench, model and RTL patch, the
   design review of the change, the ECO stages on release 1.1's database,
   its sign-off configuration with a frozen table and goals, and the
-  project's own checks on its routed netlist (`make eco-checks`), all on
-  the development build.
+  project's own checks on its routed netlist (`make eco-checks`), built
+  and signed off as release 1.2 from a clean checkout (commit 75e411b,
+  runs/release_1_2.rst), with the same DEF and GDS as the development
+  build.
 
-Open (TDO, the densities, the ECO's nets_rerouted and its mutant score are rows of
-signoff/pending):
+Open (TDO, the densities, and the ECO's nets_rerouted, mutant score and
+BIST-mode IR drop are rows of signoff/pending):
 - TDO misses its budget, as the design review expected. The launch flop
   sits beside its pad on the TCK pad's own net, and the 30 mA output pad
   into 10 pF alone misses by 1.5 ns at slow.
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged: Activ over the die (34.72%) and the 800 um windows
   that overlap the quadrant.
-- The ECO's nets_rerouted goal and mutant score, missed as above.
-- A clean `make signoff` of release 1.2 (both levels). Until it is
-  recorded, the ECO's figures are those of its development build.
+- The ECO's nets_rerouted goal, mutant score and BIST-mode IR drop on
+  VSS, missed as above.
+- Release 1.2's `make signoff` ended with exit 2: release 1.1's sign-off
+  inside it was killed for want of memory and was run again on the same
+  build, and the ECO's BIST-mode IR run failed before its row was
+  listed. A `make signoff` that ends with exit 0 has not been seen for
+  release 1.2.
 
 runs/signoff.csv is sign-off's record of figures, written by `signoff run
 --only timing,layout,bench,size,power --record`, for edpb_chip on the
 release 1.0 build and for the ECO on its development build, and committed as
-it came. The final run's record check passes against edpb_chip's rows.
+it came. The final run's record check passes against edpb_chip's rows, and
+release 1.2's against the ECO's.
 
 ## Running it
 
@@ -164,13 +175,19 @@ the checks share the job slots, which grow as the function runs end. It
 takes about 14 minutes, and each target in the list also runs on its own.
 `make signoff` builds release 1.1 to the GDS, then runs its sign-off, the
 BIST-mode power run and its own checks beside the ECO, which starts from the
-release's final database (`make eco-gds`, about 23 minutes on the
-development build), and then the ECO's sign-off, its own checks (`make
-eco-checks`) and the ECO bench's bad case on the frozen RTL (`make
-eco-bad-case`). It takes hours. Release 1.1's final run took 2 h 47 min,
-of which the DRC deck took 68 minutes, with a second `make signoff` sharing
-the machine; a clean `make signoff` of commit af7d6d7, the same design, alone on an
-idle machine of 15 cores took 3,979 s and gave the same DEF and GDS.
+release's final database (`make eco-gds`, 22 minutes in release 1.2's
+run), and then the ECO's sign-off, its BIST-mode power run (`make
+eco-signoff-bist`), its own checks (`make eco-checks`) and the ECO bench's
+bad case on the frozen RTL (`make eco-bad-case`). It takes hours and needs
+memory: each sign-off run holds up to 7.5 GB, and three at once on a
+47 GB machine lost one to the kernel. Release 1.2's run took 3 h 5 min on
+15 cores, with sign-off runs started by hand beside it for its last 85
+minutes, and reached release 1.1's GDS after 66 minutes. Release 1.1's final run took
+2 h 47 min, of which the DRC deck took 68 minutes, with a second `make
+signoff` sharing the machine; a clean `make signoff` of commit af7d6d7, the
+same design, alone on an idle machine of 15 cores took 3,979 s and gave the
+same DEF and GDS. `make eco-picture` draws the ECO's cells on the die
+(runs/eco_cells.png).
 Each step runs even when one before it fails, and the target then fails at
 the end.
 `make handoff` writes the ECO's hand-off views into build/handoff and
