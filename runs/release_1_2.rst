@@ -173,3 +173,61 @@ Release 1.1's sign-off was then run again by hand in the same checkout and
 build, with the same command line (``signoff run signoff/edpb_chip.toml
 --out build/signoff/edpb_chip``), from 19:12 with the ECO's runs still
 going.
+
+Release 1.1's sign-off, run again on this build:
+
+.. code-block:: text
+
+   OPEN  slack        90 of 105 items passed, 207 s
+   OPEN  drc          3 of 10 items passed, 3842 s
+     fail rule/AFil.g 1, AFil.g2 9, M1Fil.h 9, M2Fil.h 9, M3Fil.h 9, M4Fil.h 8, M5Fil.h 8
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN edpb_chip (not signed off): 29 passed; open: drc, slack; not applicable: frozen, levels, faults
+   exit 0 after 3854 s
+
+Its figures are those of runs/final.rst: setup +0.204 ns at slow (tdo
+aside), hold +0.044 ns at fast, tdo -3.544 ns, clock-pin slew 91.37 ps,
+57.6 mW, cell area 665,531 um2, 2.334 m of wire, LVS 26 of 26, gate-level
+simulation 22 of 22, coverage 98.6% and 97.5%, and mutants 26 of 30 and
+18 of 20.
+
+Figures of release 1.2
+----------------------
+
+=========================================== ==============================
+Figure                                      release 1.2 (ECO), 75e411b
+=========================================== ==============================
+setup, every mode, slow (tdo aside)         +0.230 ns
+hold, every mode and corner                 +0.044 ns (fast)
+output_setup tdo, slow / typical / fast     -3.544 / -1.219 / -0.103 ns
+slew, capacitance and fanout misses         0 at every corner
+clock-pin slew, typical (limit 150 ps)      91.36 ps
+link clock insertion                        2.062 / 1.388 / 0.999 ns
+power at the 1080p60 workload               60.6 mW
+static IR drop, VDD / VSS                   1.33% / 1.53%
+BIST-mode power and IR (estimate)           67.0 mW, 1.48% / 1.65% (VSS over, listed)
+cell area                                   690,383 um2
+wire                                        2.409 m, 0 router violations
+LVS                                         26 of 26
+gate-level simulation                       24 of 24
+coverage, lines / branches                  98.6% / 97.6%
+mutants, all / control                      25 of 30 / 18 of 20
+frozen: removed / added / moved / resized   800 / 2,514 / 0 / 2
+nets rerouted                               3,737 (goal 1,600, listed)
+hold buffers                                2.29% (913)
+stitching, routed / HPWL                    3.89% / 4.95%
+BIST, bench and routed netlist              5,310 link cycles
+scan shift on the routed netlist            six chains shift
+DRC                                         density over the PHY only
+=========================================== ==============================
+
+What went unchecked
+-------------------
+
+- No ``make signoff`` of release 1.2 has ended with exit 0: in this one,
+  release 1.1's sign-off was lost to the kernel and run again by hand, and
+  the ECO's BIST-mode IR row was listed only after the run.
+- The sign-off runs started by hand shared the machine with ``make
+  signoff``, so its stage times after 18:40 are not those of a run alone.
+- The split of the ECO's 5.4 mW of extra BIST-mode power between its new
+  logic and its bist run's activity was not measured.

@@ -14,7 +14,7 @@ The picture is the routed die at 2716 um (`make build/flow/final.png`),
 with the power grid hidden. The PHY is the empty quadrant at the lower left;
 the SRAMs line the arms of the L.
 
-**Status: release 1.2, SIGNOFF OPEN on the ECO, not signed off.**
+**Status: release 1.2, SIGNOFF OPEN on both levels, not signed off.**
 Release 1.2 is commit 75e411b: release 1.1's chip with the panel timing ECO
 below. Its `make signoff` from a clean checkout (runs/release_1_2.rst)
 rebuilt release 1.1 byte for byte from the frozen RTL (commit ac40b4c),
@@ -22,8 +22,8 @@ built the ECO on its final database with the same DEF and GDS as the
 development build, and gave SIGNOFF OPEN for the ECO: only listed rows
 fail. Its release-level sign-off was killed for want of memory while a
 third sign-off (`signoff run --release` on the ECO, started by hand beside
-it) shared the machine, and was run again by hand on the same build
-(runs/release_1_2.rst). An earlier commit, 25edf2a, was also named release 1.2, but its clean
+it) shared the machine, and was run again by hand on the same build:
+SIGNOFF OPEN, with the figures of release 1.1's final run. An earlier commit, 25edf2a, was also named release 1.2, but its clean
 `make signoff` stopped the ECO at once, since nothing made the patched
 sources (build/eco/design.json) before the ECO's synthesis. The hand-off
 views from `make handoff` are the ECO's.
@@ -139,8 +139,8 @@ BIST-mode IR drop are rows of signoff/pending):
 - The ECO's nets_rerouted goal, mutant score and BIST-mode IR drop on
   VSS, missed as above.
 - Release 1.2's `make signoff` ended with exit 2: release 1.1's sign-off
-  inside it was killed for want of memory and was run again on the same
-  build, and the ECO's BIST-mode IR run failed before its row was
+  inside it was killed for want of memory (run again on the same build, it
+  gave SIGNOFF OPEN with only listed rows), and the ECO's BIST-mode IR run failed before its row was
   listed. A `make signoff` that ends with exit 0 has not been seen for
   release 1.2.
 
