@@ -23,10 +23,12 @@ development build, and gave SIGNOFF OPEN for the ECO: only listed rows
 fail. Its release-level sign-off was killed for want of memory while a
 third sign-off (`signoff run --release` on the ECO, started by hand beside
 it) shared the machine, and was run again by hand on the same build:
-SIGNOFF OPEN, with the figures of release 1.1's final run. An earlier commit, 25edf2a, was also named release 1.2, but its clean
-`make signoff` stopped the ECO at once, since nothing made the patched
-sources (build/eco/design.json) before the ECO's synthesis. The hand-off
-views from `make handoff` are the ECO's.
+SIGNOFF OPEN, with the figures of release 1.1's final run. `make signoff`
+itself ended with exit 2, for that loss and for the ECO's BIST-mode IR
+drop, listed only after the run. An earlier commit, 25edf2a, was also
+named release 1.2, but its clean `make signoff` stopped the ECO at once,
+since nothing made the patched sources (build/eco/design.json) before the
+ECO's synthesis. The hand-off views from `make handoff` are the ECO's.
 
 Release 1.1's panel timing generator corrected its phase once a frame, and
 at the input's 0.1% line-period bound it sent lines twice, skipped them,
@@ -62,7 +64,8 @@ What stays open, each a row of signoff/pending:
   the specification's bounds or with V_ACTIVE written from 0.
 
 `signoff run --release` on the ECO's configuration, on the same build, gave
-SIGNOFF FAIL with exactly these groups failing (mutants, drc, slack, goals).
+SIGNOFF FAIL, and only the groups of the ECO's rows above fail (mutants,
+drc, slack, goals).
 
 ## Targets and results
 
