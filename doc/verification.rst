@@ -308,7 +308,7 @@ first of the two still survives, and the second is now caught:
   itself. The content run's first LAG writes, just after a panel frame start, fail if the panel timing moves
   in that frame, which the specification forbids, but the mutant does not move there either (checked with the
   mutant built into the bench by hand). The content run's last LAG write, with the early input frame start
-  described above, now catches it: with the mutant built into the bench by hand, that frame start is found in
+  described above, now catches it: with the mutant written into a copy of the RTL, that frame start is found in
   step, the frame of the write is not moved, there is one move instead of two, and eight panel lines carry
   pixels where no input frame stands behind them. Sign-off's mutant check with this bench (a mutants-only run
   on the sources of commit d74e68d) draws the same mutants and catches it: 18 of 20 in control (90%), and

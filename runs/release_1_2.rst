@@ -77,7 +77,7 @@ check passes against the ECO's rows in runs/signoff.csv, which came from
 the development build.
 
 ``signoff run --release`` on the ECO's configuration ran on the same build,
-started by hand beside ``make signoff`` once the ECO's sign-off had begun,
+started outside make beside ``make signoff`` once the ECO's sign-off had begun,
 and took 2,561 s. The release bars turn the open rows into failures and
 nothing else fails:
 
@@ -161,7 +161,7 @@ How make signoff ended
 - Release 1.1's sign-off had no verdict. The kernel killed its Python
   process (6.5 GB resident) for want of memory while three sign-offs ran at
   once: release 1.1's, the ECO's, and the ECO's ``--release`` run that was
-  started by hand. Everything after it in the release's branch ran and
+  started outside make. Everything after it in the release's branch ran and
   passed: the BIST-mode power run (61.57 mW, IR 1.373% and 1.559%), the PHY
   view check, the scan check (six chains of 925 and 926 flops, two lockups,
   3.66% of routed signal wire), check-targets (all pass) and the reset
@@ -169,7 +169,7 @@ How make signoff ended
 - The ECO's BIST-mode IR run failed on VSS, as above; its row in
   signoff/pending was added after the run.
 
-Release 1.1's sign-off was then run again by hand in the same checkout and
+Release 1.1's sign-off was then run again outside make in the same checkout and
 build, with the same command line (``signoff run signoff/edpb_chip.toml
 --out build/signoff/edpb_chip``), from 19:12 with the ECO's runs still
 going.
@@ -225,9 +225,9 @@ What went unchecked
 -------------------
 
 - No ``make signoff`` of release 1.2 has ended with exit 0: in this one,
-  release 1.1's sign-off was lost to the kernel and run again by hand, and
+  release 1.1's sign-off was lost to the kernel and run again outside make, and
   the ECO's BIST-mode IR row was listed only after the run.
-- The sign-off runs started by hand shared the machine with ``make
+- The sign-off runs started outside make shared the machine with ``make
   signoff``, so its stage times after 18:40 are not those of a run alone.
 - The split of the ECO's 5.4 mW of extra BIST-mode power between its new
   logic and its bist run's activity was not measured.

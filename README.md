@@ -21,8 +21,8 @@ rebuilt release 1.1 byte for byte from the frozen RTL (commit ac40b4c),
 built the ECO on its final database with the same DEF and GDS as the
 development build, and gave SIGNOFF OPEN for the ECO: only listed rows
 fail. Its release-level sign-off was killed for want of memory while a
-third sign-off (`signoff run --release` on the ECO, started by hand beside
-it) shared the machine, and was run again by hand on the same build:
+third sign-off (`signoff run --release` on the ECO, started outside make beside
+it) shared the machine, and was run again on the same build, outside make:
 SIGNOFF OPEN, with the figures of release 1.1's final run. `make signoff`
 itself ended with exit 2, for that loss and for the ECO's BIST-mode IR
 drop, listed only after the run. An earlier commit, 25edf2a, was also
@@ -184,7 +184,7 @@ eco-signoff-bist`), its own checks (`make eco-checks`) and the ECO bench's
 bad case on the frozen RTL (`make eco-bad-case`). It takes hours and needs
 memory: each sign-off run holds up to 7.5 GB, and three at once on a
 47 GB machine lost one to the kernel. Release 1.2's run took 3 h 5 min on
-15 cores, with sign-off runs started by hand beside it for its last 85
+15 cores, with sign-off runs started outside make beside it for its last 85
 minutes, and reached release 1.1's GDS after 66 minutes. Release 1.1's final run took
 2 h 47 min, of which the DRC deck took 68 minutes, with a second `make
 signoff` sharing the machine; a clean `make signoff` of commit af7d6d7, the
