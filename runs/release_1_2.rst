@@ -131,7 +131,9 @@ estimate misses the specification's 1.6% by 0.047 points on VSS. The 5.4 mW
 more are not split yet between the ECO's logic and the activity of its
 bist run, whose input runs 0.1% fast at LAG 1 (release 1.1's bench runs it
 at 93 ppm slow). The miss is now a row of signoff/pending, added after this
-run, so this step failed in it.
+run, so this step failed in it. With the row, the same command on the
+development build (the same GDS) gave 66.96 mW and 1.6468% again, with ir
+open and exit 0 (SIGNOFF PARTIAL).
 
 Bad case
 --------
