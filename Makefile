@@ -93,7 +93,7 @@ $(UNIT_TESTS): unit-%:
 # before it fails, so that one run reports every miss, and the target fails
 # if any step did.
 signoff: gds views-built
-	$(MAKE) --no-print-directory -k -j2 -O line signoff-release signoff-eco
+	$(MAKE) --no-print-directory -k -j2 --output-sync=line signoff-release signoff-eco
 
 .PHONY: signoff-release signoff-eco
 

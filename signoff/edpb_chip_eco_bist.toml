@@ -12,6 +12,10 @@ synth = "build/eco/flow/1_synth.v"
 odb = "build/eco/flow/final.odb"
 gds = "build/eco/flow/final.gds"
 
+# The window is the ECO bench's first BIST run on the routed netlist (done
+# at 150.54 us after 5,310 link cycles), as in edpb_chip_bist.toml.
 [power]
 workload = "test=bist"
 mode = "mbist"
+from_ns = 106900
+to_ns = 150500

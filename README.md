@@ -15,20 +15,27 @@ with the power grid hidden. The PHY is the empty quadrant at the lower left;
 the SRAMs line the arms of the L.
 
 **Status: release 1.2, SIGNOFF OPEN on both levels, not signed off.**
-Release 1.2 is commit 75e411b: release 1.1's chip with the panel timing ECO
-below. Its `make signoff` from a clean checkout (runs/release_1_2.rst)
-rebuilt release 1.1 byte for byte from the frozen RTL (commit ac40b4c),
-built the ECO on its final database with the same DEF and GDS as the
-development build, and gave SIGNOFF OPEN for the ECO: only listed rows
-fail. Its release-level sign-off was killed for want of memory while a
-third sign-off (`signoff run --release` on the ECO, started outside make beside
-it) shared the machine, and was run again on the same build, outside make:
-SIGNOFF OPEN, with the figures of release 1.1's final run. `make signoff`
-itself ended with exit 2, for that loss and for the ECO's BIST-mode IR
-drop, listed only after the run. An earlier commit, 25edf2a, was also
-named release 1.2, but its clean `make signoff` stopped the ECO at once,
-since nothing made the patched sources (build/eco/design.json) before the
-ECO's synthesis. The hand-off views from `make handoff` are the ECO's.
+Release 1.2 is release 1.1's chip with the panel timing ECO below, and its
+commit is the newest whose message begins "Release 1.2". The figures below
+come from the clean `make signoff` of commit 75e411b, the release commit
+before it (runs/release_1_2.rst). That run rebuilt release 1.1 byte for
+byte from the frozen RTL (commit ac40b4c), built the ECO on its final
+database with the same DEF and GDS as the development build, and gave
+SIGNOFF OPEN for the ECO: only listed rows fail. Its release-level
+sign-off was killed for want of memory while a third sign-off (`signoff
+run --release` on the ECO, started outside make beside it) shared the
+machine, and was run again on the same build, outside make: SIGNOFF OPEN,
+with the figures of release 1.1's final run. `make signoff` itself ended
+with exit 2, for that loss, for the ECO's BIST-mode IR drop, listed only
+after the run, and because the Makefile passed `-O line` to its sub-make,
+which GNU make reads as `-O` and a target named `line` with no rule, so no
+`make signoff` could end with exit 0. The release was committed again
+with `--output-sync=line` in its place and with the BIST-mode runs taken
+over BIST alone and their misses listed on both levels.
+An earlier commit, 25edf2a, was also named release 1.2, but its clean
+`make signoff` stopped the ECO at once, since nothing made the patched
+sources (build/eco/design.json) before the ECO's synthesis. The hand-off
+views from `make handoff` are the ECO's.
 
 Release 1.1's panel timing generator corrected its phase once a frame, and
 at the input's 0.1% line-period bound it sent lines twice, skipped them,
@@ -54,10 +61,13 @@ What stays open, each a row of signoff/pending:
 - The ECO's nets_rerouted, 3,737 against the goal of 1,600 that was set
   before its first run, because sign-off also counts the nets of the
   removed and added cells.
-- The ECO's IR drop with BIST running on all seven macros, an estimate
-  for the macro straps: 1.65% on VSS against 1.6% at 67.0 mW, where
-  release 1.1 had 1.56% at 61.6 mW. The ECO keeps the release's grid; how
-  much of the 5.4 mW comes from the new logic has not been measured.
+- IR drop while BIST runs on all seven macros, an estimate for the grid:
+  2.49% on VDD and 2.70% on VSS at 113.8 mW on release 1.1, and 2.51%
+  and 2.72% at 115.3 mW on the ECO, against 1.6%, on both levels. The
+  BIST-mode runs now take power over the bench's first BIST run alone.
+  Over the whole bench run, as before, they read 1.56% and 1.65% on VSS,
+  since BIST runs for only a third of it. The grid was planned for BIST
+  but not checked at BIST's own power (runs/bist_span_ir.rst).
 - The ECO's mutant score, 25 of 30 (83.3%) against 85%. Of the five
   survivors four are the release's, listed in the verification plan with
   their reasons, and one is in the new generator and is used only outside
@@ -94,7 +104,7 @@ checks in it (runs/release_1_2.rst).
 | TDO | 16 ns output delay into 10 pF | -3.544 / -1.219 / -0.103 ns slow / typical / fast (listed) | the same (listed) |
 | Hold buffers | under 8% of cell area | 2.38% (913 buffers, 14,938 um2) (`make check-hold-buffers`) | 2.29% |
 | Static IR drop | 1.6% per rail at the workload | 1.28% VDD, 1.49% VSS at 57.6 mW on four lanes at 1080p60 | 1.33% VDD, 1.53% VSS at 60.6 mW |
-| IR drop in BIST (estimate) | straps sized for BIST | 1.37% VDD, 1.56% VSS at 61.6 mW (`make signoff-bist`) | 1.48% VDD, 1.65% VSS at 67.0 mW (`make eco-signoff-bist`): VSS over 1.6%, listed |
+| IR drop while BIST runs (estimate) | 1.6% per rail, grid planned for BIST | 2.49% VDD, 2.70% VSS at 113.8 mW over the first BIST run (`make signoff-bist`), listed | 2.51% VDD, 2.72% VSS at 115.3 mW (`make eco-signoff-bist`), listed |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over at any corner (the output pads into 10 pF judged against their tables) | no pin over |
 | Clock-pin slew | 150 ps at typical | 91.37 ps worst | 91.36 ps |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass (equivalence against the resynthesized patched RTL) |
@@ -131,21 +141,21 @@ Closed:
   runs/release_1_2.rst), with the same DEF and GDS as the development
   build.
 
-Open (TDO, the densities, and the ECO's nets_rerouted, mutant score and
-BIST-mode IR drop are rows of signoff/pending):
+Open (TDO, the densities, the BIST-mode IR drop, and the ECO's
+nets_rerouted and mutant score are rows of signoff/pending):
 - TDO misses its budget, as the design review expected. The launch flop
   sits beside its pad on the TCK pad's own net, and the 30 mA output pad
   into 10 pF alone misses by 1.5 ns at slow.
 - Density over the PHY quadrant, which is an empty black box until the PHY's
   own layout is merged: Activ over the die (34.72%) and the 800 um windows
   that overlap the quadrant.
-- The ECO's nets_rerouted goal, mutant score and BIST-mode IR drop on
-  VSS, missed as above.
-- Release 1.2's `make signoff` ended with exit 2: release 1.1's sign-off
-  inside it was killed for want of memory (run again on the same build, it
-  gave SIGNOFF OPEN with only listed rows), and the ECO's BIST-mode IR run failed before its row was
-  listed. A `make signoff` that ends with exit 0 has not been seen for
-  release 1.2.
+- IR drop while BIST runs, 2.7% on VSS on both levels against 1.6%.
+- The ECO's nets_rerouted goal and mutant score, missed as above.
+- The `make signoff` of commit 75e411b ended with exit 2: release 1.1's
+  sign-off inside it was killed for want of memory (run again on the same
+  build, it gave SIGNOFF OPEN with only listed rows), the ECO's
+  BIST-mode IR run failed before its row was listed, and the sub-make
+  was given a target `line` that has no rule.
 
 runs/signoff.csv is sign-off's record of figures, written by `signoff run
 --only timing,layout,bench,size,power --record`, for edpb_chip on the
