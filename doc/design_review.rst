@@ -187,9 +187,12 @@ On the routed layout of the final run, the ``make signoff`` of release 1.1
   (``make scan-sim-routed``), and the bench run registers passes.
 - Finding 9: the floorplan check runs in CI and passes at the 2716 um die;
   the grid and macros items of sign-off pass on the routed layout.
-- Finding 10: power and IR drop with BIST on all seven macros gave 61.6 mW
-  and drops of 1.37% (VDD) and 1.56% (VSS) (``make signoff-bist``), an
-  estimate within the 1.6% of the workload.
+- Finding 10: power and IR drop over the bench's first BIST run on all seven
+  macros gave 113.8 mW, 55.6 mW of it in the macros, and drops of 2.49%
+  (VDD) and 2.70% (VSS) (``make signoff-bist``, runs/bist_span_ir.rst), an
+  estimate over the 1.6% of the workload and listed. The earlier figure of
+  61.6 mW with 1.37% and 1.56% averaged the whole bench run, in which BIST
+  runs for 30% of the time, and so did not show the miss.
 - Finding 11: port skew passes in every mode and corner with the TAP's
   registers listed as a timing offset in shift and capture.
 - R3: setup and hold pass at every scan flop in shift at all three corners

@@ -241,15 +241,19 @@ west north  x 105    hdmi_5v 1445, vdd_5 1618, hdmi_hpd 1791, rst_n 1964, vss_5 
 
 The static IR drop limit is 1.6% for each rail at the workload's power, which
 stands for 2% at 1.25 times that power. The PHY's views carry no power, so
-its own consumption is in none of these figures.
+its own consumption is in none of these figures. While March C- runs on all
+seven macros the core draws about twice the workload's power, and the drop
+is over 1.6% on both rails. That figure is an estimate, taken over the
+bench's first BIST run alone, and release 1.1 and 1.2 differ in it by 0.02
+points.
 
 ======================================== ========= ================== ======================
 Workload                                 Power     Static IR drop     Run
 ======================================== ========= ================== ======================
 four lanes at 1080p60 (bench workload4)  57.6 mW   VDD 1.28%, VSS     final
                                                    1.49% (17.8 mV)
-BIST on all seven macros (estimate)      61.6 mW   VDD 1.37%, VSS     final
-                                                   1.56% (18.7 mV)
+BIST on all seven macros (estimate)      113.8 mW  VDD 2.49%, VSS     bist_span_ir
+                                                   2.70% (32.4 mV)
 ======================================== ========= ================== ======================
 
 Clocks, inputs and loads

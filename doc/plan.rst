@@ -191,8 +191,10 @@ Our 40 pads are spread over the six half-sides that the PHY does not hold.
 Each half-side has one core VDD and one core VSS pad, and the eight I/O
 supply pads are shared out between them. The core grid has Metal1 rails,
 Metal5 stripes, and TopMetal1 and TopMetal2 stripes on a core ring. Metal5
-straps cross the SRAMs' supply pins, sized for BIST, when all seven macros
-run at once. Signals route on Metal1 to Metal5.
+straps cross the SRAMs' supply pins. They were planned for BIST, when all
+seven macros run at once, but with BIST running the chip draws about twice
+the workload's power and the drop reaches 2.7% on VSS (an estimate, listed
+as open). Signals route on Metal1 to Metal5.
 
 Static IR drop is held to 2% per rail at 1.25 times the 1080p60 full-motion
 power on four lanes, which is 1.6% at the workload's own power.

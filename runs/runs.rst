@@ -27,6 +27,7 @@ record check        70b787e  make signoff   +0.204    0        +0.044    0     0
 final               d5c557d  make signoff   +0.204    0        +0.044    0     0              665,531
 eco_panel_timing    e4ac7a5  ECO, GDS       +0.230    0        +0.044    0     0              690,383 (development build)
 release_1_2         75e411b  make signoff   +0.230    0        +0.044    0     0              690,383 (release 1.2, ECO)
+bist_span_ir        75e411b  BIST power, IR n/a       n/a      n/a       n/a   n/a            n/a (both levels)
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
 The second_route rows 1 to 3 are the one-stage versions of the SRAM input
@@ -44,4 +45,5 @@ commit 70b787e and of release 1.1, commit d5c557d, from clean checkouts),
 eco_panel_timing.rst (the panel timing ECO on release 1.1's database, its
 development build, and the ECO bench's bad case on release 1.1),
 release_1_2.rst (the ``make signoff`` of release 1.2, commit 75e411b, from a
-clean checkout, with the picture of the ECO's cells, eco_cells.png).
+clean checkout, with the picture of the ECO's cells, eco_cells.png),
+bist_span_ir.rst (the BIST-mode IR drop over BIST alone, on both levels).
