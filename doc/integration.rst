@@ -360,7 +360,8 @@ BYPASS      0b1111 1      0                                            no action
 
 Every code not listed selects BYPASS. In IDCODE the version field [31:28]
 is 0x1 and the part number [27:12] is 0xED9B. The manufacturer field [11:1]
-is 0, which is no JEDEC code.
+is 0, which is no JEDEC code. Release 1.2 keeps release 1.1's IDCODE, version
+field included, so a tester cannot tell the two apart over JTAG.
 
 Scan
 ~~~~
