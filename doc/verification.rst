@@ -312,7 +312,10 @@ first of the two still survives, and the second is now caught:
   step, the frame of the write is not moved, there is one move instead of two, and eight panel lines carry
   pixels where no input frame stands behind them. Sign-off's mutant check with this bench (a mutants-only run
   on the sources of commit d74e68d) draws the same mutants and catches it: 18 of 20 in control (90%), and
-  still 25 of 30 over all.
+  still 25 of 30 over all. In release 1.2's ``make signoff`` (commit 1586c89) the proof that spi_port's
+  reg_write needs no reset finished in time, so that mutant counted as equivalent and another was drawn and
+  caught: 19 of 20 (95%). The control figure can therefore differ between runs of the same sources, with the
+  load on the machine.
 
 Not checked by the ECO's bench: an anchor that comes earlier than LINE_CYCLES - W (it needs an input line shorter
 than its own active part and blanking), the read times inside the line buffer (shown only by every pixel

@@ -63,7 +63,9 @@ Fix
 
 The windows are now in both configurations, so ``make signoff-bist`` and
 ``make eco-signoff-bist`` report the drop while BIST runs, and the misses on
-both levels are rows of signoff/pending. A window in nanoseconds must move
+both levels are rows of signoff/pending. Inside the ``make signoff`` of
+release 1.2, commit 1586c89 (runs/release_1_2.rst), both runs gave the
+figures above and ended open on those rows, with exit 0. A window in nanoseconds must move
 with the bench: a bench change that shifts the first BIST run moves it, and
 a window that misses BIST reads far less power.
 

@@ -1,5 +1,98 @@
-Release 1.2 run
-===============
+Release 1.2 runs
+================
+
+Release 1.2 is commit 1586c89. Its ``make signoff``, from a clean clone
+with an empty build folder, ended with exit 0: both levels gave SIGNOFF
+OPEN with only rows of signoff/pending open, and every project check
+passed. The record of the earlier release commit, 75e411b, follows it.
+
+Commit 1586c89
+--------------
+
+Started at 22:29:56 on the 15 cores of one machine. The landing check
+(``.ci/run`` on a clean clone of the next commit, 607 s, exit 0) ran beside
+it in its first ten minutes, and the ECO's ``signoff run --release`` from
+00:35, once release 1.1's sign-off had ended. No other sign-off shared the
+machine.
+
+Against 75e411b it changes three things. The sub-make of ``make signoff``
+was given ``-O line``, which GNU make reads as ``-O`` and a second target
+named ``line``. That target has no rule, so every ``make signoff`` ended
+with exit 2 whatever its steps did (``make[1]: *** No rule to make target
+'line'.`` in both runs' logs). It is now ``--output-sync=line``. The two
+BIST-mode power runs take their activity over the bench's first BIST run
+alone (runs/bist_span_ir.rst), and their misses are rows of
+signoff/pending on both levels.
+
+=========================== ================================ ================================
+build (md5sum)              final.def                        final.gds
+=========================== ================================ ================================
+release 1.1, run final      3ecfe7519b62e71e0bdffde488bf680d dc4b041bc0af7f0a7e456b3ba841777a
+this run, release level     3ecfe7519b62e71e0bdffde488bf680d dc4b041bc0af7f0a7e456b3ba841777a
+ECO, commit 75e411b's run   f82c520294e402096d65d4ed52d5a904 cecc18f8ae05ae9a4ea96df8d16eff86
+this run, ECO               f82c520294e402096d65d4ed52d5a904 cecc18f8ae05ae9a4ea96df8d16eff86
+=========================== ================================ ================================
+
+The release level reached its GDS at 23:26 (57 minutes) and the ECO its own
+23 minutes later.
+
+.. code-block:: text
+
+   SIGNOFF OPEN edpb_chip (not signed off): 29 passed; open: drc, slack; not applicable: frozen, levels, faults
+   SIGNOFF PARTIAL edpb_chip-bist (not signed off): 1 passed; open: ir; ...
+     fail drop/VDD: 2.488 % (at most 1.6), 29.9 mV at hold12850 (1997, 813.015)
+     fail drop/VSS: 2.7026 % (at most 1.6), 32.4 mV at hold12837 (2344.52, 559.647)
+     figures: power_mw=113.78
+   PHY views: PASS (0 findings)
+   check-targets: all pass
+   reset_sim: no control output is X or Z after reset            (build/flow/final.v)
+
+   OPEN  mutants      1 of 2 items passed, 793 s
+   OPEN  drc          3 of 10 items passed, 4018 s
+   OPEN  goals        5 of 6 items passed, 0 s
+   SIGNOFF OPEN edpb_chip_eco_panel_timing (not signed off): 28 passed; open: mutants, drc, slack, goals; not applicable: levels, faults
+   SIGNOFF PARTIAL edpb_chip_eco_panel_timing-bist (not signed off): 1 passed; open: ir; ...
+     fail drop/VDD: 2.5079 % (at most 1.6), 30.1 mV at hold12850 (1997, 813.015)
+     fail drop/VSS: 2.7168 % (at most 1.6), 32.6 mV at hold12837 (2344.52, 559.647)
+     figures: power_mw=115.34
+   eco-checks: all pass
+   eco-bad-case: the ECO's bench rejected release 1.1's panel timing at the input's bounds, as it must
+   make signoff exit 0 after 10061 s
+
+Every figure of both sign-offs, of ``make eco-checks`` and of the bad case
+equals that of 75e411b's run below (its table, BIST-mode rows aside), with
+one exception. The control draw of
+the ECO's mutants caught 19 of 20 (95%) against 18 of 20. In this run the
+proof that spi_port's reg_write needs no reset finished, so that mutant
+counts as equivalent, and sign-off drew another in its place
+(sr_ctrl's keep_video with bist_active inverted), which the testmode run
+caught. In 75e411b's run, with three sign-offs on the machine, that proof
+did not finish and the mutant counted as a survivor. The draw over all
+modules is 25 of 30 in both. Which run catches a mutant first also changes
+between the two runs, since the runs go side by side.
+
+``signoff run --release`` on the ECO's configuration, on this run's build,
+took 2,071 s. The release bars turn the open rows into failures and nothing
+else fails:
+
+.. code-block:: text
+
+   FAIL  slack        90 of 105 items passed, 187 s
+   FAIL  mutants      1 of 2 items passed, 805 s
+   FAIL  drc          3 of 10 items passed, 2060 s
+   FAIL  goals        5 of 6 items passed, 0 s
+   SIGNOFF FAIL edpb_chip_eco_panel_timing (not signed off): 28 passed; failed: mutants, drc, slack, goals; not applicable: levels, faults
+
+The run took 2 h 48 min, against 3 h 5 min for 75e411b's, which had three
+sign-offs on the machine at its end.
+
+Not checked in this run: the drop at the macros' own supply pins while BIST
+runs, and timing at the dropped voltage. The mutant check's result depends
+on whether its equivalence proofs finish in time, so the control figure can
+differ between runs of the same commit, as it did here.
+
+Commit 75e411b
+--------------
 
 ``make signoff`` from a clean clone of commit 75e411b, the release 1.2
 commit, with an empty build folder, started at 16:59 on the 15 cores of one
@@ -18,7 +111,7 @@ the ECO's synthesis, and the development build had them from an earlier
 while its release sign-off ran, to give the machine to 75e411b's.
 
 Same layout
------------
+~~~~~~~~~~~
 
 =========================== ================================ ================================
 build (md5sum)              final.def                        final.gds
@@ -48,7 +141,7 @@ check counts 2,514 added, with its own rules on what a cell is.
 .. image:: eco_cells.png
 
 Sign-off of the ECO
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Inside ``make signoff``:
 
@@ -91,7 +184,7 @@ nothing else fails:
    SIGNOFF FAIL edpb_chip_eco_panel_timing (not signed off): 28 passed; failed: mutants, drc, slack, goals; not applicable: levels, faults
 
 Own checks of the ECO
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco-checks`` inside ``make signoff``, on the ECO's routed database
 and netlist:
@@ -110,7 +203,7 @@ and netlist:
    eco-checks: all pass
 
 BIST-mode power of the ECO
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco-signoff-bist`` (signoff/edpb_chip_eco_bist.toml, power and IR
 with March C- on all seven macros, on the ECO bench's bist run) ran for the
@@ -136,7 +229,7 @@ development build (the same GDS) gave 66.96 mW and 1.6468% again, with ir
 open and exit 0 (SIGNOFF PARTIAL).
 
 Bad case
---------
+~~~~~~~~
 
 ``make eco-bad-case`` at the end of ``make signoff`` ran the ECO's bench on
 release 1.1's RTL: 10 of its 12 runs fail (7 of 17 items pass), workload4
@@ -155,10 +248,12 @@ The new LAG test in content changes none of these first errors, since
 content fails on release 1.1 at 78 us, long before it.
 
 How make signoff ended
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff exit 2 after 11124 s`` (3 h 5 min, with the ECO's
-``--release`` run beside it from 18:40). Two steps failed:
+``--release`` run beside it from 18:40). Two steps failed, and the exit
+code could not have been 0 in any case, since the sub-make was also given
+a target ``line`` with no rule (see commit 1586c89 above):
 
 - Release 1.1's sign-off had no verdict. The kernel killed its Python
   process (6.5 GB resident) for want of memory while three sign-offs ran at
@@ -193,8 +288,8 @@ aside), hold +0.044 ns at fast, tdo -3.544 ns, clock-pin slew 91.37 ps,
 simulation 22 of 22, coverage 98.6% and 97.5%, and mutants 26 of 30 and
 18 of 20.
 
-Figures of release 1.2
-----------------------
+Figures
+~~~~~~~
 
 =========================================== ==============================
 Figure                                      release 1.2 (ECO), 75e411b
@@ -224,12 +319,13 @@ DRC                                         density over the PHY only
 =========================================== ==============================
 
 What went unchecked
--------------------
+~~~~~~~~~~~~~~~~~~~
 
-- No ``make signoff`` of release 1.2 has ended with exit 0: in this one,
+- This run did not end with exit 0 (commit 1586c89's did): in it,
   release 1.1's sign-off was lost to the kernel and run again outside make, and
   the ECO's BIST-mode IR row was listed only after the run.
 - The sign-off runs started outside make shared the machine with ``make
   signoff``, so its stage times after 18:40 are not those of a run alone.
 - The split of the ECO's 5.4 mW of extra BIST-mode power between its new
-  logic and its bist run's activity was not measured.
+  logic and its bist run's activity was not measured in this run. It was
+  measured later from the power reports (runs/bist_span_ir.rst).

@@ -28,6 +28,7 @@ final               d5c557d  make signoff   +0.204    0        +0.044    0     0
 eco_panel_timing    e4ac7a5  ECO, GDS       +0.230    0        +0.044    0     0              690,383 (development build)
 release_1_2         75e411b  make signoff   +0.230    0        +0.044    0     0              690,383 (release 1.2, ECO)
 bist_span_ir        75e411b  BIST power, IR n/a       n/a      n/a       n/a   n/a            n/a (both levels)
+release_1_2 final   1586c89  make signoff   +0.230    0        +0.044    0     0              690,383 (release 1.2, exit 0)
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
 The second_route rows 1 to 3 are the one-stage versions of the SRAM input
@@ -44,6 +45,7 @@ release 1.0 from a clean checkout), final.rst (the ``make signoff`` runs of
 commit 70b787e and of release 1.1, commit d5c557d, from clean checkouts),
 eco_panel_timing.rst (the panel timing ECO on release 1.1's database, its
 development build, and the ECO bench's bad case on release 1.1),
-release_1_2.rst (the ``make signoff`` of release 1.2, commit 75e411b, from a
-clean checkout, with the picture of the ECO's cells, eco_cells.png),
+release_1_2.rst (the ``make signoff`` runs of the release 1.2 commits
+1586c89 and 75e411b from clean checkouts, with the picture of the ECO's
+cells, eco_cells.png),
 bist_span_ir.rst (the BIST-mode IR drop over BIST alone, on both levels).

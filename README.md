@@ -15,27 +15,19 @@ with the power grid hidden. The PHY is the empty quadrant at the lower left;
 the SRAMs line the arms of the L.
 
 **Status: release 1.2, SIGNOFF OPEN on both levels, not signed off.**
-Release 1.2 is release 1.1's chip with the panel timing ECO below, and its
-commit is the newest whose message begins "Release 1.2". The figures below
-come from the clean `make signoff` of commit 75e411b, the release commit
-before it (runs/release_1_2.rst). That run rebuilt release 1.1 byte for
-byte from the frozen RTL (commit ac40b4c), built the ECO on its final
-database with the same DEF and GDS as the development build, and gave
-SIGNOFF OPEN for the ECO: only listed rows fail. Its release-level
-sign-off was killed for want of memory while a third sign-off (`signoff
-run --release` on the ECO, started outside make beside it) shared the
-machine, and was run again on the same build, outside make: SIGNOFF OPEN,
-with the figures of release 1.1's final run. `make signoff` itself ended
-with exit 2, for that loss, for the ECO's BIST-mode IR drop, listed only
-after the run, and because the Makefile passed `-O line` to its sub-make,
-which GNU make reads as `-O` and a target named `line` with no rule, so no
-`make signoff` could end with exit 0. The release was committed again
-with `--output-sync=line` in its place and with the BIST-mode runs taken
-over BIST alone and their misses listed on both levels.
-An earlier commit, 25edf2a, was also named release 1.2, but its clean
-`make signoff` stopped the ECO at once, since nothing made the patched
-sources (build/eco/design.json) before the ECO's synthesis. The hand-off
-views from `make handoff` are the ECO's.
+Release 1.2 is commit 1586c89: release 1.1's chip with the panel timing
+ECO below. Its `make signoff` from a clean checkout ended with exit 0
+(runs/release_1_2.rst). It rebuilt release 1.1 byte for byte from the
+frozen RTL (commit ac40b4c), built the ECO on its final database with the
+same DEF and GDS as the development build, and gave SIGNOFF OPEN on both
+levels with only the rows of signoff/pending open, and every project check
+passed. Two earlier commits were also named release 1.2. The clean
+`make signoff` of 25edf2a stopped the ECO at once, since nothing made the
+patched sources before the ECO's synthesis. That of 75e411b ended with exit
+2: its Makefile passed `-O line` to a sub-make, which GNU make reads as a
+target `line` with no rule, a third sign-off beside it cost one of its own
+to the kernel, and its BIST-mode IR row came only after it. The
+hand-off views from `make handoff` are the ECO's.
 
 Release 1.1's panel timing generator corrected its phase once a frame, and
 at the input's 0.1% line-period bound it sent lines twice, skipped them,
@@ -73,15 +65,15 @@ What stays open, each a row of signoff/pending:
   their reasons, and one is in the new generator and is used only outside
   the specification's bounds or with V_ACTIVE written from 0.
 
-`signoff run --release` on the ECO's configuration, on the same build, gave
-SIGNOFF FAIL, and only the groups of the ECO's rows above fail (mutants,
-drc, slack, goals).
+`signoff run --release` on the ECO's configuration, on the build of
+1586c89's run, gave SIGNOFF FAIL, and only the groups of the ECO's rows
+above fail (mutants, drc, slack, goals).
 
 ## Targets and results
 
 Release 1.1's figures come from the final run, `make signoff` at commit
 d5c557d, whose DEF and GDS release 1.2's run rebuilt byte for byte. Release
-1.2's come from its `make signoff` at commit 75e411b and the project's own
+1.2's come from its `make signoff` at commit 1586c89 and the project's own
 checks in it (runs/release_1_2.rst).
 
 | Target | Specification | Release 1.1 | Release 1.2 (panel timing ECO) |
@@ -97,7 +89,7 @@ checks in it (runs/release_1_2.rst).
 | Input line period at the 0.1% bound | every frame whole, in order, with a true VB-ID | fails (ECO bench runs workload4 and tall, `make eco-bad-case`) | 12 of 12 ECO bench runs pass |
 | BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist (`make check-bist-cycles`, `make bist-sim`) | 5,310 |
 | Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | 98.6% of lines, 97.6% of branches |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 25 of 30 (83.3%, below the bar, listed), 18 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 25 of 30 (83.3%, below the bar, listed), 19 of 20 |
 | Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 925 to 926 flops, two lockups, 3.66% of routed signal wire (4.68% as HPWL) (`make check-scan`) | 949 to 954 flops, four lockups, 3.89% (4.95% as HPWL) |
 | Scan shift, BIST and reset on the routed netlist | pass | six chains shift through the hand-off chain definitions; seven macros pass (`make scan-sim-routed`, `make bist-sim`) | the same, and the four-state reset simulation on the routed netlist (`make eco-checks`) |
 | Routing | no violation, signals on Metal1 to Metal5 | 0 router violations; routing and antenna groups pass; 2.33 m of wire | 0 violations; 2.41 m |
@@ -137,9 +129,9 @@ Closed:
   design review of the change, the ECO stages on release 1.1's database,
   its sign-off configuration with a frozen table and goals, and the
   project's own checks on its routed netlist (`make eco-checks`), built
-  and signed off as release 1.2 from a clean checkout (commit 75e411b,
-  runs/release_1_2.rst), with the same DEF and GDS as the development
-  build.
+  and signed off as release 1.2 in one `make signoff` from a clean
+  checkout that ended with exit 0 (commit 1586c89, runs/release_1_2.rst),
+  with the same DEF and GDS as the development build.
 
 Open (TDO, the densities, the BIST-mode IR drop, and the ECO's
 nets_rerouted and mutant score are rows of signoff/pending):
@@ -151,11 +143,6 @@ nets_rerouted and mutant score are rows of signoff/pending):
   that overlap the quadrant.
 - IR drop while BIST runs, 2.7% on VSS on both levels against 1.6%.
 - The ECO's nets_rerouted goal and mutant score, missed as above.
-- The `make signoff` of commit 75e411b ended with exit 2: release 1.1's
-  sign-off inside it was killed for want of memory (run again on the same
-  build, it gave SIGNOFF OPEN with only listed rows), the ECO's
-  BIST-mode IR run failed before its row was listed, and the sub-make
-  was given a target `line` that has no rule.
 
 runs/signoff.csv is sign-off's record of figures, written by `signoff run
 --only timing,layout,bench,size,power --record`, for edpb_chip on the
@@ -188,14 +175,15 @@ the checks share the job slots, which grow as the function runs end. It
 takes about 14 minutes, and each target in the list also runs on its own.
 `make signoff` builds release 1.1 to the GDS, then runs its sign-off, the
 BIST-mode power run and its own checks beside the ECO, which starts from the
-release's final database (`make eco-gds`, 22 minutes in release 1.2's
+release's final database (`make eco-gds`, 23 minutes in release 1.2's
 run), and then the ECO's sign-off, its BIST-mode power run (`make
 eco-signoff-bist`), its own checks (`make eco-checks`) and the ECO bench's
 bad case on the frozen RTL (`make eco-bad-case`). It takes hours and needs
 memory: each sign-off run holds up to 7.5 GB, and three at once on a
-47 GB machine lost one to the kernel. Release 1.2's run took 3 h 5 min on
-15 cores, with sign-off runs started outside make beside it for its last 85
-minutes, and reached release 1.1's GDS after 66 minutes. Release 1.1's final run took
+47 GB machine lost one to the kernel. Release 1.2's run took 2 h 48 min on
+15 cores, with the landing check beside it for its first 10 minutes and the
+ECO's `--release` run for its last 42, and reached release 1.1's GDS after
+57 minutes. Release 1.1's final run took
 2 h 47 min, of which the DRC deck took 68 minutes, with a second `make
 signoff` sharing the machine; a clean `make signoff` of commit af7d6d7, the
 same design, alone on an idle machine of 15 cores took 3,979 s and gave the
