@@ -8,9 +8,6 @@ ifneq ($(wildcard flow/dft.mk),)
   include flow/dft.mk
 endif
 include flow/checks.mk
-include flow/eco_sources.mk
-include flow/eco_panel_timing.mk
-include flow/eco_checks.mk
 
 .PHONY: synth floorplan place image congestion views check-views check-views-bad \
   check-floorplan check-floorplan-bad ci-flow ci clean-flow
@@ -37,8 +34,7 @@ final: $(FLOW_BUILD)/final.odb
 
 gds: $(FLOW_BUILD)/final.gds
 
-# the ECO's views in build/handoff, and the release's beside its database
-handoff: $(HANDOFF_FILES) eco-handoff
+handoff: handoff-files
 
 images: $(FLOW_BUILD)/cts.png $(FLOW_BUILD)/route.png
 
@@ -54,25 +50,19 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/edpb_chip.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci-function ci-bench ci-mutants ci-eco-bench ci-early ci-reset ci-own ci-checks unit signoff-bist
+.PHONY: ci-function ci-bench ci-mutants ci-early ci-reset ci-own ci-checks unit signoff-bist
 
-# Sign-off's function groups in three runs side by side, on five cores in
-# all. Each of the three bench models waits mostly on one long file that
-# compiles on one core, so each bench and coverage run takes one core and the
-# mutants, with their many short runs, take three.
-ci-function: ci-bench ci-mutants ci-eco-bench
+# Sign-off's function groups in two runs side by side, on four cores in
+# all. The bench model waits mostly on one long file that compiles on one
+# core, so the bench and coverage run takes one core and the mutants, with
+# their many short runs, take three.
+ci-function: ci-bench ci-mutants
 
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 1 --out $(SIGNOFF_OUT)/ci_function
 
 ci-mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants -j 3 --out $(SIGNOFF_OUT)/ci_mutants
-
-# the panel timing ECO's bench and coverage on its patched sources
-ECO_SIGNOFF_CONFIG := signoff/edpb_chip_eco_panel_timing.toml
-
-ci-eco-bench: eco-sources
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 1 --out $(SIGNOFF_OUT)/ci_eco_function
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early
@@ -87,17 +77,11 @@ unit: $(UNIT_TESTS)
 $(UNIT_TESTS): unit-%:
 	@echo "== tests/unit/run_$*.sh"; bash tests/unit/run_$*.sh
 
-# Both levels from a clean checkout: release 1.1 to its GDS, then its
-# sign-off and checks beside the panel timing ECO, which starts from the
-# release's final database. It takes hours. Each step runs even when one
-# before it fails, so that one run reports every miss, and the target fails
-# if any step did.
-signoff: gds views-built
-	$(MAKE) --no-print-directory -k -j2 --output-sync=line signoff-release signoff-eco
-
-.PHONY: signoff-release signoff-eco
-
-signoff-release: gds handoff-files views-built
+# The chip from a clean checkout: the flow to the GDS, then sign-off, the
+# BIST-mode power run and the project's own checks. It takes hours. Each
+# step runs even when one before it fails, so that one run reports every
+# miss, and the target fails if any step did.
+signoff: gds handoff-files views-built
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/edpb_chip || status=1; \
 	$(MAKE) --no-print-directory signoff-bist || status=1; \
@@ -105,18 +89,7 @@ signoff-release: gds handoff-files views-built
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory reset-sim-routed || status=1; \
-	if [ $$status -ne 0 ]; then echo "FAILED: make signoff-release, see the steps above"; fi; \
-	exit $$status
-
-signoff-eco: gds
-	$(MAKE) --no-print-directory eco-gds
-	status=0; \
-	$(MAKE) --no-print-directory eco-handoff || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-bist || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-bad-case || status=1; \
-	if [ $$status -ne 0 ]; then echo "FAILED: make signoff-eco, see the steps above"; fi; \
+	if [ $$status -ne 0 ]; then echo "FAILED: make signoff, see the steps above"; fi; \
 	exit $$status
 
 # four-state reset simulation of the RTL, and its bad case

@@ -84,7 +84,8 @@
       "+test=reset_sweep",
       "+test=tmds",
       "+test=content",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=tall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -120,7 +120,8 @@ Item                        Bound
 =========================== ============================================
 TMDS_CLK                    12.5 to 82.5 MHz
 horizontal blanking         at least 16 characters
-vertical blanking           at least LAG + 2 lines
+vertical blanking           LAG + 2 to 240 lines
+lines per input frame       V_TOTAL
 input line period           within 0.1% of LINE_CYCLES link cycles
 active width                H_ACTIVE, a multiple of 8, at most 1920
 active lines                V_ACTIVE, at most 2047
@@ -177,9 +178,10 @@ taken from the LFSR as follows::
 Bits 0 to 7 of D are the 8b/10b input bits A to H. The scrambler runs in
 normal operation only, never during training.
 
-Line structure. In normal operation the lanes carry one panel line every
-LINE_CYCLES link cycles, starting at the panel timing generator's line
-start. Every used lane carries the same control symbols at the same symbol
+Line structure. In normal operation the lanes carry one panel line from
+each of the panel timing generator's line starts to the next. Most lines
+last LINE_CYCLES link cycles, and the section on panel timing gives the
+length of every line. Every used lane carries the same control symbols at the same symbol
 times. LINE_CYCLES must be at least 16, so that the longest blanking
 sequence fits in a line and the lanes start each line before the next.
 
@@ -196,9 +198,17 @@ sequence fits in a line and the lanes start each line before the next.
   is followed by the MSA: SS, SS, the 16 bytes of the table below, and SE.
   Dummy bytes of 0x00 fill the rest of the line.
 
-An active line carries 3 x H_ACTIVE / lanes data symbols on each lane. It
-fits in its line when 64 x ceil(3 x H_ACTIVE / (lanes x TU_VALID)) + 24 is at
-most 2 x LINE_CYCLES, and software must choose TU_VALID so.
+An active line carries 3 x H_ACTIVE / lanes data symbols on each lane.
+Software must choose TU_VALID so that::
+
+    32 x ceil(3 x H_ACTIVE / (lanes x TU_VALID)) + 12 <= LINE_CYCLES - ceil(LINE_CYCLES / 200) - 4
+
+The left side is the line's data and blanking sequence in link cycles. The
+margin on the right covers active lines that follow an input up to 0.1%
+faster than LINE_CYCLES, and it keeps the last read of a line clear of the
+input line that overwrites it (see Panel timing and lag). At 1080p60 with
+LINE_CYCLES = 1800 the rule allows TU_VALID 27 to 62 on four lanes and 53
+to 62 on two.
 
 VB-ID bits: bit 0 is 1 when the BS starts or continues vertical blanking,
 that is when the next panel line is a blanking line. Bit 3 (NoVideoStream)
@@ -240,15 +250,147 @@ pattern begins.
 Panel timing and lag
 --------------------
 
-The panel timing generator counts LINE_CYCLES link cycles per line and
-V_TOTAL lines per frame, and runs in every state. It follows the input:
-each input frame start sets it so that its own frame start comes LAG line
-periods later. It moves only in a blanking line. An input frame start that
-comes during the panel's active lines leaves that panel frame whole, and the
-generator moves one frame later unless the next input frame start comes
-first. Panel line n is therefore sent about LAG lines after input
-line n arrived. The line buffer holds LINES = 4 lines, so LAG must be 1, 2
-or 3.
+The panel timing generator runs in every state and follows the input, so
+that panel line n is sent LAG line periods after input line n arrived. The
+line buffer holds LINES = 4 lines, so LAG must be 1, 2 or 3. The input and
+link clocks are asynchronous, so a real source always runs a little faster
+or slower than LINE_CYCLES, and the generator follows it line by line
+rather than once a frame.
+
+Locked operation. While the generator is locked, every input line n below
+V_ACTIVE sets an anchor, and panel line n starts exactly on it::
+
+    start of panel line n = arrival of input line n + LAG x LINE_CYCLES + D
+
+The arrival is the rising TMDS_CLK edge at which the first data character of
+the line is on TMDS_D of all three channels (of the latest one, when they
+are skewed), and the start is the rising LINK_CLK edge at which the
+line's first symbol (BE) is on LANE_D. D is the bridge's latency, between 20
+and 90 link cycles, since part of it is counted in TMDS cycles. Within one
+locked frame D varies by at most 2 link cycles, one for the pixel FIFO's
+crossing and one for the phase of the two clocks. The anchors fix the start of every active line, so each active line
+lasts as long as its input line, and the lag does not drift over a frame.
+The remaining lines are counted:
+
+============================ ================================================
+Panel line                   Length in link cycles
+============================ ================================================
+0 to V_ACTIVE - 2            from its anchor to the next line's anchor
+V_ACTIVE - 1 to V_TOTAL - 2  exactly LINE_CYCLES
+V_TOTAL - 1                  to the anchor of line 0 of the next input frame
+============================ ================================================
+
+Every locked frame has V_TOTAL lines, numbered 0 to V_TOTAL - 1 in order, so
+no line is sent twice or left out, and every VB-ID tells the truth about the
+line after it. Line V_TOTAL - 1 takes up the drift of the vertical blanking,
+in which the input has no line starts. For a mean input line period P it
+lasts about::
+
+    LINE_CYCLES + (V_TOTAL - V_ACTIVE + 1) x (P - LINE_CYCLES)
+
+link cycles. Its exact end is the anchor, from the arrival of the next
+frame's first line. For example, at 1080p60 with CEA timing
+(LINE_CYCLES = 1800, V_TOTAL = 1125, V_ACTIVE = 1080) and an input 0.1% slow
+(P = 1801.8), the active lines last 1801 or 1802 cycles (1800 to 1803 with
+the crossing's jitter), lines 1079 to 1123 last 1800, and line 1124 lasts
+about 1883. With the input 0.1% fast, line 1124 lasts about 1717.
+
+Lock. Let W = floor(LINE_CYCLES / 4) + 8 link cycles. The generator counts
+its lines as above and compares each anchor with the end of the line before
+it. An anchor that comes between LINE_CYCLES - W and LINE_CYCLES + W cycles
+after that line started ends the line. An anchor that comes earlier unlocks
+the generator, and the line runs to LINE_CYCLES. A line that reaches
+LINE_CYCLES + W cycles while its anchor is still to come (the source
+stopped or broke its bounds) ends there and unlocks the generator. An
+unlocked generator sets no anchors and counts every line at LINE_CYCLES.
+Within the input bounds a locked generator stays locked: at the 0.1% bound
+line V_TOTAL - 1 differs from LINE_CYCLES by at most
+241 x 0.001 x LINE_CYCLES + 2 cycles, which is less than W.
+
+Acquisition. The generator checks each input frame start against its count.
+Let e be the start of panel line 0 as the counted lines would place it,
+minus the anchor that the frame start sets for it. The frame start is in
+step when e lies from -W to W - 1 cycles, so that line V_TOTAL - 1 ends on
+the anchor with a length within W of LINE_CYCLES. An input frame start that
+finds the generator unlocked, or locked and not in step, moves it. A move is made only in a blanking line
+whose blanking sequence announced another blanking line (panel lines
+V_ACTIVE to V_TOTAL - 2), so that no active line is cut or repeated and no
+VB-ID is false:
+
+- If the panel is in such a line, that line is cut short and line
+  V_TOTAL - LAG starts LAG x LINE_CYCLES before the anchor of line 0. When
+  that would leave the cut line under 17 cycles, it ends after 17 cycles
+  instead and line V_TOTAL - LAG starts up to 16 cycles later, so that the
+  cut line keeps its blanking sequence and MSA. The generator is locked, and
+  line V_TOTAL - 1 ends on the anchor of line 0, so the next input frame
+  start is in step.
+- Otherwise the panel frame runs on unchanged to line V_TOTAL - LAG - 1,
+  and that line is repeated until the next input frame start comes and
+  moves the generator as above. After V_TOTAL - 1 repeats without one the
+  frame runs on to its end, unlocked, and the next input frame start is
+  taken as above.
+
+A move therefore skips or repeats blanking lines, and the panel frame in
+which it happens has more or fewer than V_TOTAL lines. A move is made only
+when an input frame start finds the generator unlocked or out of step: at
+the first input frame after a reset, after a BIST run or a loss of the
+source that unlocked it or moved the input's phase, after a change of
+LINE_CYCLES, V_TOTAL or LAG, and when the input breaks its bounds. While the
+input keeps its bounds and the settings stay, no move is made. When the
+move has to wait for a second input frame start it can take up to two
+frames. The generator keeps counting through self-refresh, so an exit with
+the source present needs no move. Every anchor of an input frame uses the
+LAG that was in force at that frame's start, so a new LAG takes effect
+through a move at the next input frame start. While
+CTRL.enable is clear the lanes are idle, and every input frame start moves
+the generator at once to cycle 0 of line V_TOTAL - LAG and locks it.
+
+Line buffer. A panel line's words are read as the transfer units need
+them, at most nine words ahead of the symbols being sent (the lane
+datapath's eight-word FIFO and its gearbox) and never before the line's
+first cycle. A word is sent correctly when it is in the RAM when
+it is read and input line n + 4, which reuses its slot, has not started.
+Counted in link cycles from the start of input line n at the line buffer:
+
+- Word w is in the RAM at most a_w + 12 cycles after that start, where a_w
+  is the arrival of the last pixel pair that it holds (at most the input's
+  active time H_ACTIVE / 2 TMDS cycles).
+- It is read r_w cycles after the panel line's start, which is
+  LAG x LINE_CYCLES + 1 cycles after that input line start.
+- Input line n + 4 starts 4 x P cycles after input line n, within 2.
+
+So the conditions are, for every word w of a line and r_last the read of
+its last word::
+
+    read after write:      a_w + 12 <= LAG x LINE_CYCLES + 1 + r_w
+    read before reuse:     LAG x LINE_CYCLES + 1 + r_last < 4 x P - 2
+
+Neither depends on V_ACTIVE, since the anchors keep the lag of every active
+line the same. The first holds for every LAG, because a_w is less than the
+input line period minus its horizontal blanking. The second binds only at
+LAG 3, where it needs r_last < LINE_CYCLES - 4 x abs(P - LINE_CYCLES) - 3. The
+last word is read before the line's data ends, so the TU_VALID rule's margin
+of ceil(LINE_CYCLES / 200) + 4 cycles keeps it for every LINE_CYCLES at the
+0.1% bound. At 1080p60 the margins, in link cycles, are:
+
+=========== ===== ====== ========== ================ =================
+Timing      Lanes TU     Data ends  Read after write Read before reuse
+                  VALID  at cycle   LAG 1, worst     LAG 3, worst
+=========== ===== ====== ========== ================ =================
+CEA, 1800   4     27     1701       1786             89
+CEA, 1800   4     62     744        935              1046
+CEA, 1800   2     53     1738       1786             52
+RB, 1825    4     26     1766       1811             49
+RB, 1825    4     62     744        846              1071
+RB, 1825    2     52     1770       1811             44
+=========== ===== ====== ========== ================ =================
+
+The worst case of each column is the input 0.1% slow for the first
+condition and 0.1% fast for the second. The read-after-write margin is the
+smaller of the first word's (read in the line's first cycle, written after
+two pixel pairs) and the last word's (read no earlier than 24 cycles before
+the data ends). The read-before-reuse margin takes r_last at the data end. LAG 2 has at least 1,850 cycles of margin in
+both. RB is CVT reduced blanking, H_TOTAL 2080, V_TOTAL 1111, at 138.5 MHz.
 
 A panel line whose input line has not been written whole when it is read is
 sent black from the first missing word, and so is the rest of that panel

@@ -18,7 +18,16 @@ need = @for file in $(1); do test -s $$file || { echo "FAIL: $$file is missing";
 CHECK_TARGETS := check-hold-buffers check-insertion check-floorplan-targets check-bist-cycles \
   reset-sim bist-sim scan-chains scan-sim-routed
 
-.PHONY: check-targets check-targets-bad $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
+.PHONY: check-targets check-targets-bad $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS)) \
+  reset-sim-routed handoff-files
+
+# the hand-off views with the chain definitions traced on the routed netlist
+handoff-files: $(HANDOFF_FILES) $(HANDOFF)/scan_chains.txt
+
+# four-state reset simulation of the routed netlist
+reset-sim-routed:
+	$(call need,$(ROUTED_NETLIST))
+	RESET_SIM_NETLIST=$(ROUTED_NETLIST) bash scripts/reset_sim.sh $(CHECKS_BUILD)/reset_routed
 
 check-targets:
 	@failed=""; for target in $(CHECK_TARGETS); do \

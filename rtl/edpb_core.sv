@@ -325,6 +325,7 @@ module edpb_core
   );
 
   logic        input_frame_start;
+  logic        input_line_start;
   logic        input_frame_whole;
   logic        line_start;
   logic [10:0] line_number;
@@ -347,6 +348,7 @@ module edpb_core
     .pixel_eol        (pixel_eol),
     .bist_active      (bist_active),
     .input_frame_start(input_frame_start),
+    .input_line_start (input_line_start),
     .input_frame_whole(input_frame_whole),
     .read_line_start  (line_start),
     .read_line        (line_number),
@@ -392,6 +394,7 @@ module edpb_core
     .sr_inhibit        (sr_inhibit_sync),
     .tmds_cycle_gray   (tmds_cycle_gray),
     .input_frame_start (input_frame_start),
+    .input_line_start  (input_line_start),
     .input_frame_whole (input_frame_whole),
     .line_changed      (line_changed),
     .frame_done        (frame_done),

@@ -22,6 +22,7 @@ module line_buffer
   input  logic                     pixel_eol,
   input  logic                     bist_active,
   output logic                     input_frame_start,
+  output logic                     input_line_start,
   output logic                     input_frame_whole,
   input  logic                     read_line_start,
   input  logic [10:0]              read_line,
@@ -50,6 +51,8 @@ module line_buffer
   logic [LINE_MACROS-1:0] word_macro;
   logic [8:0]             word_address;
   logic [SLOT_BITS-1:0]   word_slot;
+
+  assign input_line_start = line_begin;
 
   line_packer u_packer (
     .clock       (clock),

@@ -133,7 +133,17 @@ module edpb_tb;
     forever #(link_ns / 2.0) phy_refclk = ~phy_refclk;
   end
 
-  initial forever #(hdmi_ns / 2.0) hdmi_clk_p = ~hdmi_clk_p;
+  // Edges are placed on an exact grid, since a half period rounded to the 1 ps step would pull an offset
+  // of 0.1% off by up to 100 ppm.
+  initial begin
+    realtime next_edge;
+    next_edge = 0.0;
+    forever begin
+      next_edge = next_edge + hdmi_ns / 2.0;
+      #(next_edge - $realtime);
+      hdmi_clk_p = ~hdmi_clk_p;
+    end
+  end
 
   initial forever #20.0 tck = ~tck;
 
@@ -172,6 +182,7 @@ module edpb_tb;
   int next_width = -1;
   int next_lines = -1;
   bit src_all_controls = 1'b0;
+  int src_frame_extra = 0;
   bit raw_seen [3][2][1024];
 
   // video source state
@@ -183,14 +194,36 @@ module edpb_tb;
   tmds_encoder encoders [3];
   logic [9:0] skew_queue [3][$];
 
-  function automatic void next_character(output logic [9:0] ch0, output logic [9:0] ch1, output logic [9:0] ch2);
+  // the latest channel's skew, in characters
+  function automatic int skew_most();
+    int most;
+    most = 0;
+    foreach (src_skew[c])
+      if (src_skew[c] > most)
+        most = src_skew[c];
+    return most;
+  endfunction
+
+  // A short frame moves VSYNC up a line, so that at least one blanking line
+  // follows it: a VSYNC that ends at the first active line makes the next
+  // line a frame start too.
+  function automatic int vsync_first();
+    return src_v_total >= src_v_active + 4 ? src_v_active + 1 : src_v_active;
+  endfunction
+
+  // slot 0 is the earlier character of a TMDS_CLK cycle, slot 1 the later one
+  function automatic void next_character(int slot, output logic [9:0] ch0, output logic [9:0] ch1, output logic [9:0] ch2);
     bit de;
     bit hsync;
     bit vsync;
     logic [23:0] px;
     logic [29:0] raw;
     int width;
-    if (gen_char >= src_h_total) begin
+    int extra;
+    extra = (gen_line == src_v_total - 1) ? src_frame_extra : 0;
+    if (gen_char >= src_h_total + extra) begin
+      if (extra != 0)
+        src_frame_extra = 0;
       gen_char = 0;
       gen_line++;
     end
@@ -247,6 +280,13 @@ module edpb_tb;
       end
 
     if (de) begin
+      // The character set now is launched at the next TMDS_CLK rise and taken by the chip at the one after,
+      // and the latest channel's skew can push it into a further cycle.
+      if (gen_char == 0) begin
+        gen_frame.arrival[gen_line] = $realtime + 3.0 * hdmi_ns + 2.0 * hdmi_ns * ((slot + skew_most()) / 2);
+        if (gen_line == 0 && parser.trace)
+          note($sformatf("input frame %0d arrives at %0.3f us", gen_frame.id, gen_frame.arrival[0] / 1000.0));
+      end
       if (gen_frame.picture[gen_line] >= RAW_PICTURE) begin
         raw = raw_characters(gen_frame.picture[gen_line], gen_line, gen_char);
         ch0 = raw[9:0];
@@ -268,7 +308,7 @@ module edpb_tb;
       end
     end else begin
       hsync = gen_char >= src_width + 4 && gen_char < src_width + 12;
-      vsync = src_vsync_hold || (gen_line >= src_v_active + 1 && gen_line < src_v_active + 3);
+      vsync = src_vsync_hold || (gen_line >= vsync_first() && gen_line < vsync_first() + 2 && gen_line < src_v_total - 1);
       ch0 = encoders[0].control({vsync ^ src_vsync_low, hsync});
       ch1 = encoders[1].control(src_all_controls ? 2'(gen_char + gen_line) : 2'b00);
       ch2 = encoders[2].control(src_all_controls ? 2'(gen_char / 4 + 3 * gen_line) : 2'b00);
@@ -291,8 +331,8 @@ module edpb_tb;
       gen_char = 0;
       src_restart = 1'b0;
     end
-    next_character(early[0], early[1], early[2]);
-    next_character(late[0], late[1], late[2]);
+    next_character(0, early[0], early[1], early[2]);
+    next_character(1, late[0], late[1], late[2]);
     for (int c = 0; c < 3; c++) begin
       early[c] = skewed(c, early[c]);
       late[c] = skewed(c, late[c]);
@@ -366,6 +406,21 @@ module edpb_tb;
     limit = link_cycles + 3 * frame_cycles();
     while (parser.line_no != n && link_cycles < limit)
       @(negedge link_clock);
+  endtask
+
+  task automatic wait_frame_start();
+    int target;
+    longint limit;
+    target = parser.frame_starts + 1;
+    limit = link_cycles + 3 * frame_cycles();
+    while (parser.frame_starts < target && link_cycles < limit)
+      @(negedge link_clock);
+  endtask
+
+  // normal operation from the start of the link leaves the panel timing where it is
+  task automatic no_move_expect(string what);
+    if (parser.moves != 0)
+      fail($sformatf("%s: %0d moves of the panel timing with the input within its bounds, expected none", what, parser.moves));
   endtask
 
   task automatic wait_training(int count, int max_cycles, string what);
@@ -445,7 +500,10 @@ module edpb_tb;
       end
       A_LINE_CYCLES: parser.line_cycles = value;
       A_V_TOTAL: parser.v_total = value;
-      A_LAG: parser.lag = value[1:0];
+      A_LAG: begin
+        parser.lag_before = parser.lag;
+        parser.lag = value[1:0];
+      end
       A_TU_VALID: parser.tu_valid = value[5:0];
       A_H_TOTAL: parser.h_total = value;
       A_MVID: parser.mvid = value;
@@ -603,8 +661,6 @@ module edpb_tb;
   int cfg_sr_frames;
   bit cfg_sr_enable;
   int cfg_mvid = 'h2A5C;
-  int taken_line_cycles = 1800;
-  int taken_lag = 2;
   int cfg_nvid = 'h7531;
 
   // 64 x 8 at 100 MHz characters, 107 characters to a 130-cycle line
@@ -664,6 +720,22 @@ module edpb_tb;
     cfg_sr_enable = 1'b0;
   endfunction
 
+  // Frames of 1125 lines, so that 0.1% drifts by more than a line a frame, in short two-lane lines. With
+  // the smallest TU_VALID that the rule allows (60, three transfer units) the data ends at cycle 94.5 of
+  // 113, near 0.84 of the line as at 1080p60 with TU_VALID 30.
+  function automatic void setup_tall();
+    setup_small();
+    cfg_h_active = 120;
+    cfg_v_active = 1080;
+    cfg_v_total = 1125;
+    cfg_line_cycles = 113;
+    cfg_lag = 3;
+    cfg_tu_valid = 60;
+    cfg_h_total = 136;
+    cfg_lanes4 = 1'b0;
+    cfg_sr_enable = 1'b0;
+  endfunction
+
   function automatic logic [15:0] ctrl_value(bit enable);
     return {10'h0, 3'b111, cfg_sr_enable, cfg_lanes4, enable};
   endfunction
@@ -682,22 +754,44 @@ module edpb_tb;
       fail($sformatf("%s: lanes idle %0d link cycles after the write, expected OFF at once", what, link_cycles - start));
   endtask
 
-  // link settings written with CTRL.enable clear, source timing to match
+  // the settings against the rules that software and the source must keep
+  function automatic void settings_check();
+    int lanes;
+    int units;
+    real period;
+    lanes = cfg_lanes4 ? 4 : 2;
+    units = (3 * cfg_h_active + lanes * cfg_tu_valid - 1) / (lanes * cfg_tu_valid);
+    if (32 * units + 12 > cfg_line_cycles - (cfg_line_cycles + 199) / 200 - 4)
+      fail($sformatf("bench: TU_VALID %0d breaks the TU_VALID rule for H_ACTIVE %0d on %0d lanes with LINE_CYCLES %0d", cfg_tu_valid, cfg_h_active, lanes, cfg_line_cycles));
+    period = cfg_h_total * cfg_hdmi_ns / link_ns;
+    if (period > cfg_line_cycles * 1.001 + 1.0e-6 || period < cfg_line_cycles * 0.999 - 1.0e-6)
+      fail($sformatf("bench: input line of %0.3f link cycles, outside 0.1%% of LINE_CYCLES %0d", period, cfg_line_cycles));
+    if (cfg_v_total - cfg_v_active < cfg_lag + 2 || cfg_v_total - cfg_v_active > 240)
+      fail($sformatf("bench: %0d lines of vertical blanking at LAG %0d", cfg_v_total - cfg_v_active, cfg_lag));
+    if (cfg_h_total - cfg_h_active < 16)
+      fail($sformatf("bench: %0d characters of horizontal blanking", cfg_h_total - cfg_h_active));
+  endfunction
+
+  // the input line period set off LINE_CYCLES link cycles by a fraction
+  function automatic void line_offset(real fraction);
+    cfg_hdmi_ns = cfg_line_cycles * link_ns * (1.0 + fraction) / cfg_h_total;
+  endfunction
+
+  // Link settings are written with CTRL.enable clear. The source then changes its timing in a vertical
+  // blanking line after its sync and starts a frame at once, so that its next frame start sets the panel
+  // timing with every new setting.
   task automatic configure();
     parser.steady = 1'b0;
     parser.policy = POLICY_ANY;
     reg_write(A_CTRL, {ctrl_shadow[15:3], cfg_sr_enable, ctrl_shadow[1], 1'b0});
     off_expect("CTRL.enable cleared");
-    hdmi_ns = cfg_hdmi_ns;
-    src_h_total = cfg_h_total;
-    src_width = cfg_h_active;
-    src_v_active = cfg_v_active;
-    src_v_total = cfg_v_total;
+    settings_check();
     reg_write(A_H_ACTIVE, 16'(cfg_h_active));
     reg_write(A_V_ACTIVE, 16'(cfg_v_active));
     reg_write(A_LINE_CYCLES, 16'(cfg_line_cycles));
     reg_write(A_V_TOTAL, 16'(cfg_v_total));
     reg_write(A_LAG, 16'(cfg_lag));
+    parser.lag_before = cfg_lag;
     reg_write(A_TU_VALID, 16'(cfg_tu_valid));
     reg_write(A_H_TOTAL, 16'(cfg_h_total));
     reg_write(A_MVID, 16'(cfg_mvid));
@@ -708,24 +802,24 @@ module edpb_tb;
     reg_write(A_IRQ_ENABLE, 16'h003F);
     reg_write(A_IRQ, 16'h003F);
     reg_write(A_CTRL, ctrl_value(1'b0));
+
+    while (!(gen_line >= src_v_active + 3 && gen_line < src_v_total))
+      @(negedge tmds_clock);
+    hdmi_ns = cfg_hdmi_ns;
+    src_h_total = cfg_h_total;
+    src_width = cfg_h_active;
+    src_v_active = cfg_v_active;
+    src_v_total = cfg_v_total;
+    src_restart = 1'b1;
+    parser.line_period = cfg_h_total * cfg_hdmi_ns / link_ns;
   endtask
 
-  // Settings that shape a line are taken at a panel frame start, which comes LAG old lines after an input
-  // frame start. A short input frame would re-set the panel timing before that, so one long frame is sent.
+  // The restarted frame sets the panel timing. The link is enabled only after the frame start that
+  // follows it, so that runs do not depend on the move at once with CTRL.enable clear, which the content
+  // run checks by itself.
   task automatic wait_settled();
-    int span;
-    int lines;
-    span = (taken_lag + 1) * taken_line_cycles + 200;
-    lines = $rtoi(span * link_ns / (cfg_h_total * cfg_hdmi_ns)) + cfg_v_active + 4;
-    if (lines > cfg_v_total)
-      src_v_total = lines;
-    wait_input_frames(1);
-    wait_link(span);
-    src_v_total = cfg_v_total;
-    taken_line_cycles = cfg_line_cycles;
-    taken_lag = cfg_lag;
-    wait_input_frames(1);
-    wait_link((cfg_lag + 1) * cfg_line_cycles + 64);
+    wait_input_frames(2);
+    wait_link((cfg_lag + 2) * cfg_line_cycles);
   endtask
 
   // enable, train and wait for the first frame
@@ -762,8 +856,6 @@ module edpb_tb;
     edpb_tb_pkg::tx_lock = 1'b1;
     wait_link(8);
     ctrl_shadow = 16'h0002;
-    taken_line_cycles = 1800;
-    taken_lag = 2;
     pads_checked = 1'b1;
     parser.enabled = 1'b1;
     off_expect("after reset");
@@ -940,12 +1032,13 @@ module edpb_tb;
     int first;
     int expected;
     setup_1080(lanes4);
+    line_offset(lanes4 ? 0.001 : -0.001);
     picture_mode = 1;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("workload");
     parser.steady = 1'b1;
+    start_link("workload");
     first = parser.frames.size();
     reg_read(A_FRAME_COUNT, count_before);
     starts_before = parser.frame_starts;
@@ -969,9 +1062,26 @@ module edpb_tb;
     figure_lines = 0;
     for (int i = first; i < parser.frames.size() && i < first + 3; i++)
       figure_add(parser.frames[i]);
+    no_move_expect("workload");
     if (figure_lines == 0)
       figure_lines = 1;
     $display("FIGURE pixels_per_tmds_cycle %0.3f", figure_sum / (figure_lines * cfg_h_active / 2.0));
+  endtask
+
+  // LAG 3 with the input 0.1% fast, where reading a line before the input line that reuses its slot binds
+  task automatic run_tall();
+    setup_tall();
+    line_offset(-0.001);
+    picture_mode = 1;
+    picture_base = 900;
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("tall frames");
+    wait_panel_frames(3, "tall frames");
+    wait_frame_start();
+    no_move_expect("tall frames");
   endtask
 
   // the last panel frame is video, with the picture given for one line
@@ -1024,8 +1134,8 @@ module edpb_tb;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("self-refresh");
     parser.steady = 1'b1;
+    start_link("self-refresh");
 
     // count and entry
     wait_panel_frames(1, "count");
@@ -1099,6 +1209,22 @@ module edpb_tb;
       fail($sformatf("panel refreshed itself %0d times, expected more over the long self-refresh", panel.own_frames));
   endtask
 
+  // Where the bench will see the next start of panel line n, for n from V_ACTIVE - 1 to V_TOTAL - 1, after
+  // a given time. Those lines are counted from the anchor of line V_ACTIVE - 1, which follows the input
+  // with the last D measured, so the lanes need not be active.
+  function automatic realtime predicted_start(int n, realtime after);
+    realtime start;
+    real period;
+    period = src_v_total * src_h_total * hdmi_ns;
+    start = inputs[$].arrival[0] + (cfg_v_active - 1) * src_h_total * hdmi_ns
+            + (cfg_lag * cfg_line_cycles + parser.last_lag + (n - cfg_v_active + 1) * cfg_line_cycles - 0.5) * link_ns;
+    while (start < after)
+      start = start + period;
+    while (start - period > after)
+      start = start - period;
+    return start;
+  endfunction
+
   // exits by sr_inhibit, sr_enable and source loss
   task automatic run_sourceloss();
     int trainings_before;
@@ -1110,12 +1236,13 @@ module edpb_tb;
     cfg_lag = 3;
     cfg_v_total = 13;
     cfg_sr_frames = 2;
+    line_offset(-0.001);
     fixed_picture(200);
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("source loss");
     parser.steady = 1'b1;
+    start_link("source loss");
     wait_entry(1, cfg_sr_frames + 4, "first entry");
     entry_expect(1, "first entry");
     after_entry("first entry");
@@ -1140,7 +1267,8 @@ module edpb_tb;
       int latency;
       latency = exit_latency;
       wait_link(frame_cycles());
-      target = parser.grid_cycle + ((link_cycles - parser.grid_cycle) / cfg_line_cycles + 3) * cfg_line_cycles - (3 - step);
+      target = link_cycles - (3 - step) + $rtoi((predicted_start(cfg_v_active + 1, $realtime + (16 * (cfg_tps1 + cfg_tps2) + latency + 2 * cfg_line_cycles) * link_ns)
+                                               - $realtime) / link_ns + 0.5);
       cause_cycle = target - 16 * (cfg_tps1 + cfg_tps2) - latency;
       while (link_cycles < cause_cycle)
         @(negedge link_clock);
@@ -1584,13 +1712,14 @@ module edpb_tb;
     cfg_tu_valid = 62;
     cfg_lag = 1;
     cfg_sr_enable = 1'b0;
+    line_offset(0.001);
     picture_mode = 1;
     picture_base = 300;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("BIST");
     parser.steady = 1'b1;
+    start_link("BIST");
     wait_panel_frames(2, "before BIST");
     bist_cycles = 0.0;
     bist_run(0, 0, 1'b0, "BIST");
@@ -1690,7 +1819,7 @@ module edpb_tb;
     longint target;
     longint rise;
     int trainings_before;
-    wait_panel_line(2);
+    wait_panel_line(cfg_v_active - 1);
     target = parser.line.start_cycle + 3 * cfg_line_cycles - margin;
     rise = target - 16 * (cfg_tps1 + cfg_tps2) - tx_latency;
     while (link_cycles < rise - 13)
@@ -1731,8 +1860,6 @@ module edpb_tb;
       end
     join
     spi_abort = 1'b0;
-    taken_line_cycles = 1800;
-    taken_lag = 2;
     repeat (4) @(posedge phy_refclk);
     #1.0;
     ctrl_shadow = 16'h0002;
@@ -1745,12 +1872,14 @@ module edpb_tb;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link(what);
     parser.steady = 1'b1;
+    start_link(what);
   endtask
 
   task automatic run_resets();
     logic [15:0] value;
+    input_frame stopped;
+    frame_record found;
     setup_small();
     cfg_sr_enable = 1'b0;
     picture_mode = 1;
@@ -1758,8 +1887,8 @@ module edpb_tb;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("resets");
     parser.steady = 1'b1;
+    start_link("resets");
     wait_panel_frames(1, "resets");
 
     // TX_LOCK alone: HOLD, retrain and video with registers and pads untouched
@@ -1802,6 +1931,7 @@ module edpb_tb;
     parser.policy = POLICY_ANY;
     parser.steady = 1'b0;
     wait_input_frames(1);
+    stopped = inputs[$];
     src_stop_line = 4;
     wait_input_frames(0);
     wait_link(4 * frame_cycles());
@@ -1818,6 +1948,14 @@ module edpb_tb;
         if (parser.frames[i].source != null)
           if (!parser.frames[i].source.whole && parser.frames[i].kind == FRAME_CUT)
             cut = parser.frames[i].first_black_line;
+      if (frame_of(stopped) < 0) begin
+        fail("no panel frame of the input frame that stopped at line 4");
+      end else begin
+        found = parser.frames[frame_of(stopped)];
+        if (found.lengths.size() < 4 || found.lengths[3] != cfg_line_cycles + parser.window())
+          fail($sformatf("panel line 3 before the missing input line 4 lasted %0d link cycles, expected LINE_CYCLES + W = %0d",
+                         found.lengths.size() < 4 ? -1 : found.lengths[3], cfg_line_cycles + parser.window()));
+      end
       foreach (parser.frames[i])
         if (parser.frames[i].start_time > $realtime - 2.5 * frame_cycles() * link_ns && parser.frames[i].kind == FRAME_BLACK)
           black++;
@@ -1855,8 +1993,6 @@ module edpb_tb;
     edpb_tb_pkg::tx_lock = 1'b1;
     wait_link(8);
     ctrl_shadow = 16'h0002;
-    taken_line_cycles = 1800;
-    taken_lag = 2;
     pads_checked = 1'b1;
     for (int a = 0; a < 18; a++)
       if (a != 2 && a != 3)
@@ -1866,8 +2002,8 @@ module edpb_tb;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("all resets");
     parser.steady = 1'b1;
+    start_link("all resets");
     wait_panel_frames(2, "all resets");
   endtask
 
@@ -1893,8 +2029,6 @@ module edpb_tb;
       join
       wait_link(5);
       ctrl_shadow = 16'h0002;
-      taken_line_cycles = 1800;
-      taken_lag = 2;
       reg_expect(A_SR_FRAMES, 16'hFFFF, 16'h0004, $sformatf("rst_n at step %0d of a write", step));
       reg_write(A_SR_FRAMES, 16'h0011);
       reg_expect(A_SR_FRAMES, 16'hFFFF, 16'h0011, $sformatf("write after rst_n at step %0d", step));
@@ -1903,8 +2037,8 @@ module edpb_tb;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("reset sweep");
     parser.steady = 1'b1;
+    start_link("reset sweep");
     wait_panel_frames(1, "reset sweep");
 
     // RX_LOCK at four phases of TMDS_CLK in different lines
@@ -1935,8 +2069,8 @@ module edpb_tb;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("slow TMDS");
     parser.steady = 1'b1;
+    start_link("slow TMDS");
     wait_panel_frames(2, "slow TMDS");
     reg_read(A_TMDS_RATE, value);
     expected = $rtoi(1024.0 * link_ns / (2.0 * hdmi_ns));
@@ -1960,8 +2094,8 @@ module edpb_tb;
     edpb_tb_pkg::rx_lock = 1'b1;
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("82.5 MHz, four lanes");
     parser.steady = 1'b1;
+    start_link("82.5 MHz, four lanes");
     wait_panel_frames(3, "82.5 MHz, four lanes");
     reg_read(A_TMDS_RATE, value);
     expected = $rtoi(1024.0 * link_ns / (2.0 * hdmi_ns));
@@ -1975,9 +2109,9 @@ module edpb_tb;
     setup_fast(1'b0);
     configure();
     wait_settled();
+    parser.steady = 1'b1;
     start_link("82.5 MHz, two lanes");
     parser.policy = POLICY_BLACK;
-    parser.steady = 1'b1;
     wait_panel_frames(3, "two lanes refused");
     reg_read(A_STATUS, value);
     if (!value[7] || value[9])
@@ -1999,15 +2133,32 @@ module edpb_tb;
       fail($sformatf("STATUS 0x%04h with RATE_LIMIT above TMDS_RATE, expected refused clear and video set", value));
   endtask
 
-  // every data character, every control code, single-bit CRC changes and a panel re-phase
+  function automatic int frame_of(input_frame source);
+    foreach (parser.frames[i])
+      if (parser.frames[i].source == source)
+        return i;
+    return -1;
+  endfunction
+
+  // from the arrival of an input frame's first line to the end of the line that a move cut
+  function automatic real cut_offset(frame_record f, input_frame source);
+    return (f.cut_end + link_ns / 2.0 - source.arrival[0]) / link_ns;
+  endfunction
+
+  // every data character, every control code, single-bit CRC changes and moves of the panel timing
   task automatic run_content();
     logic [15:0] value;
     int line;
     int previous [2];
     int missing;
-    realtime moved;
-    int in_phase;
-    real phase;
+    input_frame long_frame;
+    input_frame short_frame;
+    input_frame next_frame;
+    frame_record found;
+    int index;
+    real offset;
+    real taken;
+    int moves_before;
     setup_small();
     cfg_sr_enable = 1'b0;
     src_all_controls = 1'b1;
@@ -2015,8 +2166,8 @@ module edpb_tb;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("content");
     parser.steady = 1'b1;
+    start_link("content");
     wait_panel_frames(2, "still picture");
 
     // every data character on every channel at both pixel parities, decoded as DVI 1.0
@@ -2070,39 +2221,218 @@ module edpb_tb;
     reg_write(A_IRQ, 16'h003F);
     wait_video_frame($realtime, 4, "after a short input frame");
 
-    // An input frame start inside the panel's active lines, and then no further input frame start. The
-    // panel frame starts that follow must keep LAG lines after it, give or take whole panel frames.
+    // An input frame five lines long. Line V_TOTAL - 1 waits LINE_CYCLES + W for the anchor and unlocks
+    // the panel timing, the late frame start then comes in the panel's active lines, and the panel repeats
+    // line V_TOTAL - LAG - 1 until the next input frame start moves it.
     parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    wait_input_frames(1);
+    long_frame = inputs[$];
+    src_v_total = cfg_v_total + 5;
+    wait_input_frames(1);
+    src_v_total = cfg_v_total;
+    wait_input_frames(1);
+    next_frame = inputs[$];
+    wait_link(cfg_lag * cfg_line_cycles / 2);
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    wait_panel_frames(2, "after the late frame start");
+    index = frame_of(long_frame);
+    if (index < 0 || index + 1 >= parser.frames.size()) begin
+      fail("late frame start: no panel frame of the long input frame and none after it");
+    end else begin
+      found = parser.frames[index];
+      if (found.lengths.size() != cfg_v_total || found.lengths[cfg_v_total - 1] != cfg_line_cycles + parser.window())
+        fail($sformatf("late frame start: the frame before it has %0d lines and a last line of %0d link cycles, expected V_TOTAL and LINE_CYCLES + W = %0d",
+                       found.lengths.size(), found.lengths.size() > 0 ? found.lengths[$] : -1, cfg_line_cycles + parser.window()));
+      found = parser.frames[index + 1];
+      for (int n = 0; n < cfg_v_active && n < found.lengths.size(); n++)
+        if (found.lengths[n] != cfg_line_cycles)
+          fail($sformatf("late frame start: unlocked active line %0d lasted %0d link cycles, expected LINE_CYCLES", n, found.lengths[n]));
+      offset = cut_offset(found, next_frame);
+      note($sformatf("late frame start: panel frame of %0d lines, line %0d cut to %0d cycles, %0.2f link cycles after the next input frame start arrived",
+                     found.line_total, found.cut_line, found.cut_line >= 0 ? found.lengths[found.cut_line] : -1, offset));
+      if (!found.moved || found.cut_line < 0 || found.line_total <= cfg_v_total)
+        fail($sformatf("late frame start: panel frame of %0d lines with %s, expected line V_TOTAL - LAG - 1 repeated up to a cut", found.line_total, found.cut_line < 0 ? "no cut" : "a cut"));
+      else if (offset < 0.0 || offset > 62.0)
+        fail($sformatf("late frame start: the repeated line ended %0.2f link cycles after the next input frame start arrived, expected with it", offset));
+    end
+
+    // An input frame one and a half lines short. Its successor's frame start comes in the panel's first
+    // blanking line, which ends with it after its blanking sequence and MSA, and line V_TOTAL - LAG follows.
+    parser.steady = 1'b0;
+    wait_input_frames(1);
+    short_frame = inputs[$];
+    src_v_total = cfg_v_total - 2;
+    src_frame_extra = cfg_h_total / 2;
+    wait_input_frames(1);
+    src_v_total = cfg_v_total;
+    next_frame = inputs[$];
+    wait_link(cfg_lag * cfg_line_cycles / 2);
+    parser.steady = 1'b1;
+    wait_panel_frames(2, "after the early frame start");
+    found = (frame_of(short_frame) >= 0) ? parser.frames[frame_of(short_frame)] : null;
+    taken = 40.0;
+    if (found == null) begin
+      fail("early frame start: no panel frame of the short input frame");
+    end else begin
+      offset = cut_offset(found, next_frame);
+      note($sformatf("early frame start: panel frame of %0d lines, line %0d cut to %0d cycles, %0.2f link cycles after the input frame start arrived",
+                     found.line_total, found.cut_line, found.cut_line >= 0 ? found.lengths[found.cut_line] : -1, offset));
+      if (found.cut_line != cfg_v_active || found.line_total != cfg_v_active + 1 + cfg_lag)
+        fail($sformatf("early frame start: panel frame of %0d lines cut at line %0d, expected line V_ACTIVE %0d cut and %0d lines",
+                       found.line_total, found.cut_line, cfg_v_active, cfg_v_active + 1 + cfg_lag));
+      else if (offset < 0.0 || offset > 62.0)
+        fail($sformatf("early frame start: line %0d ended %0.2f link cycles after the input frame start arrived, expected with it", cfg_v_active, offset));
+      else
+        taken = offset;
+    end
+
+    // An input frame start placed in the first cycles of the first blanking line, from the delay just seen:
+    // that line still runs to its cycle 16
+    parser.steady = 1'b0;
+    wait_input_frames(1);
+    short_frame = inputs[$];
+    begin
+      real span;
+      int characters;
+      int lines;
+      span = ((cfg_v_active - 1) * parser.line_period + (cfg_lag + 1) * cfg_line_cycles + parser.last_lag + 7.0 - taken) * link_ns / hdmi_ns;
+      characters = $rtoi(span + 0.5);
+      lines = (characters + cfg_h_total / 2) / cfg_h_total;
+      src_v_total = lines;
+      src_frame_extra = characters - lines * cfg_h_total;
+    end
+    wait_input_frames(1);
+    src_v_total = cfg_v_total;
+    next_frame = inputs[$];
+    wait_link(cfg_lag * cfg_line_cycles / 2);
+    parser.steady = 1'b1;
+    wait_panel_frames(2, "after the frame start at cycle 7");
+    found = (frame_of(short_frame) >= 0) ? parser.frames[frame_of(short_frame)] : null;
+    if (found == null) begin
+      fail("frame start early in a line: no panel frame of the short input frame");
+    end else begin
+      note($sformatf("frame start early in a line: panel frame of %0d lines, line %0d cut to %0d cycles, %0.2f link cycles after the input frame start arrived",
+                     found.line_total, found.cut_line, found.cut_line >= 0 ? found.lengths[found.cut_line] : -1, cut_offset(found, next_frame)));
+      // "at its cycle 16" is read as a length of 16 or of 17 cycles
+      if (found.cut_line != cfg_v_active || found.lengths[cfg_v_active] < 16 || found.lengths[cfg_v_active] > 17)
+        fail($sformatf("frame start early in a line: line %0d cut to %0d link cycles, expected line V_ACTIVE %0d cut at its cycle 16",
+                       found.cut_line, found.cut_line >= 0 ? found.lengths[found.cut_line] : -1, cfg_v_active));
+    end
+    wait_panel_frames(2, "after the moves");
+
+    // With CTRL.enable clear an input frame start moves the panel timing at once, even a late one that
+    // comes in the panel's active lines, so the link enabled right after it sees no move.
+    reg_write(A_CTRL, ctrl_value(1'b0));
+    off_expect("frame start with CTRL.enable clear");
     parser.steady = 1'b0;
     wait_input_frames(1);
     src_v_total = cfg_v_total + 5;
     wait_input_frames(1);
     src_v_total = cfg_v_total;
-    src_video = 1'b0;
-    moved = inputs[$].start;
-    wait_link(3 * frame_cycles() + 64);
-    in_phase = 0;
-    foreach (parser.frames[i])
-      if (parser.frames[i].start_time > moved) begin
-        phase = (parser.frames[i].start_time - moved) / cfg_line_ns() - cfg_lag;
-        phase = phase - cfg_v_total * $floor(phase / cfg_v_total + 0.5);
-        note($sformatf("panel frame %0d starts %0.3f lines after the input frame start in the active lines", parser.frames[i].index, (parser.frames[i].start_time - moved) / cfg_line_ns()));
-        if (phase < -0.1 || phase > 0.25 + 40.0 / cfg_line_cycles)
-          fail($sformatf("panel frame %0d starts %0.3f lines after the input frame start that came in its active lines, expected LAG %0d plus whole frames",
-                         parser.frames[i].index, (parser.frames[i].start_time - moved) / cfg_line_ns(), cfg_lag));
-        else
-          in_phase++;
-      end
-    if (in_phase < 2)
-      fail($sformatf("%0d panel frames within three frames after an input frame start in the active lines, expected 2 or more", in_phase));
-
-    // the source comes back
-    src_video = 1'b1;
-    moved = $realtime;
-    wait_video_frame(moved, 6, "source back after the re-phase");
-    parser.policy = POLICY_VIDEO;
+    moves_before = parser.moves;
     parser.steady = 1'b1;
-    wait_panel_frames(2, "source back after the re-phase");
+    start_link("frame start with CTRL.enable clear");
+    wait_panel_frames(2, "frame start with CTRL.enable clear");
+    wait_frame_start();
+    if (parser.moves != moves_before)
+      fail($sformatf("link enabled after a late input frame start with CTRL.enable clear: %0d moves, expected the move at once before the link started",
+                     parser.moves - moves_before));
+
+    // LAG written with the link up, just after a panel frame start: the next panel frame start takes it, so
+    // the input frame start within the frame of the write is still in step, and the one after that moves the
+    // panel timing once in blanking. Going down it cuts line V_TOTAL - LAG - 1 of the new LAG, going up it
+    // repeats it until a frame start.
+    for (int step = 0; step < 2; step++) begin
+      int new_lag;
+      int written_in;
+      new_lag = step == 0 ? cfg_lag - 1 : cfg_lag;
+      parser.policy = POLICY_ANY;
+      parser.steady = 1'b0;
+      moves_before = parser.moves;
+      wait_frame_start();
+      written_in = parser.frame_starts;
+      reg_write(A_LAG, 16'(new_lag));
+      wait_input_frames(4);
+      parser.lag_before = new_lag;
+      parser.policy = POLICY_VIDEO;
+      parser.steady = 1'b1;
+      wait_panel_frames(2, $sformatf("LAG %0d written with the link up", new_lag));
+      if (parser.moves - moves_before != 1)
+        fail($sformatf("LAG %0d written with the link up: %0d moves, expected one", new_lag, parser.moves - moves_before));
+      foreach (parser.frames[i])
+        if (parser.frames[i].index == written_in && parser.frames[i].moved)
+          fail($sformatf("LAG %0d written with the link up: the panel timing moved in frame %0d, the frame of the write, before a panel frame start took it",
+                         new_lag, written_in));
+    end
+
+    // LAG written up with the link up, just after a panel frame start, while the input frame in progress runs
+    // short, so that its successor's frame start comes early in line V_TOTAL - LAG of the new LAG, inside the
+    // frame of the write. That frame still runs with the old LAG, and for it the frame start is out of step in
+    // a blanking line: the line is cut and line V_TOTAL - LAG of the old LAG follows. The next input frame start
+    // finds the new LAG in force and moves the panel timing again, so there are two moves, the first in the
+    // frame of the write. A generator that took the move's line from the new LAG before the panel frame start
+    // would find that frame start in step.
+    begin
+      int old_lag;
+      int written_in;
+      int target;
+      int characters;
+      bit seen;
+      old_lag = cfg_lag - 1;
+      parser.policy = POLICY_ANY;
+      parser.steady = 1'b0;
+      wait_frame_start();
+      reg_write(A_LAG, 16'(old_lag));
+      wait_input_frames(4);
+      parser.lag_before = old_lag;
+      parser.policy = POLICY_VIDEO;
+      parser.steady = 1'b1;
+      wait_panel_frames(2, "LAG written down before an early frame start");
+
+      parser.policy = POLICY_ANY;
+      parser.steady = 1'b0;
+      moves_before = parser.moves;
+      wait_frame_start();
+      written_in = parser.frame_starts;
+      // A locked frame start comes at the end of line V_TOTAL - LAG - 1 of the old LAG, which is line
+      // V_TOTAL - LAG of the new one. Take it back to the middle of cycles 16 to W - 1 of that line.
+      target = (16 + parser.window()) / 2;
+      characters = $rtoi((cfg_line_cycles - target) * link_ns / hdmi_ns + 0.5);
+      src_v_total = cfg_v_total - 1;
+      src_frame_extra = cfg_h_total - characters;
+      reg_write(A_LAG, 16'(cfg_lag));
+      // the parser takes the new LAG at the next panel frame start, as the generator does
+      parser.lag = old_lag;
+      parser.lag_before = old_lag;
+      wait_input_frames(1);
+      src_v_total = cfg_v_total;
+      wait_frame_start();
+      parser.lag = cfg_lag;
+      wait_input_frames(4);
+      parser.lag_before = cfg_lag;
+      parser.policy = POLICY_VIDEO;
+      parser.steady = 1'b1;
+      wait_panel_frames(2, "LAG written up with an early frame start");
+      if (parser.moves - moves_before != 2)
+        fail($sformatf("LAG %0d written with the link up and an early frame start: %0d moves, expected two", cfg_lag,
+                       parser.moves - moves_before));
+      seen = 1'b0;
+      foreach (parser.frames[i])
+        if (parser.frames[i].index == written_in) begin
+          seen = 1'b1;
+          note($sformatf("LAG %0d written with an early frame start: frame %0d of %0d lines, line %0d cut to %0d link cycles",
+                         cfg_lag, written_in, parser.frames[i].line_total, parser.frames[i].cut_line,
+                         parser.frames[i].cut_line >= 0 ? parser.frames[i].lengths[parser.frames[i].cut_line] : -1));
+          if (!parser.frames[i].moved || parser.frames[i].cut_line != cfg_v_total - old_lag - 1)
+            fail($sformatf("LAG %0d written with the link up and an early frame start: frame %0d, the frame of the write, %s, expected line V_TOTAL - LAG - 1 = %0d of the old LAG %0d cut",
+                           cfg_lag, written_in, parser.frames[i].moved ? $sformatf("cut at line %0d", parser.frames[i].cut_line) : "not moved",
+                           cfg_v_total - old_lag - 1, old_lag));
+        end
+      if (!seen)
+        fail($sformatf("LAG %0d written with the link up and an early frame start: no record of frame %0d", cfg_lag, written_in));
+    end
   endtask
 
   // TMDS_RATE with every clock on TCK, rst_n in test mode, and the chip after test mode
@@ -2120,8 +2450,8 @@ module edpb_tb;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("before test mode");
     parser.steady = 1'b1;
+    start_link("before test mode");
     wait_panel_frames(1, "before test mode");
     reg_write(A_SR_FRAMES, 16'h0055);
 
@@ -2145,8 +2475,6 @@ module edpb_tb;
     test_mode = 1'b0;
     miso_checked = 1'b1;
     ctrl_shadow = 16'h0002;
-    taken_line_cycles = 1800;
-    taken_lag = 2;
     reg_read(A_TMDS_RATE, value);
     ratio = link_ns / (2.0 * hdmi_ns);
     elapsed = (40.0 + 100.0 + 8 * 100.0) / link_ns + 8.0;
@@ -2174,8 +2502,8 @@ module edpb_tb;
     configure();
     wait_settled();
     parser.policy = POLICY_VIDEO;
-    start_link("after test mode");
     parser.steady = 1'b1;
+    start_link("after test mode");
     wait_panel_frames(2, "after test mode");
   endtask
 
@@ -2192,6 +2520,7 @@ module edpb_tb;
     parser = new;
     panel = new;
     parser.panel = panel;
+    parser.trace = $test$plusargs("trace_lines");
     #0.001;
     parser.link_ns = link_ns;
     panel.drift = ($urandom_range(0, 1) == 1) ? 100.0e-6 : -100.0e-6;
@@ -2222,6 +2551,7 @@ module edpb_tb;
     case (test)
       "workload4", "workload2": watchdog_us = 1500.0;
       "tmds": watchdog_us = 1500.0;
+      "tall": watchdog_us = 8000.0;
       default: watchdog_us = 3000.0;
     endcase
     fork
@@ -2245,12 +2575,15 @@ module edpb_tb;
       "reset_sweep": run_reset_sweep();
       "tmds": run_tmds();
       "content": run_content();
+      "tall": run_tall();
       "testmode": run_testmode();
       default: fail($sformatf("unknown test %s", test));
     endcase
     panel.tick($realtime);
     $display("summary %s: %0d panel frames, %0d trainings, %0d self-refresh entries, panel showed %0d received and %0d own frames, %0d tears, %0d failures",
              test, parser.frames.size(), parser.trainings.size(), parser.entries.size(), panel.link_frames, panel.own_frames, panel.tears, errors);
+    $display("summary %s: %0d moves of the panel timing, D from %0.2f to %0.2f link cycles over %0d anchored lines",
+             test, parser.moves, parser.lag_least, parser.lag_most, parser.lags_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -327,6 +327,11 @@ package edpb_tb_pkg;
     int lines;
     int picture [];
     realtime line_end [];
+    realtime arrival [];
+    real lag_low;
+    real lag_high;
+    bit lag_seen;
+    bit lag_reported;
     bit whole;
     bit finished;
     int cut_line;
@@ -338,6 +343,11 @@ package edpb_tb_pkg;
       lines = line_count;
       picture = new[line_count];
       line_end = new[line_count];
+      arrival = new[line_count];
+      foreach (arrival[n])
+        arrival[n] = 0.0;
+      lag_seen = 1'b0;
+      lag_reported = 1'b0;
       whole = 1'b1;
       finished = 1'b0;
       cut_line = -1;
@@ -654,6 +664,9 @@ package edpb_tb_pkg;
     bit ready_mid;
     bit self_mid;
     int kind;
+    bit lag_known;
+    real lag;
+    input_frame source;
   endclass
 
   class frame_record;
@@ -676,6 +689,12 @@ package edpb_tb_pkg;
     int ready_high;
     int ready_low;
     int first_black_line;
+    bit steady;
+    int line_total;
+    bit moved;
+    int cut_line;
+    realtime cut_end;
+    int lengths [$];
   endclass
 
   class training_record;
@@ -688,6 +707,7 @@ package edpb_tb_pkg;
     int idle_lines;
     longint first_frame_cycle;
     realtime first_frame_time;
+    bit steady;
   endclass
 
   // turns the lanes back into lines and frames and checks them
@@ -703,12 +723,16 @@ package edpb_tb_pkg;
     int mvid;
     int nvid;
     int lag;
+    // the LAG before the last write, which the input frame then under way still follows
+    int lag_before;
     int tps1_cycles;
     int tps2_cycles;
     real link_ns;
+    real line_period;
     bit steady;
     int policy;
     bit enabled;
+    bit trace;
     panel_model panel;
 
     // lane state
@@ -725,7 +749,6 @@ package edpb_tb_pkg;
     bit self_pin;
     bit unused_reported;
     bit awaiting_sr;
-    longint grid_cycle;
 
     // line state
     int ls;
@@ -745,9 +768,12 @@ package edpb_tb_pkg;
     frame_record frame;
     frame_record last_frame;
     line_record frame_lines [$];
-    int irregular;
-    int idle_run;
-    int idle_irregular;
+    line_record idle_lines [$];
+    bit after_move;
+    real last_lag;
+    real lag_least;
+    real lag_most;
+    int lags_checked;
 
     // history
     frame_record frames [$];
@@ -761,7 +787,7 @@ package edpb_tb_pkg;
     int active_kinds [$];
     int line_count;
     int frame_starts;
-    int resyncs;
+    int moves;
     int symbol_errors;
 
     function new();
@@ -778,9 +804,11 @@ package edpb_tb_pkg;
       tps1_cycles = 256;
       tps2_cycles = 256;
       link_ns = 8.23;
+      line_period = 1800.0;
       steady = 1'b0;
       policy = POLICY_ANY;
       enabled = 1'b0;
+      trace = 1'b0;
       mode = LANES_LOST;
       cycle = 0;
       scr = new;
@@ -790,16 +818,86 @@ package edpb_tb_pkg;
       entry_pending = 1'b0;
       line_count = 0;
       frame_starts = 0;
-      resyncs = 0;
+      moves = 0;
       symbol_errors = 0;
       unused_reported = 1'b0;
-      irregular = 0;
-      idle_run = 0;
-      idle_irregular = 0;
+      after_move = 1'b0;
+      last_lag = 40.0;
+      lags_checked = 0;
     endfunction
 
     function real line_ns();
       return line_cycles * link_ns;
+    endfunction
+
+    // how far an anchor may stray from LINE_CYCLES and keep the lock
+    function int window();
+      return line_cycles / 4 + 8;
+    endfunction
+
+    // the LINK_CLK edge at which the PHY takes the line's first symbol, half a cycle after the bench saw it
+    function realtime line_edge(line_record l);
+      return l.start_time + link_ns / 2.0;
+    endfunction
+
+    // D of a panel line with number n, against the last input line n that arrived before it
+    function bit measure_lag(line_record l, int n);
+      realtime taken;
+      taken = line_edge(l);
+      for (int i = inputs.size() - 1; i >= 0; i--)
+        if (n < inputs[i].lines && inputs[i].arrival[n] > 0.0 && inputs[i].arrival[n] < taken) begin
+          l.source = inputs[i];
+          l.lag = (taken - inputs[i].arrival[n]) / link_ns - lag * line_cycles;
+          l.lag_known = 1'b1;
+          return 1'b1;
+        end
+      l.lag_known = 1'b0;
+      return 1'b0;
+    endfunction
+
+    // the start of an anchored panel line against the specification's latency
+    function void lag_check(line_record l, int n, string what);
+      input_frame f;
+      if (!measure_lag(l, n)) begin
+        fail($sformatf("%s %0d starts with no input line %0d before it", what, n, n));
+        return;
+      end
+      last_lag = l.lag;
+      if (lags_checked == 0 || l.lag < lag_least)
+        lag_least = l.lag;
+      if (lags_checked == 0 || l.lag > lag_most)
+        lag_most = l.lag;
+      lags_checked++;
+      f = l.source;
+      if (l.lag < 20.0 || l.lag > 90.0)
+        fail($sformatf("%s %0d starts %0.2f link cycles after input line %0d of input frame %0d plus LAG x LINE_CYCLES, expected D of 20 to 90",
+                       what, n, l.lag, n, f.id));
+      if (!f.lag_seen) begin
+        f.lag_seen = 1'b1;
+        f.lag_low = l.lag;
+        f.lag_high = l.lag;
+      end
+      if (l.lag < f.lag_low)
+        f.lag_low = l.lag;
+      if (l.lag > f.lag_high)
+        f.lag_high = l.lag;
+      if (f.lag_high - f.lag_low > 2.001 && !f.lag_reported) begin
+        f.lag_reported = 1'b1;
+        fail($sformatf("D runs from %0.2f to %0.2f link cycles in the panel frame of input frame %0d, expected a spread of 2 at most (%s %0d)",
+                       f.lag_low, f.lag_high, f.id, what, n));
+      end
+    endfunction
+
+    // Line V_TOTAL - 1 of a locked frame takes up the drift of the vertical blanking. It runs from the
+    // anchor of line V_ACTIVE - 1 less the counted lines to the next frame's first anchor, which is the
+    // formula LINE_CYCLES + (V_TOTAL - V_ACTIVE + 1) x (P - LINE_CYCLES) wherever the input lines arrive
+    // evenly. With an odd H_TOTAL they arrive on alternate TMDS_CLK phases, so the arrivals are used.
+    function real last_line_cycles(input_frame f);
+      if (f != null)
+        foreach (inputs[i])
+          if (inputs[i].id == f.id + 1 && inputs[i].arrival[0] > 0.0 && f.arrival[v_active - 1] > 0.0)
+            return (inputs[i].arrival[0] - f.arrival[v_active - 1]) / link_ns - (v_total - v_active) * line_cycles;
+      return line_cycles + (v_total - v_active + 1) * (line_period - line_cycles);
     endfunction
 
     // one link cycle as the PHY takes it
@@ -883,6 +981,8 @@ package edpb_tb_pkg;
         if (entry_pending) begin
           if (cycle < entry_end - 1 || cycle > entry_end + 2)
             fail($sformatf("electrical idle %0d cycles after the entry line start, expected %0d", cycle - line.start_cycle, line_cycles));
+          if (line.vbid_seen && !line.vbid[0])
+            fail($sformatf("VB-ID bit 0 clear in the entry line %0d, but panel line %0d that follows is a blanking line", line.number, line.number + 1));
           end_line(cycle, 1'b0);
           entries.push_back(cycle);
           entry_times.push_back(now);
@@ -908,6 +1008,7 @@ package edpb_tb_pkg;
       ls = LS_SYNC;
       entry_pending = 1'b0;
       frame_lines.delete();
+      idle_lines.delete();
     endfunction
 
     function void end_eidle(realtime now);
@@ -967,20 +1068,20 @@ package edpb_tb_pkg;
         if (s != 0)
           fail("training ends at the later symbol of a cycle");
         t.tps2 = int'(cycle - mode_start);
-        if (t.tps2 < 16 * tps2_cycles || t.tps2 > 16 * tps2_cycles + line_cycles + 2)
+        if (t.tps2 < 16 * tps2_cycles || t.tps2 > 16 * tps2_cycles + line_cycles + window() + 2)
           fail($sformatf("TPS2 lasted %0d link cycles, expected %0d up to the next panel line start", t.tps2, 16 * tps2_cycles));
         t.normal_cycle = cycle;
         t.normal_time = now;
-        if (steady && grid_cycle > 0 && (cycle - grid_cycle) % line_cycles > 3 && (cycle - grid_cycle) % line_cycles < line_cycles - 3)
-          fail($sformatf("training ended %0d cycles after a panel line start", (cycle - grid_cycle) % line_cycles));
+        t.steady = steady;
+        if (trace)
+          note($sformatf("training from %0.3f us: TPS1 %0d and TPS2 %0d link cycles", t.start_time / 1000.0, t.tps1, t.tps2));
         mode = LANES_NORMAL;
         bs_index = -1;
         ls = LS_SYNC;
         line_no = -1;
         previous = null;
         line = null;
-        idle_run = 0;
-        idle_irregular = 0;
+        idle_lines.delete();
         normal_symbol(s, now);
         return;
       end
@@ -1014,6 +1115,8 @@ package edpb_tb_pkg;
         bs_index = -1;
         trainings[$].normal_cycle = cycle;
         trainings[$].normal_time = now;
+        trainings[$].steady = 1'b0;
+        idle_lines.delete();
       end
       for (int l = 1; l < lanes; l++)
         if (sym_k[l] != control || (control && sym_b[l] != sym_b[0])) begin
@@ -1197,16 +1300,19 @@ package edpb_tb_pkg;
     endfunction
 
     function void line_start(logic [7:0] b, realtime now);
+      real expected;
       if (line != null)
         end_line(cycle, 1'b0);
       previous = line;
       line = new;
       line.start_cycle = cycle;
       line.start_time = now;
-      grid_cycle = cycle;
       line.after_active = 1'b0;
-      if (previous != null)
+      if (previous != null) begin
         line.after_active = previous.active;
+        if (!previous.idle && previous.vbid_seen && !previous.broken && previous.vbid[0] != (b != K_BE))
+          fail($sformatf("VB-ID bit 0 is %0b in panel line %0d, but %s line follows", previous.vbid[0], previous.number, b == K_BE ? "an active" : "a blanking"));
+      end
       if (b == K_BE) begin
         line.active = 1'b1;
         if (!line.after_active) begin
@@ -1226,7 +1332,7 @@ package edpb_tb_pkg;
           line_no++;
           if (line_no < v_active)
             fail($sformatf("blanking line where active line %0d was due", line_no));
-          if (line_no >= v_total && steady)
+          if (line_no >= v_total && steady && last_frame != null && last_frame.steady)
             fail($sformatf("panel line %0d, but V_TOTAL is %0d", line_no, v_total));
         end
         blanking_start(b);
@@ -1234,6 +1340,24 @@ package edpb_tb_pkg;
       end
       line.number = line_no;
       line.idle = (line_no < 0);
+
+      // anchored lines: the lag, and the active line before against its input line
+      if (line.active && line_no < v_active && frame != null) begin
+        if (steady && frame.steady) begin
+          lag_check(line, line_no, "panel line");
+          if (line_no > 0 && previous != null && previous.lag_known && line.lag_known && previous.source == line.source && previous.length > 0) begin
+            expected = (line.source.arrival[line_no] - previous.source.arrival[line_no - 1]) / link_ns;
+            if (previous.length < expected - 2.001 || previous.length > expected + 2.001)
+              fail($sformatf("active line %0d lasted %0d link cycles from anchor to anchor, its input line %0.2f", line_no - 1, previous.length, expected));
+          end
+        end else if (line_no == 0 && after_move) begin
+          lag_check(line, line_no, "panel line after a move, line");
+        end else begin
+          void'(measure_lag(line, line_no));
+        end
+        if (line_no == 0)
+          after_move = 1'b0;
+      end
     endfunction
 
     function input_frame find_source(realtime now, output real lag_lines);
@@ -1241,7 +1365,7 @@ package edpb_tb_pkg;
       for (int i = inputs.size() - 1; i >= 0; i--)
         if (inputs[i].start < now) begin
           lag_lines = (now - inputs[i].start) / line_ns();
-          if (lag_lines > lag + 1.0)
+          if (lag_lines > (lag > lag_before ? lag : lag_before) + 1.0)
             return null;
           return inputs[i];
         end
@@ -1263,77 +1387,166 @@ package edpb_tb_pkg;
         t = trainings[$];
         t.first_frame_cycle = cycle;
         t.first_frame_time = now;
-        if (t.idle_lines > v_total + 1)
-          fail($sformatf("%0d idle pattern lines before the first frame, expected the next panel frame start (V_TOTAL %0d)", t.idle_lines, v_total));
+        idle_structure(t);
       end
       frame_starts++;
       line_no = 0;
-      irregular = 0;
       frame_lines.delete();
       frame = new;
       frame.index = frame_starts;
       frame.start_cycle = cycle;
       frame.start_time = now;
       frame.policy = policy;
+      frame.steady = steady;
       frame.source = find_source(now, lag_lines);
       frame.lag = lag_lines;
       frame.first_black_line = -1;
+      frame.cut_line = -1;
       if (panel != null)
         panel.frame_start(now);
     endfunction
 
-    // the lines of a whole frame, at the next frame start
-    function void frame_structure(int count);
-      bit expected;
-      if (count != v_total) begin
-        resyncs++;
-        if (steady)
-          fail($sformatf("panel frame of %0d lines, expected V_TOTAL %0d", count, v_total));
+    // a blanking line of a frame against the line lengths of locked operation
+    function void locked_length(line_record l, int n, input_frame f, string what);
+      real expected;
+      if (l.length < 0 || l.broken)
         return;
-      end
-      foreach (frame_lines[i]) begin
-        if (frame_lines[i].vbid_seen && !frame_lines[i].broken) begin
-          expected = frame_lines[i].active ? (frame_lines[i].number == v_active - 1) : (frame_lines[i].number != v_total - 1);
-          if (frame_lines[i].vbid[0] != expected)
-            fail($sformatf("VB-ID bit 0 is %0b in panel line %0d, expected %0b", frame_lines[i].vbid[0], frame_lines[i].number, expected));
-        end
+      if (n >= v_active - 1 && n < v_total - 1) begin
+        if (l.length != line_cycles)
+          fail($sformatf("%s %0d lasted %0d link cycles, expected LINE_CYCLES %0d exactly", what, n, l.length, line_cycles));
+      end else if (n == v_total - 1) begin
+        expected = last_line_cycles(f);
+        if (l.length < expected - 2.001 || l.length > expected + 2.001)
+          fail($sformatf("%s %0d lasted %0d link cycles, expected %0.1f within 2 for an input line of %0.3f link cycles",
+                         what, n, l.length, expected, line_period));
       end
     endfunction
 
+    // The lines of a whole frame, at the next frame start. In normal operation every line has its locked
+    // length. Otherwise a move may end the frame: the last line before the final LAG lines may be cut, and
+    // blanking lines may be skipped or repeated.
+    function void frame_structure(int count);
+      bit strict;
+      bit cut;
+      int body_end;
+      int w;
+      int length;
+      frame_record f;
+      f = last_frame;
+      strict = steady && f != null && f.steady;
+      w = window();
+      cut = 1'b0;
+      if (f != null) begin
+        f.line_total = count;
+        f.lengths.delete();
+        foreach (frame_lines[i])
+          f.lengths.push_back(frame_lines[i].length);
+      end
+      if (strict) begin
+        if (count != v_total)
+          fail($sformatf("panel frame of %0d lines in normal operation, expected V_TOTAL %0d and no move", count, v_total));
+        else
+          for (int i = v_active; i < count; i++)
+            locked_length(frame_lines[i], i, frame_lines[v_active - 1].source, "panel line");
+      end else begin
+        body_end = count - lag;
+        if (body_end <= v_active)
+          fail($sformatf("panel frame of %0d lines, fewer than V_ACTIVE + LAG + 1 = %0d", count, v_active + lag + 1));
+        else if (body_end - v_active > v_total - lag - v_active + v_total - 1)
+          fail($sformatf("panel frame of %0d lines: line V_TOTAL - LAG - 1 repeated more than V_TOTAL - 1 times", count));
+        for (int i = v_active; i < count; i++) begin
+          length = frame_lines[i].length;
+          if (length < 0 || frame_lines[i].broken)
+            continue;
+          if (i == body_end - 1 && length < line_cycles) begin
+            cut = 1'b1;
+            if (f != null) begin
+              f.cut_line = i;
+              f.cut_end = frame_lines[i].start_time + length * link_ns;
+            end
+            if (length < 16)
+              fail($sformatf("panel line %0d cut to %0d link cycles by a move, expected 16 at least", i, length));
+          end else if (i == count - 1) begin
+            if (length < line_cycles - w || length > line_cycles + w)
+              fail($sformatf("panel line %0d before a frame start lasted %0d link cycles, expected LINE_CYCLES %0d within %0d", i, length, line_cycles, w));
+          end else if (length < line_cycles && i < body_end - 1) begin
+            fail($sformatf("panel line %0d cut to %0d link cycles with %0d lines to the frame start, expected LAG %0d from line V_TOTAL - LAG on",
+                           i, length, count - 1 - i, lag));
+          end else if (length != line_cycles) begin
+            fail($sformatf("blanking line %0d of a %0d-line frame lasted %0d link cycles, expected LINE_CYCLES %0d", i, count, length, line_cycles));
+          end
+        end
+      end
+      if (cut || count != v_total) begin
+        moves++;
+        after_move = 1'b1;
+        if (f != null)
+          f.moved = 1'b1;
+        note($sformatf("panel timing moved: frame %0d of %0d lines%s", f == null ? -1 : f.index, count,
+                       cut ? $sformatf(", line %0d cut to %0d link cycles", body_end - 1, frame_lines[body_end - 1].length) : ""));
+      end
+    endfunction
+
+    // The idle pattern's lines are numbered back from the first frame start that ends it, and in normal
+    // operation they have the lengths and the anchors of a locked frame.
+    function void idle_structure(training_record t);
+      bit strict;
+      int n;
+      int count;
+      line_record l;
+      input_frame f;
+      strict = steady && t.steady;
+      f = null;
+      count = idle_lines.size();
+      if (strict && count > v_total + 1)
+        fail($sformatf("%0d idle pattern lines before the first frame, expected the next panel frame start (V_TOTAL %0d)", count, v_total));
+      for (int j = 0; j < count; j++) begin
+        l = idle_lines[j];
+        n = v_total - (count - j);
+        while (n < 0)
+          n += v_total;
+        l.number = n;
+        if (!strict) begin
+          if (l.length >= 0 && !l.broken && (l.length < 16 || l.length > line_cycles + window()))
+            fail($sformatf("idle pattern line of %0d link cycles, expected 16 to LINE_CYCLES + %0d", l.length, window()));
+          continue;
+        end
+        if (n < v_active) begin
+          lag_check(l, n, "idle pattern line, panel line");
+          if (n == v_active - 1)
+            f = l.source;
+        end
+        locked_length(l, n, f, "idle pattern line, panel line");
+      end
+      idle_lines.delete();
+    endfunction
+
     function void end_line(longint next_cycle, bit cut);
-      int deviation;
+      int w;
       line.length = cut ? -1 : int'(next_cycle - line.start_cycle);
       line_count++;
+      if (trace)
+        note($sformatf("line %0d %s of %0d link cycles from %0.3f us, D %0.2f", line.number, line.idle ? "idle" : (line.active ? "active" : "blanking"),
+                       line.length, line.start_time / 1000.0, line.lag_known ? line.lag : -999.0));
       if (!cut && !line.broken && ls != LS_AFTER && ls != LS_DUMMY)
         fail($sformatf("panel line %0d ended after %0d cycles before its content was complete", line.number, line.length));
       if (line.active && !line.broken && data_count == data_target)
         active_line_done();
       if (line.vbid_seen && !line.broken && (!cut || ls == LS_AFTER || ls == LS_DUMMY))
         blanking_checks();
-      if (!cut && !line.broken) begin
-        deviation = line.length - line_cycles;
-        if (line.active && deviation != 0) begin
-          fail($sformatf("active line %0d lasted %0d link cycles, expected LINE_CYCLES %0d", line.number, line.length, line_cycles));
-        end else if (!line.active && deviation != 0 && !(entry_pending && line.vbid[6])) begin
-          if (line.idle) begin
-            idle_irregular++;
-            if (steady && idle_irregular > 1)
-              fail($sformatf("idle line of %0d cycles, more than one irregular line per frame", line.length));
-          end else begin
-            irregular++;
-            if (steady && irregular > 1)
-              fail($sformatf("blanking line %0d lasted %0d cycles: more than one irregular line in a frame", line.number, line.length));
-          end
-          if (steady && (deviation > 8 + v_total * line_cycles / 500 || deviation < -(8 + v_total * line_cycles / 500)))
-            fail($sformatf("panel line %0d lasted %0d cycles with a steady input, expected LINE_CYCLES %0d", line.number, line.length, line_cycles));
+
+      // active lines: the last one is counted, the others end on an anchor within the lock window
+      w = window();
+      if (!cut && !line.broken && line.active && !line.idle) begin
+        if (line.number == v_active - 1) begin
+          if (line.length != line_cycles)
+            fail($sformatf("last active line %0d lasted %0d link cycles, expected LINE_CYCLES %0d exactly", line.number, line.length, line_cycles));
+        end else if (line.length < line_cycles - w || line.length > line_cycles + w) begin
+          fail($sformatf("active line %0d lasted %0d link cycles, expected LINE_CYCLES %0d within %0d", line.number, line.length, line_cycles, w));
         end
       end
       if (line.idle) begin
-        idle_run++;
-        if (idle_run >= v_total) begin
-          idle_run = 0;
-          idle_irregular = 0;
-        end
+        idle_lines.push_back(line);
         if (waiting_first_frame())
           trainings[$].idle_lines++;
       end
@@ -1495,8 +1708,6 @@ package edpb_tb_pkg;
     endfunction
 
     function void frame_done(bit cut, realtime now);
-      real low;
-      real high;
       frame.interrupted = cut;
       if (frame.bad_lines > 0)
         frame.kind = FRAME_BAD;
@@ -1516,10 +1727,6 @@ package edpb_tb_pkg;
         if (frame.kind == FRAME_VIDEO) begin
           if (!frame.source.whole)
             fail($sformatf("panel frame %0d is video from input frame %0d, which did not arrive whole", frame.index, frame.source.id));
-          low = lag - 0.1;
-          high = lag + 0.25 + 40.0 / line_cycles;
-          if (frame.lag < low || frame.lag > high)
-            fail($sformatf("panel frame %0d starts %0.3f lines after its input frame, expected LAG %0d", frame.index, frame.lag, lag));
           if (frame.ready_low > 0)
             fail($sformatf("link_ready low in %0d active lines of video frame %0d", frame.ready_low, frame.index));
         end
