@@ -39,7 +39,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # The SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 in columns across
 # their full height. Horizontal Metal5 straps cross every column, and the
 # core's TopMetal1 stripes pick the straps up.
-define_pdn_grid -name sram -macro -cells $sram_master -halo $macro_halo \
+define_pdn_grid -name sram -macro -cells $sram_master -halo $sram_grid_halo \
   -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
   -offset $sram_strap_offset

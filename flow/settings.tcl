@@ -104,6 +104,12 @@ set sram_strap_width 1.8
 set sram_strap_pitch 15.0
 set sram_strap_offset 3.0
 
+# The SRAM grid's halo stays inside the rows' keep-out round each SRAM, so
+# that the first row beside it keeps its rail vias. With the halo equal to
+# the keep-out, that row's rail lay on the halo's edge and lost every via
+# stack along the SRAM.
+set sram_grid_halo 4.0
+
 # scan
 set scan_enable_gate u_core.u_scan_enable_gate
 
