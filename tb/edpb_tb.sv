@@ -681,10 +681,12 @@ module edpb_tb;
   endfunction
 
   // 1080p60 lines, 148.5 Mpixel/s
+  // The four-lane run is the power workload, so its frames have 1080p60's share of active lines (96 of
+  // 100, as 1080 of 1125) and a window of one whole frame draws full-motion power.
   function automatic void setup_1080(bit lanes4);
     cfg_h_active = 1920;
-    cfg_v_active = 6;
-    cfg_v_total = 10;
+    cfg_v_active = lanes4 ? 96 : 6;
+    cfg_v_total = lanes4 ? 100 : 10;
     cfg_line_cycles = 1800;
     cfg_lag = 2;
     cfg_tu_valid = lanes4 ? 30 : 59;
@@ -1066,6 +1068,12 @@ module edpb_tb;
     if (figure_lines == 0)
       figure_lines = 1;
     $display("FIGURE pixels_per_tmds_cycle %0.3f", figure_sum / (figure_lines * cfg_h_active / 2.0));
+
+    // power window: the second whole panel frame of video
+    if (parser.frames.size() > first + 2) begin
+      $display("FIGURE video_window_start_ns %0d", longint'(parser.frames[first + 1].start_time));
+      $display("FIGURE video_window_end_ns %0d", longint'(parser.frames[first + 2].start_time));
+    end
   endtask
 
   // LAG 3 with the input 0.1% fast, where reading a line before the input line that reuses its slot binds
@@ -2549,7 +2557,8 @@ module edpb_tb;
       default: ;
     endcase
     case (test)
-      "workload4", "workload2": watchdog_us = 1500.0;
+      "workload4": watchdog_us = 12000.0;
+      "workload2": watchdog_us = 1500.0;
       "tmds": watchdog_us = 1500.0;
       "tall": watchdog_us = 8000.0;
       default: watchdog_us = 3000.0;
