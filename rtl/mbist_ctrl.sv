@@ -43,19 +43,19 @@ module mbist_ctrl (
   logic step;
 
   // start request
+  // These stay out of rst_n, since the TAP keeps its start level through
+  // rst_n and a TCK stopped after Update-DR holds it high, which a cleared
+  // synchronizer would take for a new start. trst_n holds the level low at
+  // power-up while they settle.
   sync_cell u_start_sync (
     .clock   (clock),
-    .reset_n (reset_n),
+    .reset_n (1'b1),
     .data_in (start_toggle),
     .data_out(toggle_sync)
   );
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      toggle_last <= 1'b0;
-    end else begin
-      toggle_last <= toggle_sync;
-    end
+  always_ff @(posedge clock) begin
+    toggle_last <= toggle_sync;
   end
 
   assign start = toggle_sync && !toggle_last;
