@@ -343,6 +343,42 @@ module mbist_tb;
     check(bist_done, {name, ": done holds"});
   endtask
 
+  // The start level stays high, as it does when TCK stops after Update-DR,
+  // while rst_n ends the run or follows a finished one. The macro pin rules
+  // are not checked across the reset, since it cuts off accesses at once.
+  task automatic reset_with_start_held(input string name, input int run_cycles);
+    int rises;
+    bit restarted;
+    #13.7ns;
+    start_toggle = 1'b1;
+    repeat (run_cycles) @(posedge clock);
+    #1ns;
+    if (run_cycles > RUN_LIMIT) begin
+      check(bist_done && !bist_active, {name, ": done before the reset"});
+    end else begin
+      check(bist_active && !bist_done, {name, ": running before the reset"});
+    end
+
+    mbist_tb_pkg::armed = 1'b0;
+    reset_n = 1'b0;
+    #1us;
+    reset_n = 1'b1;
+    rises = mode_rises;
+    restarted = 1'b0;
+    repeat (10) @(posedge clock);
+    mbist_tb_pkg::armed = 1'b1;
+
+    repeat (RUN_LIMIT) begin
+      @(posedge clock);
+      if (bist_active || bist_done) begin
+        restarted = 1'b1;
+      end
+    end
+    check(!restarted && mode_rises == rises, {name, ": nothing starts after the reset"});
+    check(!bist_done && !bist_active && !bist_mode, {name, ": idle with done clear"});
+    start_toggle = 1'b0;
+  endtask
+
   int none [MACROS] = '{0, 0, 0, 0, 0, 0, 0};
   int first [MACROS] = '{'h100, 0, 0, 'h1A5, 0, 0, 'h1FF};
 
@@ -363,6 +399,12 @@ module mbist_tb;
     repeat (300) @(posedge clock);
 
     run("clean again", 7'b0000000, none, 1'b0);
+    repeat (300) @(posedge clock);
+
+    reset_with_start_held("reset in a run", 66);
+    reset_with_start_held("reset after a run", RUN_LIMIT + 100);
+    repeat (300) @(posedge clock);
+    run("start after the resets", 7'b0000000, none, 1'b0);
 
     begin
       int handover_count;
