@@ -267,9 +267,14 @@ the line is on TMDS_D of all three channels (of the latest one, when they
 are skewed), and the start is the rising LINK_CLK edge at which the
 line's first symbol (BE) is on LANE_D. D is the bridge's latency, between 20
 and 90 link cycles, since part of it is counted in TMDS cycles. Within one
-locked frame D varies by at most 2 link cycles, one for the pixel FIFO's
-crossing and one for the phase of the two clocks. The anchors fix the start of every active line, so each active line
-lasts as long as its input line, and the lag does not drift over a frame.
+locked frame D varies by at most 2 link cycles among lines that start on the
+same character of a TMDS_CLK cycle, one for the pixel FIFO's crossing and one
+for the phase of the two clocks, and by up to one TMDS_CLK cycle more between
+lines that start on different ones. With an odd number of characters per
+line the lines start on alternate characters. The anchors fix the start of
+every active line, so each active line lasts from its input line's arrival
+to the next one's, give or take the change of D, and the lag does not drift
+over a frame.
 The remaining lines are counted:
 
 ============================ ================================================
@@ -305,7 +310,9 @@ stopped or broke its bounds) ends there and unlocks the generator. An
 unlocked generator sets no anchors and counts every line at LINE_CYCLES.
 Within the input bounds a locked generator stays locked: at the 0.1% bound
 line V_TOTAL - 1 differs from LINE_CYCLES by at most
-241 x 0.001 x LINE_CYCLES + 2 cycles, which is less than W.
+241 x 0.001 x LINE_CYCLES + 2 cycles, and by half a TMDS_CLK cycle (under 5
+link cycles) more when line V_ACTIVE - 1 and the next frame's line 0 start
+on different characters, which is less than W.
 
 Acquisition. The generator checks each input frame start against its count.
 Let e be the start of panel line 0 as the counted lines would place it,
