@@ -124,7 +124,7 @@ vertical blanking           LAG + 2 to 240 lines
 lines per input frame       V_TOTAL
 input line period           within 0.1% of LINE_CYCLES link cycles
 active width                H_ACTIVE, a multiple of 8, at most 1920
-active lines                V_ACTIVE, at most 2047
+active lines                V_ACTIVE, at most 2045 - LAG
 =========================== ============================================
 
 A line that is shorter than H_ACTIVE is sent with black after its last
