@@ -468,7 +468,10 @@ then TPS1, TPS2 and WAIT follow, and video resumes at the next panel frame
 start. After a source loss the frames sent are black, as above.
 
 Source loss. The source is lost when hdmi_5v is low, when RX_LOCK is low, or
-when no input frame start has come for two whole panel frames.
+when no input frame start has come for two whole panel frames. At a source
+loss link_ready and STATUS.video clear at once, and every panel line whose BE
+reaches the lanes more than 20 link cycles after the loss is black until
+video resumes.
 
 Two-lane rate limit. Two lanes carry at most 162 Mpixel/s. With
 CTRL.lanes4 clear, when TMDS_RATE is above RATE_LIMIT, every frame is sent
