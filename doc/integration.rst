@@ -293,7 +293,8 @@ Bring-up
    lanes and 59 on two.
 5. Set CTRL with enable, lanes4, sr_enable, the panel power bits and
    hdmi_hpd. The bridge trains the link and starts video at the next panel
-   frame start.
+   frame start. When the CTRL write that sets enable also changes lanes4,
+   the first ACTIVE frame may be black.
 6. Watch irq_n. IRQ.tx_lock_lost and IRQ.source_lost need no action, since
    the bridge retrains and sends black frames by itself, but they are worth
    logging.

@@ -535,7 +535,8 @@ start. The line settings (H_ACTIVE, TU_VALID, lanes4) are taken by the line
 buffer at each input line start and by the lane datapath at each panel line
 start. All of them are also taken in every cycle while CTRL.enable is clear.
 Write them only with CTRL.enable clear, or accept one frame that mixes old
-and new.
+and new. When the CTRL write that sets enable also changes lanes4, the first
+ACTIVE frame may be black.
 
 SPI
 ---
