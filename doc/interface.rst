@@ -442,13 +442,14 @@ the panel timing section says.
 
 Line CRC. Each input line's CRC is the CRC-16 with polynomial 0x1021,
 initial value 0xFFFF, no reflection and no final inversion, over the red,
-green and blue bytes of its pixels in pixel order, most significant bit
-first. A line is changed when its CRC differs from that of the same line of
-the previous input frame, or when the previous frame did not have that line
-whole, and every line of the first frame after a reset or a BIST run is
-changed. CHANGED_LINE and IRQ.changed_line report each changed line in every
-state. Two different lines with one CRC are taken as equal, so a change is
-missed with a chance of about 1 in 65,536.
+green and blue bytes of every pixel of the input line, those past H_ACTIVE
+included, in pixel order, most significant bit first. A line is changed when
+its CRC differs from that of the same line of the last input frame received,
+however long ago, or when that frame did not have the line whole, and every
+line of the first frame after rst_n or a BIST run is changed. CHANGED_LINE
+and IRQ.changed_line report each changed line in every state. Two different
+lines with one CRC are taken as equal, so a change is missed with a chance
+of about 1 in 65,536.
 
 Counting. A panel frame counts as identical when it was sent whole as a
 video frame in ACTIVE, and line CRC found every one of its input lines equal
