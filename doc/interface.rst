@@ -524,11 +524,14 @@ Addr Name         Acc  Reset    Content
 0x15 SR_COUNT     RO            [7:0] identical frames counted
 ==== ============ ==== ======== ==============================================
 
-IRQ bits are set by the events named. Writing 1 to a bit clears it, and a
-set and a clear in the same cycle leave it set. irq_n is low while any IRQ
-bit is set whose IRQ_ENABLE bit is set. panel_vdd_en, panel_bl_en and
-hdmi_hpd follow their CTRL bits. sr_active is high in ENTRY and SELF.
-link_ready is high in ACTIVE while the current panel frame is a video frame.
+IRQ bits are set by the events named. IRQ.refused and IRQ.source_lost are
+raised when their STATUS bit rises, not again while it stays set.
+IRQ.sr_exited is raised whenever SELF is left, for OFF too. Writing 1 to a
+bit clears it, and a set and a clear in the same cycle leave it set. irq_n
+is low while any IRQ bit is set whose IRQ_ENABLE bit is set. panel_vdd_en,
+panel_bl_en and hdmi_hpd follow their CTRL bits. sr_active is high in ENTRY
+and SELF. link_ready is high in ACTIVE while the current panel frame is a
+video frame.
 
 A register write lands at the end of the SPI transfer. The panel timing
 settings (LINE_CYCLES, V_TOTAL, V_ACTIVE, LAG) are taken at each panel frame
