@@ -457,11 +457,11 @@ to the same line of the input frame before. Each identical frame adds one
 to the count, and any other panel frame clears it. The count is also cleared
 by every exit, training, reset and source loss.
 
-Entry. When the count reaches SR_FRAMES with CTRL.sr_enable set and
-sr_inhibit low, the next blanking line after the last active line is the
+Entry. When the count reaches or passes SR_FRAMES with CTRL.sr_enable set
+and sr_inhibit low, the next blanking line after the last active line is the
 entry line. It is that frame's first blanking line, MSA included, with VB-ID
-bit 6 set. The lanes go to electrical idle at its end,
-the lane clock stops, and the state is SELF.
+bit 6 set. The lanes go to electrical idle at its end, the lane clock stops,
+and the state is SELF.
 
 Exit. In SELF, any of these starts the exit: a changed input line, source
 loss, CTRL.sr_enable cleared, or sr_inhibit high. The lane clock starts,
@@ -521,7 +521,7 @@ Addr Name         Acc  Reset    Content
                                 1024 link cycles
 0x13 FRAME_COUNT  RO            panel frames started, modulo 65536
 0x14 CHANGED_LINE RO            number of the last changed input line
-0x15 SR_COUNT     RO            [7:0] identical frames counted
+0x15 SR_COUNT     RO            [7:0] identical frames counted, stops at 255
 ==== ============ ==== ======== ==============================================
 
 IRQ bits are set by the events named. IRQ.refused and IRQ.source_lost are
