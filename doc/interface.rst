@@ -556,8 +556,9 @@ phase. Bits past the 24th are ignored, and a transfer that ends early
 writes nothing.
 
 Timing at the pins: SCLK high and low at least 50 ns, spi_cs_n low at least
-100 ns before the first rising SCLK edge and high at least 100 ns between
-transfers, MOSI set up 20 ns before and held 20 ns after each rising edge.
+100 ns before the first rising SCLK edge, rising at least 50 ns after the
+last falling SCLK edge and high at least 100 ns between transfers, MOSI set
+up 20 ns before and held 20 ns after each rising edge.
 spi_miso is valid at most 45 ns after the falling edge, so a master can
 sample it at the next rising edge. A write lands within 5 link cycles after
 spi_cs_n rises at the end of a transfer of 24 bits or more.
