@@ -233,8 +233,8 @@ Byte Content          Byte Content
 Every 512th blanking sequence, counted from the first one after training,
 starts with SR in place of BS. The first one after training is an SR.
 
-Idle pattern. The same as blanking lines, with VB-ID 0x19, no MSA and no
-active lines.
+Idle pattern. The same as blanking lines, with VB-ID 0x19 in every line, the
+last one before the first frame included, no MSA and no active lines.
 
 Video, black and idle frames. A video frame carries the input's pixels. A
 black frame has the same structure with every pixel 0x000000. The idle
