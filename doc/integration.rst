@@ -293,7 +293,8 @@ Bring-up
    lanes and 59 on two.
 5. Set CTRL with enable, lanes4, sr_enable, the panel power bits and
    hdmi_hpd. The bridge trains the link and starts video at the next panel
-   frame start.
+   frame start. When the CTRL write that sets enable also changes lanes4,
+   the first ACTIVE frame may be black.
 6. Watch irq_n. IRQ.tx_lock_lost and IRQ.source_lost need no action, since
    the bridge retrains and sends black frames by itself, but they are worth
    logging.
@@ -304,7 +305,9 @@ Panel timing
 From release 1.2 the panel timing generator follows the input line by line.
 The source's clock is never exactly LINE_CYCLES link cycles per line, so the
 panel sees its active lines at the input's own line period, up to 0.1% and
-a link cycle or two away from LINE_CYCLES. The counted blanking lines last
+a link cycle or two away from LINE_CYCLES. With an odd number of characters
+per line the active lines are in turn half a TMDS_CLK cycle longer and
+shorter than that period. The counted blanking lines last
 LINE_CYCLES exactly, and the last blanking line of each frame takes up the
 drift of the vertical blanking, about 83 cycles either way at 1080p60 with
 CEA timing at the 0.1% bound. Every frame has V_TOTAL lines in order, and

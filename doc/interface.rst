@@ -124,7 +124,7 @@ vertical blanking           LAG + 2 to 240 lines
 lines per input frame       V_TOTAL
 input line period           within 0.1% of LINE_CYCLES link cycles
 active width                H_ACTIVE, a multiple of 8, at most 1920
-active lines                V_ACTIVE, at most 2047
+active lines                V_ACTIVE, at most 2045 - LAG
 =========================== ============================================
 
 A line that is shorter than H_ACTIVE is sent with black after its last
@@ -233,8 +233,8 @@ Byte Content          Byte Content
 Every 512th blanking sequence, counted from the first one after training,
 starts with SR in place of BS. The first one after training is an SR.
 
-Idle pattern. The same as blanking lines, with VB-ID 0x19, no MSA and no
-active lines.
+Idle pattern. The same as blanking lines, with VB-ID 0x19 in every line, the
+last one before the first frame included, no MSA and no active lines.
 
 Video, black and idle frames. A video frame carries the input's pixels. A
 black frame has the same structure with every pixel 0x000000. The idle
@@ -267,9 +267,14 @@ the line is on TMDS_D of all three channels (of the latest one, when they
 are skewed), and the start is the rising LINK_CLK edge at which the
 line's first symbol (BE) is on LANE_D. D is the bridge's latency, between 20
 and 90 link cycles, since part of it is counted in TMDS cycles. Within one
-locked frame D varies by at most 2 link cycles, one for the pixel FIFO's
-crossing and one for the phase of the two clocks. The anchors fix the start of every active line, so each active line
-lasts as long as its input line, and the lag does not drift over a frame.
+locked frame D varies by at most 2 link cycles among lines that start on the
+same character of a TMDS_CLK cycle, one for the pixel FIFO's crossing and one
+for the phase of the two clocks, and by up to one TMDS_CLK cycle more between
+lines that start on different ones. With an odd number of characters per
+line the lines start on alternate characters. The anchors fix the start of
+every active line, so each active line lasts from its input line's arrival
+to the next one's, give or take the change of D, and the lag does not drift
+over a frame.
 The remaining lines are counted:
 
 ============================ ================================================
@@ -305,7 +310,9 @@ stopped or broke its bounds) ends there and unlocks the generator. An
 unlocked generator sets no anchors and counts every line at LINE_CYCLES.
 Within the input bounds a locked generator stays locked: at the 0.1% bound
 line V_TOTAL - 1 differs from LINE_CYCLES by at most
-241 x 0.001 x LINE_CYCLES + 2 cycles, which is less than W.
+241 x 0.001 x LINE_CYCLES + 2 cycles, and by half a TMDS_CLK cycle (under 5
+link cycles) more when line V_ACTIVE - 1 and the next frame's line 0 start
+on different characters, which is less than W.
 
 Acquisition. The generator checks each input frame start against its count.
 Let e be the start of panel line 0 as the counted lines would place it,
@@ -435,13 +442,14 @@ the panel timing section says.
 
 Line CRC. Each input line's CRC is the CRC-16 with polynomial 0x1021,
 initial value 0xFFFF, no reflection and no final inversion, over the red,
-green and blue bytes of its pixels in pixel order, most significant bit
-first. A line is changed when its CRC differs from that of the same line of
-the previous input frame, or when the previous frame did not have that line
-whole, and every line of the first frame after a reset or a BIST run is
-changed. CHANGED_LINE and IRQ.changed_line report each changed line in every
-state. Two different lines with one CRC are taken as equal, so a change is
-missed with a chance of about 1 in 65,536.
+green and blue bytes of every pixel of the input line, those past H_ACTIVE
+included, in pixel order, most significant bit first. A line is changed when
+its CRC differs from that of the same line of the last input frame received,
+however long ago, or when that frame did not have the line whole, and every
+line of the first frame after rst_n or a BIST run is changed. CHANGED_LINE
+and IRQ.changed_line report each changed line in every state. Two different
+lines with one CRC are taken as equal, so a change is missed with a chance
+of about 1 in 65,536.
 
 Counting. A panel frame counts as identical when it was sent whole as a
 video frame in ACTIVE, and line CRC found every one of its input lines equal
@@ -449,11 +457,11 @@ to the same line of the input frame before. Each identical frame adds one
 to the count, and any other panel frame clears it. The count is also cleared
 by every exit, training, reset and source loss.
 
-Entry. When the count reaches SR_FRAMES with CTRL.sr_enable set and
-sr_inhibit low, the next blanking line after the last active line is the
+Entry. When the count reaches or passes SR_FRAMES with CTRL.sr_enable set
+and sr_inhibit low, the next blanking line after the last active line is the
 entry line. It is that frame's first blanking line, MSA included, with VB-ID
-bit 6 set. The lanes go to electrical idle at its end,
-the lane clock stops, and the state is SELF.
+bit 6 set. The lanes go to electrical idle at its end, the lane clock stops,
+and the state is SELF.
 
 Exit. In SELF, any of these starts the exit: a changed input line, source
 loss, CTRL.sr_enable cleared, or sr_inhibit high. The lane clock starts,
@@ -461,7 +469,10 @@ then TPS1, TPS2 and WAIT follow, and video resumes at the next panel frame
 start. After a source loss the frames sent are black, as above.
 
 Source loss. The source is lost when hdmi_5v is low, when RX_LOCK is low, or
-when no input frame start has come for two whole panel frames.
+when no input frame start has come for two whole panel frames. At a source
+loss link_ready and STATUS.video clear at once, and every panel line whose BE
+reaches the lanes more than 20 link cycles after the loss is black until
+video resumes.
 
 Two-lane rate limit. Two lanes carry at most 162 Mpixel/s. With
 CTRL.lanes4 clear, when TMDS_RATE is above RATE_LIMIT, every frame is sent
@@ -510,14 +521,17 @@ Addr Name         Acc  Reset    Content
                                 1024 link cycles
 0x13 FRAME_COUNT  RO            panel frames started, modulo 65536
 0x14 CHANGED_LINE RO            number of the last changed input line
-0x15 SR_COUNT     RO            [7:0] identical frames counted
+0x15 SR_COUNT     RO            [7:0] identical frames counted, stops at 255
 ==== ============ ==== ======== ==============================================
 
-IRQ bits are set by the events named. Writing 1 to a bit clears it, and a
-set and a clear in the same cycle leave it set. irq_n is low while any IRQ
-bit is set whose IRQ_ENABLE bit is set. panel_vdd_en, panel_bl_en and
-hdmi_hpd follow their CTRL bits. sr_active is high in ENTRY and SELF.
-link_ready is high in ACTIVE while the current panel frame is a video frame.
+IRQ bits are set by the events named. IRQ.refused and IRQ.source_lost are
+raised when their STATUS bit rises, not again while it stays set.
+IRQ.sr_exited is raised whenever SELF is left, for OFF too. Writing 1 to a
+bit clears it, and a set and a clear in the same cycle leave it set. irq_n
+is low while any IRQ bit is set whose IRQ_ENABLE bit is set. panel_vdd_en,
+panel_bl_en and hdmi_hpd follow their CTRL bits. sr_active is high in ENTRY
+and SELF. link_ready is high in ACTIVE while the current panel frame is a
+video frame.
 
 A register write lands at the end of the SPI transfer. The panel timing
 settings (LINE_CYCLES, V_TOTAL, V_ACTIVE, LAG) are taken at each panel frame
@@ -525,7 +539,8 @@ start. The line settings (H_ACTIVE, TU_VALID, lanes4) are taken by the line
 buffer at each input line start and by the lane datapath at each panel line
 start. All of them are also taken in every cycle while CTRL.enable is clear.
 Write them only with CTRL.enable clear, or accept one frame that mixes old
-and new.
+and new. When the CTRL write that sets enable also changes lanes4, the first
+ACTIVE frame may be black.
 
 SPI
 ---
@@ -541,8 +556,9 @@ phase. Bits past the 24th are ignored, and a transfer that ends early
 writes nothing.
 
 Timing at the pins: SCLK high and low at least 50 ns, spi_cs_n low at least
-100 ns before the first rising SCLK edge and high at least 100 ns between
-transfers, MOSI set up 20 ns before and held 20 ns after each rising edge.
+100 ns before the first rising SCLK edge, rising at least 50 ns after the
+last falling SCLK edge and high at least 100 ns between transfers, MOSI set
+up 20 ns before and held 20 ns after each rising edge.
 spi_miso is valid at most 45 ns after the falling edge, so a master can
 sample it at the next rising edge. A write lands within 5 link cycles after
 spi_cs_n rises at the end of a transfer of 24 bits or more.
