@@ -73,7 +73,9 @@ remove_io_rows
 
 # Ports
 # place_bondpad puts every port on TopMetal2. Signal ports move down to
-# Metal5, the top signal layer, on the same bond pad.
+# Metal5, the top signal layer, on the same bond pad. The core and I/O
+# supplies keep a TopMetal2 pin on each of their bond pads, since a pin moved
+# here would replace the pins of the other pads of its net.
 proc add_port_pin {name layer x0 y0 x1 y1} {
   set bterm [[ord::get_db_block] findBTerm $name]
   foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
@@ -85,7 +87,7 @@ set metal5 [[[ord::get_db] getTech] findLayer Metal5]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "bondpad_70x70"} { continue }
   set net [[$inst findITerm pad] getNet]
-  if {$net eq "NULL"} { continue }
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
   set box [$inst getBBox]
   foreach bterm [$net getBTerms] {
     add_port_pin [$bterm getName] $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
