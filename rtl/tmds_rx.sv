@@ -38,11 +38,13 @@ module tmds_rx (
   logic        line_valid;
   logic        line_start;
   logic        in_line;
+  logic        line_end;
   logic        last_vsync;
-  logic        line_vsync;
+  logic        start_vsync;
+  logic        idle_vsync;
   logic        level_known;
-  logic        vsync_seen;
-  logic        vsync_change;
+  logic        high_seen;
+  logic        low_seen;
 
   logic [2:0]  cycle_binary;
   logic [2:0]  cycle_next;
@@ -175,14 +177,20 @@ module tmds_rx (
   // 0xFD, 0x03, 0xFC and 0x02, so C1 is the inverse of its bit 0.
   assign first_vsync = !first_pixel[0];
   assign second_vsync = !second_pixel[0];
-  assign vsync_change = (first_control && first_vsync != line_vsync) || (second_control && second_vsync != line_vsync);
+  assign line_end = in_line && first_control;
 
+  // A sync pulse may begin or end right at a line, so the control characters
+  // on the two sides of a line can differ. We take the idle level only from a
+  // line whose two sides agree, and a control period that shows the other
+  // level anywhere is a vertical sync.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       last_vsync <= 1'b0;
-      line_vsync <= 1'b0;
+      start_vsync <= 1'b0;
+      idle_vsync <= 1'b0;
       level_known <= 1'b0;
-      vsync_seen <= 1'b0;
+      high_seen <= 1'b0;
+      low_seen <= 1'b0;
     end else begin
       if (second_control) begin
         last_vsync <= second_vsync;
@@ -190,12 +198,14 @@ module tmds_rx (
         last_vsync <= first_vsync;
       end
       if (line_start) begin
-        line_vsync <= last_vsync;
-        level_known <= 1'b1;
-        vsync_seen <= 1'b0;
-      end else if (level_known && vsync_change) begin
-        vsync_seen <= 1'b1;
+        start_vsync <= last_vsync;
       end
+      if (line_end && first_vsync == start_vsync) begin
+        idle_vsync <= first_vsync;
+        level_known <= 1'b1;
+      end
+      high_seen <= (high_seen && !line_end) || (first_control && first_vsync) || (second_control && second_vsync);
+      low_seen <= (low_seen && !line_end) || (first_control && !first_vsync) || (second_control && !second_vsync);
     end
   end
 
@@ -208,7 +218,7 @@ module tmds_rx (
       pixel_eol <= 1'b0;
     end else begin
       pixel_valid <= line_valid;
-      pixel_sof <= line_start && vsync_seen;
+      pixel_sof <= line_start && level_known && (idle_vsync ? low_seen : high_seen);
       pixel_sol <= line_start;
       pixel_eol <= line_valid && next_control;
     end

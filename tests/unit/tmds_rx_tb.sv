@@ -93,15 +93,20 @@ module tmds_rx_tb;
     stream.push_back(characters);
   endtask
 
-  // control period, with an HSYNC pulse and optionally a VSYNC pulse
-  task automatic blanking(input int length, input logic vsync_idle, input bit vsync_pulse);
+  // control period with an HSYNC pulse, VSYNC active in characters first to last - 1
+  task automatic control_period(input int length, input logic vsync_idle, input int first, input int last);
     for (int i = 0; i < length; i++) begin
       logic hsync;
       logic vsync;
       hsync = i >= 3 && i < 9;
-      vsync = (vsync_pulse && i >= 2 && i < length - 2) ? !vsync_idle : vsync_idle;
+      vsync = (i >= first && i < last) ? !vsync_idle : vsync_idle;
       send(24'h000000, 1'b0, {vsync, hsync});
     end
+  endtask
+
+  task automatic blanking(input int length, input logic vsync_idle, input bit vsync_pulse);
+    if (vsync_pulse) control_period(length, vsync_idle, 2, length - 2);
+    else control_period(length, vsync_idle, 0, 0);
   endtask
 
   // active line: kind 0 random, 1 all zero, 2 all one, 3 ramp
@@ -132,18 +137,17 @@ module tmds_rx_tb;
     return characters >> (10 * channel);
   endfunction
 
-  // one case: skew per channel in characters (positive is late), VSYNC idle level
-  task automatic run_case(input int skew0, input int skew1, input int skew2, input logic vsync_idle);
-    int skew [3];
-    int start;
-    int length;
-    skew[0] = skew0;
-    skew[1] = skew1;
-    skew[2] = skew2;
+  task automatic new_stream();
     stream.delete();
     for (int c = 0; c < 3; c++) disparity[c] = 0;
     expected.delete();
     received.delete();
+  endtask
+
+  // one case: skew per channel in characters (positive is late), VSYNC idle level
+  task automatic run_case(input int skew0, input int skew1, input int skew2, input logic vsync_idle);
+    int start;
+    new_stream();
     start = $urandom_range(1, 0);
 
     // lines before the first vertical sync carry no sof
@@ -166,6 +170,39 @@ module tmds_rx_tb;
     line(16, 2, 1'b0);
     blanking(40, vsync_idle, 1'b0);
 
+    play(skew0, skew1, skew2, $sformatf("skew %0d %0d %0d vsync %0b", skew0, skew1, skew2, vsync_idle));
+  endtask
+
+  // Frames whose vertical blanking is one control period of 48 characters
+  // with VSYNC active in characters first to last - 1, where 0 follows the
+  // last active line and 47 comes just before line 0.
+  task automatic run_vsync_case(input int first, input int last, input logic vsync_idle);
+    int skew [3];
+    for (int c = 0; c < 3; c++) skew[c] = $urandom_range(4, 0) - 2;
+    new_stream();
+    blanking(20 + $urandom_range(1, 0), vsync_idle, 1'b0);
+    line(16, 0, 1'b0);
+    blanking(16, vsync_idle, 1'b0);
+    line(16, 0, 1'b0);
+    repeat (3) begin
+      control_period(48, vsync_idle, first, last);
+      line(16, 0, 1'b1);
+      blanking(16 + $urandom_range(5, 0), vsync_idle, 1'b0);
+      line(24, 0, 1'b0);
+      blanking(16, vsync_idle, 1'b0);
+      line(16, 0, 1'b0);
+    end
+    blanking(40, vsync_idle, 1'b0);
+    play(skew[0], skew[1], skew[2], $sformatf("VSYNC in characters %0d to %0d of the blanking, idle %0b", first, last - 1, vsync_idle));
+  endtask
+
+  // drive the stream and compare the output words
+  task automatic play(input int skew0, input int skew1, input int skew2, input string name);
+    int skew [3];
+    int length;
+    skew[0] = skew0;
+    skew[1] = skew1;
+    skew[2] = skew2;
     length = stream.size() + 4;
 
     for (int c = 0; c < 3; c++) tmds_data[20*c +: 20] = {2{skewed(c, 0)}};
@@ -187,13 +224,13 @@ module tmds_rx_tb;
     cases++;
     if (received.size() != expected.size()) begin
       failed_cases++;
-      $display("FAIL skew %0d %0d %0d vsync %0b: %0d words, expected %0d", skew[0], skew[1], skew[2], vsync_idle, received.size(), expected.size());
+      $display("FAIL %s: %0d words, expected %0d", name, received.size(), expected.size());
     end else begin
       int bad;
       bad = 0;
       for (int i = 0; i < expected.size(); i++) begin
         if (received[i] !== expected[i]) begin
-          if (bad < 3) $display("FAIL skew %0d %0d %0d vsync %0b word %0d: %h, expected %h", skew[0], skew[1], skew[2], vsync_idle, i, received[i], expected[i]);
+          if (bad < 3) $display("FAIL %s word %0d: %h, expected %h", name, i, received[i], expected[i]);
           bad++;
         end
       end
@@ -231,6 +268,20 @@ module tmds_rx_tb;
         end
       end
     end
+
+    // VSYNC at either edge of the vertical blanking, and across all of it
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      run_vsync_case(2, 46, 1'(polarity));
+      run_vsync_case(0, 20, 1'(polarity));
+      run_vsync_case(0, 1, 1'(polarity));
+      run_vsync_case(28, 48, 1'(polarity));
+      run_vsync_case(47, 48, 1'(polarity));
+      run_vsync_case(28, 47, 1'(polarity));
+      run_vsync_case(1, 48, 1'(polarity));
+      run_vsync_case(0, 47, 1'(polarity));
+      run_vsync_case(0, 48, 1'(polarity));
+    end
+
     if (gray_errors != 0) begin
       failed_cases++;
       $display("FAIL cycle_gray stepped by more than one bit %0d times", gray_errors);
