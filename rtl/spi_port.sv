@@ -19,7 +19,9 @@ module spi_port (
 
   logic sclk;
   logic sclk_last;
+  logic select_n;
   logic selected;
+  logic port_open;
   logic selected_last;
   logic mosi;
   logic rise;
@@ -31,8 +33,6 @@ module spi_port (
   logic [15:0] read_shift;
 
   // synchronizers
-  // Chip select is inverted ahead of its synchronizer so that the reset
-  // value of the stages means "not selected".
   sync_cell u_sclk_sync (
     .clock   (clock),
     .reset_n (reset_n),
@@ -43,8 +43,8 @@ module spi_port (
   sync_cell u_select_sync (
     .clock   (clock),
     .reset_n (reset_n),
-    .data_in (!spi_cs_n),
-    .data_out(selected)
+    .data_in (spi_cs_n),
+    .data_out(select_n)
   );
 
   sync_cell u_mosi_sync (
@@ -53,6 +53,20 @@ module spi_port (
     .data_in (spi_mosi),
     .data_out(mosi)
   );
+
+  // A transfer cut by a reset goes on after the release, so the port opens
+  // only once chip select has been seen high. The chip select stages reset
+  // to the selected level, which keeps the port closed until the pin itself
+  // has passed the synchronizer high.
+  assign selected = !select_n;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      port_open <= 1'b0;
+    end else if (select_n) begin
+      port_open <= 1'b1;
+    end
+  end
 
   // edges
   always_ff @(posedge clock or negedge reset_n) begin
@@ -65,7 +79,7 @@ module spi_port (
     end
   end
 
-  assign rise = selected && sclk && !sclk_last;
+  assign rise = port_open && selected && sclk && !sclk_last;
   assign fall = selected && !sclk && sclk_last;
 
   // receive

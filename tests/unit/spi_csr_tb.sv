@@ -218,6 +218,75 @@ module spi_csr_tb;
     if (spi_miso) fail("MISO high between transfers");
   endtask
 
+  // MISO must stay low for a transfer that a reset cut
+  bit miso_quiet = 1'b0;
+
+  always @(posedge spi_miso) begin
+    if (miso_quiet) fail("MISO high in a transfer begun before the reset");
+  end
+
+  // A transfer cut by reset_n after edges rising SCLK edges, released while
+  // SCLK is high. With cut_word clear the master then sends a whole write of
+  // 0xA5C3 to MVID, else the rest of one write word whose remaining bits form
+  // a read of CHIP_ID. Extra bits follow either way.
+  task automatic transfer_across_reset(input int edges, input int extra, input bit cut_word);
+    logic [23:0] word;
+    logic [23:0] after;
+    int remaining;
+    int writes_before;
+    int reads_before;
+    realtime release_delay;
+    if (cut_word) begin
+      word = {1'b0, REG_MVID, 16'($urandom)};
+      word[23 - edges -: 8] = {1'b1, REG_CHIP_ID};
+      after = word << edges;
+      remaining = 24 - edges;
+    end else begin
+      word = 24'($urandom);
+      after = {1'b0, REG_MVID, 16'hA5C3};
+      remaining = 24;
+    end
+    release_delay = $urandom_range(5, 45) * 1ns;
+    #($urandom_range(0, 8229) * 1ps);
+    spi_cs_n = 1'b0;
+    #(50ns);
+    reset_n = 1'b0;
+    #(50ns + $urandom_range(0, 999) * 1ps);
+    for (int index = 0; index < edges; index++) begin
+      spi_mosi = word[23 - index];
+      #(HALF_BIT);
+      spi_sclk = 1'b1;
+      if (index == edges - 1) begin
+        #(release_delay);
+        reset_n = 1'b1;
+        miso_quiet = 1'b1;
+        writes_before = writes;
+        reads_before = reads;
+        #(HALF_BIT - release_delay);
+      end else begin
+        #(HALF_BIT);
+      end
+      spi_sclk = 1'b0;
+    end
+    for (int index = 0; index < remaining + extra; index++) begin
+      spi_mosi = (index < remaining) ? after[23 - index] : 1'($urandom);
+      #(HALF_BIT);
+      spi_sclk = 1'b1;
+      #(HALF_BIT);
+      spi_sclk = 1'b0;
+    end
+    #(HALF_BIT);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(150ns);
+    miso_quiet = 1'b0;
+    if (writes != writes_before) fail($sformatf("transfer cut by the reset after %0d edges issued a write", edges));
+    if (reads != reads_before) fail($sformatf("transfer cut by the reset after %0d edges issued a read", edges));
+    model_reset();
+    irq_model = 6'd0;
+    changed_model = 11'd0;
+  endtask
+
   task automatic write_register(input logic [6:0] address, input logic [15:0] data);
     int count_before = writes;
     transfer({1'b0, address, data}, 24, 1'b1);
@@ -359,6 +428,16 @@ module spi_csr_tb;
     changed_model = 11'd0;
     check_all();
     check_outputs();
+
+    // transfers cut by the reset write nothing, and the port opens after them
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      if (attempt < 16) transfer_across_reset($urandom_range(11, 30), $urandom_range(0, 8), 1'b0);
+      else transfer_across_reset($urandom_range(11, 15), $urandom_range(0, 8), 1'b1);
+      check_register(REG_MVID);
+      check_outputs();
+      write_register(REG_MVID, 16'($urandom));
+      check_register(REG_MVID);
+    end
 
     if (worst_delay > 60ns) fail($sformatf("MISO changed %0t after the falling edge", worst_delay));
     if (errors != 0) begin
