@@ -146,8 +146,8 @@ elsewhere, so that every bit of both is seen as 0 and as 1 in Mvid7:0 and in the
      - no half write and no lock-up; the checks of the resets run at each phase
      - Resets
    * - tmds
-     - 12.5 MHz TMDS_CLK with a skew of 0, 2 and 1 characters, VSYNC idling high and odd lines of 99 characters (481 cycles), lines of 56 and 72 pixels; 82.5 MHz (6.060 ns) on four lanes; the same on two lanes, then with RATE_LIMIT 0x3FF
-     - every pixel, TMDS_RATE, black after a short line, pixels past H_ACTIVE dropped; video at 82.5 MHz; STATUS.refused, IRQ.refused and black frames on two lanes; video on two lanes once RATE_LIMIT is raised above TMDS_RATE
+     - 12.5 MHz TMDS_CLK with a skew of 0, 2 and 1 characters, VSYNC idling high and odd lines of 99 characters (481 cycles), lines of 56 and 72 pixels; 82.5 MHz (6.060 ns) on four lanes; the same on two lanes, then with RATE_LIMIT 0x3FF. Then 5 active lines of 10 in 96-character lines at LINE_CYCLES 100, with VSYNC from the first control character after the last active line, then with VSYNC in every control character of the last blanking line, up to the first data character of line 0
+     - every pixel, TMDS_RATE, black after a short line, pixels past H_ACTIVE dropped; video at 82.5 MHz; STATUS.refused, IRQ.refused and black frames on two lanes; video on two lanes once RATE_LIMIT is raised above TMDS_RATE. With either VSYNC, every panel frame video with panel line 0 from input line 0
      - Video input, PHY pins, Self-refresh (Two-lane rate limit)
    * - content
      - control periods with all four control codes on every channel (CTL bits on channels 1 and 2 changing through the blanking); four raw pictures; 16 changes of lines 6 and 7 in turn, each one frame long and differing from the line before in the last pixel so that the line CRC differs in bit k alone, for k = 0 to 15; one input frame two lines short; one input frame 5 lines long, so that the next input frame start comes in the panel's active lines, and then no video until the panel has run three frames
@@ -278,9 +278,8 @@ build/eco/src). The bench in the patch was written from the patched specificatio
   the first a cut of line V_TOTAL - LAG - 1 of the old LAG in the frame of the write (line 10 cut to 27
   cycles), the second at the next input frame start. The bench's parser takes the new LAG at the next panel
   frame start for this write.
-- A short input frame keeps a blanking line after VSYNC. A VSYNC that ends at the first active line makes the
-  line after it a frame start too (the front end compares each control period with the level before the line),
-  which the release front end does as well.
+- A short input frame keeps a blanking line after VSYNC, so that it does not also test a VSYNC that ends at the
+  first active line. The tmds run sends that VSYNC on its own.
 
 On the patched RTL all 12 runs pass. With the content run's last LAG write added, their simulations took
 19.2 s of wall time in all, in a bench-only sign-off run beside a flow run (17.7 s before it, with the machine

@@ -183,6 +183,8 @@ module edpb_tb;
   int next_lines = -1;
   bit src_all_controls = 1'b0;
   int src_frame_extra = 0;
+  int src_vsync_from = -1;
+  int src_vsync_to = -1;
   bit raw_seen [3][2][1024];
 
   // video source state
@@ -205,8 +207,8 @@ module edpb_tb;
   endfunction
 
   // A short frame moves VSYNC up a line, so that at least one blanking line
-  // follows it: a VSYNC that ends at the first active line makes the next
-  // line a frame start too.
+  // follows it and the short frame does not also test a VSYNC that ends at
+  // the first active line, which the tmds run sends on its own.
   function automatic int vsync_first();
     return src_v_total >= src_v_active + 4 ? src_v_active + 1 : src_v_active;
   endfunction
@@ -220,6 +222,7 @@ module edpb_tb;
     logic [29:0] raw;
     int width;
     int extra;
+    int position;
     extra = (gen_line == src_v_total - 1) ? src_frame_extra : 0;
     if (gen_char >= src_h_total + extra) begin
       if (extra != 0)
@@ -309,6 +312,11 @@ module edpb_tb;
     end else begin
       hsync = gen_char >= src_width + 4 && gen_char < src_width + 12;
       vsync = src_vsync_hold || (gen_line >= vsync_first() && gen_line < vsync_first() + 2 && gen_line < src_v_total - 1);
+
+      // VSYNC placed by character, counted from the frame's first character
+      position = gen_line * src_h_total + gen_char;
+      if (src_vsync_from >= 0)
+        vsync = src_vsync_hold || (position >= src_vsync_from && position < src_vsync_to);
       ch0 = encoders[0].control({vsync ^ src_vsync_low, hsync});
       ch1 = encoders[1].control(src_all_controls ? 2'(gen_char + gen_line) : 2'b00);
       ch2 = encoders[2].control(src_all_controls ? 2'(gen_char / 4 + 3 * gen_line) : 2'b00);
@@ -736,6 +744,18 @@ module edpb_tb;
     cfg_sr_enable = 1'b0;
   endfunction
 
+  // 64 pixels in 96-character lines of 100 link cycles, the input 100 ppm slow
+  function automatic void setup_short(int v_active, int v_total, int lag);
+    setup_small();
+    cfg_v_active = v_active;
+    cfg_v_total = v_total;
+    cfg_line_cycles = 100;
+    cfg_lag = lag;
+    cfg_h_total = 96;
+    cfg_sr_enable = 1'b0;
+    line_offset(1.0e-4);
+  endfunction
+
   function automatic logic [15:0] ctrl_value(bit enable);
     return {10'h0, 3'b111, cfg_sr_enable, cfg_lanes4, enable};
   endfunction
@@ -1014,6 +1034,24 @@ module edpb_tb;
         video++;
     if (video > 0)
       fail($sformatf("%s: %0d active lines with video between %0.1f us and %0.1f us, expected black", what, video, from / 1000.0, to / 1000.0));
+  endtask
+
+  // every panel frame from index 'first' on is a whole video frame
+  task automatic video_frames_expect(int first, string what);
+    int video;
+    frame_record f;
+    video = 0;
+    for (int i = first; i < parser.frames.size(); i++) begin
+      f = parser.frames[i];
+      if (f.kind == FRAME_VIDEO && f.lines_seen == parser.v_active)
+        video++;
+      else
+        fail($sformatf("%s: panel frame %0d is %s with %0d of %0d lines video (first black line %0d), expected every frame video with panel line 0 from input line 0",
+                       what, f.index, frame_kind_name(f.kind), f.video_lines, parser.v_active, f.first_black_line));
+    end
+    note($sformatf("%s: %0d of %0d panel frames video", what, video, parser.frames.size() - first));
+    if (parser.frames.size() - first < 3)
+      fail($sformatf("%s: %0d panel frames seen, expected 3 at least", what, parser.frames.size() - first));
   endtask
 
   real figure_sum;
@@ -2060,6 +2098,7 @@ module edpb_tb;
   task automatic run_tmds();
     logic [15:0] value;
     int expected;
+    int first;
     input_frame narrow;
     setup_slow();
     picture_mode = 1;
@@ -2131,6 +2170,35 @@ module edpb_tb;
     reg_read(A_STATUS, value);
     if (value[7] || !value[9])
       fail($sformatf("STATUS 0x%04h with RATE_LIMIT above TMDS_RATE, expected refused clear and video set", value));
+
+    // VSYNC from the first control character after the last active line to the end of line V_ACTIVE
+    setup_short(5, 10, 2);
+    src_skew = '{0, 0, 0};
+    configure();
+    src_vsync_from = (cfg_v_active - 1) * cfg_h_total + cfg_h_active;
+    src_vsync_to = (cfg_v_active + 1) * cfg_h_total;
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("VSYNC after the last active line");
+    first = parser.frames.size();
+    wait_panel_frames(3, "VSYNC after the last active line");
+    video_frames_expect(first, "VSYNC starting at the first control character after the last active line");
+
+    // VSYNC in every control character of the last blanking line, up to the first data character of line 0,
+    // moved there in an active line
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    while (gen_line != 1)
+      @(negedge tmds_clock);
+    src_vsync_from = (cfg_v_total - 1) * cfg_h_total;
+    src_vsync_to = cfg_v_total * cfg_h_total;
+    wait_input_frames(1);
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    first = parser.frames.size();
+    wait_panel_frames(4, "VSYNC up to line 0");
+    video_frames_expect(first, "VSYNC ending at the first data character of line 0");
   endtask
 
   function automatic int frame_of(input_frame source);
