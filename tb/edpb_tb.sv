@@ -133,6 +133,8 @@ module edpb_tb;
     forever #(link_ns / 2.0) phy_refclk = ~phy_refclk;
   end
 
+  bit hdmi_stopped = 1'b0;
+
   // Edges are placed on an exact grid, since a half period rounded to the 1 ps step would pull an offset
   // of 0.1% off by up to 100 ppm.
   initial begin
@@ -141,7 +143,7 @@ module edpb_tb;
     forever begin
       next_edge = next_edge + hdmi_ns / 2.0;
       #(next_edge - $realtime);
-      hdmi_clk_p = ~hdmi_clk_p;
+      hdmi_clk_p = hdmi_stopped ? 1'b0 : ~hdmi_clk_p;
     end
   end
 
@@ -1054,6 +1056,60 @@ module edpb_tb;
       fail($sformatf("%s: %0d panel frames seen, expected 3 at least", what, parser.frames.size() - first));
   endtask
 
+  // the panel frame of an input frame whose data stopped before line 'missing': video up to it, black from it
+  task automatic cut_frame_expect(input_frame source, int missing, string what);
+    frame_record f;
+    if (frame_of(source) < 0) begin
+      fail($sformatf("%s: no panel frame of input frame %0d", what, source.id));
+      return;
+    end
+    f = parser.frames[frame_of(source)];
+    note($sformatf("%s: panel frame %0d of input frame %0d has %0d video, %0d black and %0d other lines", what, f.index, source.id,
+                   f.video_lines, f.black_lines, f.cut_lines + f.bad_lines));
+    if (f.video_lines != missing || f.black_lines != parser.v_active - missing || f.cut_lines + f.bad_lines != 0)
+      fail($sformatf("%s: panel frame %0d of input frame %0d has %0d video lines, %0d black and %0d stale or wrong (first black line %0d), expected lines 0 to %0d video and black from line %0d",
+                     what, f.index, source.id, f.video_lines, f.black_lines, f.cut_lines + f.bad_lines, f.first_black_line, missing - 1, missing));
+  endtask
+
+  // Black frames until an input frame has arrived whole from its start, and video from the next panel frame
+  // start: every panel frame that starts after 'cut' and before the last pixel of 'whole' arrived carries no
+  // video line, and every one that starts after it is video. A frame start within 16 link cycles of that
+  // pixel, the time its words take to reach the RAM, may go either way.
+  task automatic whole_resume_expect(realtime cut, input_frame whole, string what);
+    realtime arrived;
+    real nearest;
+    int black;
+    int video;
+    frame_record f;
+    arrived = whole.line_end[whole.lines - 1];
+    nearest = 1.0e9;
+    black = 0;
+    video = 0;
+    foreach (parser.frames[i]) begin
+      f = parser.frames[i];
+      if (f.start_time <= cut || f.interrupted)
+        continue;
+      if ((f.start_time - arrived) * (f.start_time - arrived) < nearest * nearest * link_ns * link_ns)
+        nearest = (f.start_time - arrived) / link_ns;
+      if (f.start_time < arrived) begin
+        if (f.video_lines + f.cut_lines + f.bad_lines > 0)
+          fail($sformatf("%s: panel frame %0d carries %0d video and %0d stale or wrong lines before input frame %0d arrived whole, expected black",
+                         what, f.index, f.video_lines + f.cut_lines, f.bad_lines, whole.id));
+        else
+          black++;
+      end else if (f.start_time > arrived + 16.0 * link_ns) begin
+        if (f.kind != FRAME_VIDEO)
+          fail($sformatf("%s: panel frame %0d is %s after input frame %0d arrived whole, expected video", what, f.index, frame_kind_name(f.kind), whole.id));
+        else
+          video++;
+      end
+    end
+    note($sformatf("%s: %0d black panel frames before input frame %0d arrived whole, %0d video frames after it, the nearest frame start %0.0f link cycles from its last pixel",
+                   what, black, whole.id, video, nearest));
+    if (video == 0)
+      fail($sformatf("%s: no video frame after input frame %0d arrived whole", what, whole.id));
+  endtask
+
   real figure_sum;
   int figure_lines;
 
@@ -1270,6 +1326,8 @@ module edpb_tb;
     realtime cause;
     realtime back;
     logic [15:0] value;
+    input_frame cut;
+    input_frame whole;
     setup_small();
     cfg_lag = 3;
     cfg_v_total = 13;
@@ -1387,6 +1445,55 @@ module edpb_tb;
     parser.steady = 1'b1;
     wait_entry(entries_before + 3, cfg_sr_frames + 4, "after RX_LOCK");
     after_entry("after RX_LOCK");
+    self_watch = 1'b0;
+
+    // six active lines: the data stops after input line 1 for four frames, with hdmi_5v and RX_LOCK high
+    setup_short(6, 11, 3);
+    picture_mode = 1;
+    picture_base = 250;
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("data stopped after line 1");
+    wait_panel_frames(2, "data stopped after line 1");
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    wait_input_frames(1);
+    cut = inputs[$];
+    src_stop_line = 2;
+    wait_tmds(2 * cfg_v_total * cfg_h_total);
+    src_video = 1'b1;
+    wait_input_frames(1);
+    whole = inputs[$];
+    wait_input_frames(2);
+    wait_panel_frames(1, "data back after line 1");
+    cut_frame_expect(cut, 2, "data stopped after line 1 with V_ACTIVE 6");
+    if (frame_of(cut) >= 0)
+      whole_resume_expect(parser.frames[frame_of(cut)].start_time, whole, "data stopped after line 1 with V_ACTIVE 6");
+
+    // four active lines: TMDS_CLK stops at the start of blanking line V_ACTIVE + 1 for 0.6 of a frame
+    setup_short(4, 9, 3);
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("TMDS_CLK stopped");
+    wait_panel_frames(2, "TMDS_CLK stopped");
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    wait_input_frames(1);
+    while (gen_line != cfg_v_active + 1)
+      @(negedge tmds_clock);
+    hdmi_stopped = 1'b1;
+    cause = $realtime;
+    #(0.6 * frame_cycles() * link_ns);
+    hdmi_stopped = 1'b0;
+    wait_input_frames(1);
+    whole = inputs[$];
+    wait_input_frames(2);
+    wait_panel_frames(1, "TMDS_CLK running again");
+    whole_resume_expect(cause, whole, "TMDS_CLK stopped in the vertical blanking with V_ACTIVE 4");
   endtask
 
   // registers over SPI, JTAG instructions and the test mode bit
