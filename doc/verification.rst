@@ -126,8 +126,8 @@ elsewhere, so that every bit of both is seen as 0 and as 1 in Mvid7:0 and in the
      - entry after SR_FRAMES identical frames, the entry line, idle lanes, sr_active, STATUS.state SELF, IRQ; exit within a line of the changed line, training lengths, resume at the next panel frame start with the changed picture, CHANGED_LINE, the count starting again, no tear at the panel
      - Self-refresh, Panel requirements
    * - sourceloss
-     - LAG 3, V_TOTAL 13, SR_FRAMES 2; exits by sr_inhibit, by CTRL.sr_enable, by hdmi_5v low and by RX_LOCK low; four exits placed so that the shortest TPS2 ends 3 to 0 cycles before a panel line start. Then frames of 96-character lines at LINE_CYCLES 100: 6 active lines of 11 at LAG 3 whose data stops after input line 1 for four frames; 4 of 9 at LAG 3 with TMDS_CLK stopped for 0.6 of a frame from the start of blanking line 5
-     - exit and training; video (sr_inhibit, sr_enable) or black frames until a whole input frame (source loss); STATUS and IRQ; no entry while inhibited; TPS2 ending at a line start. In the short frames, black from panel line 2 in the frame whose data stopped, and every panel frame black from the cut until the first input frame that starts after it has arrived whole, then video, so that no line of an earlier input frame is ever sent as video
+     - LAG 3, V_TOTAL 13, SR_FRAMES 2; exits by sr_inhibit, by CTRL.sr_enable, by hdmi_5v low and by RX_LOCK low; four exits placed so that the shortest TPS2 ends 3 to 0 cycles before a panel line start. Then frames of 96-character lines at LINE_CYCLES 100: 6 active lines of 11 at LAG 3 whose data stops after input line 1 for four frames; 4 of 9 at LAG 3 with TMDS_CLK stopped for 0.6 of a frame from the start of blanking line 5; 3 of 10 at LAG 2 with hdmi_5v low from character 72 of input line 0 to character 8 of line 5 and no sync sent meanwhile, so that the VSYNC of that frame is lost
+     - exit and training; video (sr_inhibit, sr_enable) or black frames until a whole input frame (source loss); STATUS and IRQ; no entry while inhibited; TPS2 ending at a line start. In the short frames, black from panel line 2 in the frame whose data stopped, and every panel frame black from the cut (or the loss) until the first input frame that starts after it has arrived whole, then video, so that no line of an earlier input frame is ever sent as video
      - Self-refresh
    * - registers
      - SPI at 10 MHz with the link off; JTAG

@@ -187,6 +187,7 @@ module edpb_tb;
   int src_frame_extra = 0;
   int src_vsync_from = -1;
   int src_vsync_to = -1;
+  bit src_sync_off = 1'b0;
   bit raw_seen [3][2][1024];
 
   // video source state
@@ -319,6 +320,10 @@ module edpb_tb;
       position = gen_line * src_h_total + gen_char;
       if (src_vsync_from >= 0)
         vsync = src_vsync_hold || (position >= src_vsync_from && position < src_vsync_to);
+      if (src_sync_off) begin
+        hsync = 1'b0;
+        vsync = 1'b0;
+      end
       ch0 = encoders[0].control({vsync ^ src_vsync_low, hsync});
       ch1 = encoders[1].control(src_all_controls ? 2'(gen_char + gen_line) : 2'b00);
       ch2 = encoders[2].control(src_all_controls ? 2'(gen_char / 4 + 3 * gen_line) : 2'b00);
@@ -1494,6 +1499,46 @@ module edpb_tb;
     wait_input_frames(2);
     wait_panel_frames(1, "TMDS_CLK running again");
     whole_resume_expect(cause, whole, "TMDS_CLK stopped in the vertical blanking with V_ACTIVE 4");
+
+    // hdmi_5v low from character 72 of input line 0 to character 8 of line 5, with no sync sent meanwhile,
+    // so that the VSYNC of that frame, in its first blanking line, is missing
+    setup_short(3, 10, 2);
+    configure();
+    src_vsync_from = cfg_v_active * cfg_h_total;
+    src_vsync_to = (cfg_v_active + 1) * cfg_h_total;
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("hdmi_5v low across a VSYNC");
+    wait_panel_frames(2, "hdmi_5v low across a VSYNC");
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    wait_input_frames(1);
+    cut = inputs[$];
+    while (!(gen_line == 0 && gen_char >= 72 && gen_char < 74))
+      @(negedge tmds_clock);
+    hdmi_5v = 1'b0;
+    src_blank = 1'b1;
+    src_sync_off = 1'b1;
+    cause = $realtime;
+    while (!(gen_line == 5 && gen_char >= 8 && gen_char < 10))
+      @(negedge tmds_clock);
+    hdmi_5v = 1'b1;
+    src_blank = 1'b0;
+    src_sync_off = 1'b0;
+    back = $realtime;
+    wait_input_frames(2);
+    whole = inputs[$];
+    wait_input_frames(2);
+    wait_panel_frames(1, "hdmi_5v back after a VSYNC");
+
+    // while hdmi_5v is low only line 0 of the interrupted frame may still be sent as video
+    foreach (parser.frames[i])
+      if (parser.frames[i].start_time > cause && parser.frames[i].start_time <= back)
+        if (parser.frames[i].cut_lines + parser.frames[i].bad_lines > 0 || parser.frames[i].video_lines > (parser.frames[i].source == cut ? 1 : 0))
+          fail($sformatf("hdmi_5v low across a VSYNC: panel frame %0d, started while hdmi_5v was low, has %0d video and %0d stale or wrong lines, expected black after line 0 of input frame %0d",
+                         parser.frames[i].index, parser.frames[i].video_lines + parser.frames[i].cut_lines, parser.frames[i].bad_lines, cut.id));
+    whole_resume_expect(back, whole, "hdmi_5v low across a VSYNC");
   endtask
 
   // registers over SPI, JTAG instructions and the test mode bit
