@@ -165,6 +165,10 @@ The workload runs print ``FIGURE pixels_per_tmds_cycle N``, where N is the numbe
 lanes in three whole video frames divided by the TMDS_CLK cycles of their active lines (H_ACTIVE / 2 for each line).
 It is 2.0 when every pixel arrives.
 
+The bist run prints ``FIGURE bist_window_start_ns N`` and ``FIGURE bist_window_end_ns N`` once each, the times just
+after the Update-DR that starts its first BIST run and at the start of the JTAG poll that finds that run done, so that
+a power analysis can average over March C- alone.
+
 Timing exceptions inside one clock
 ----------------------------------
 

@@ -1823,11 +1823,16 @@ module edpb_tb;
       fail($sformatf("%s: BIST_RESULT 0x%018h, expected zero", what, captured));
   endtask
 
+  // The first run prints its span for power analysis: from just after the Update-DR that starts it to the
+  // start of the poll that finds it done.
+  bit bist_window_printed = 1'b0;
+
   task automatic bist_run(int restart_after, int trst_after, bit faulty, string what);
     logic [71:0] captured;
     realtime started;
     realtime done;
     realtime resume;
+    realtime poll_start;
     bit finished;
     jtag_instruction(IR_BIST);
     parser.policy = POLICY_ANY;
@@ -1836,6 +1841,8 @@ module edpb_tb;
     wait_panel_line(3);
     jtag_dr(8, 72'h1, captured);
     started = $realtime - 20.0;
+    if (!bist_window_printed)
+      $display("FIGURE bist_window_start_ns %0d", $rtoi($ceil($realtime)));
 
     // the faults are on only while the BIST holds the macros
     if (faulty) begin
@@ -1859,6 +1866,7 @@ module edpb_tb;
     finished = 1'b0;
     done = 0.0;
     while (!finished && $realtime - started < 12000.0 * link_ns) begin
+      poll_start = $realtime;
       jtag_dr(8, 72'h0, captured);
       if (captured[0]) begin
         finished = 1'b1;
@@ -1868,6 +1876,10 @@ module edpb_tb;
     if (!finished) begin
       fail($sformatf("%s: BIST not done after 12,000 link cycles", what));
       return;
+    end
+    if (!bist_window_printed) begin
+      $display("FIGURE bist_window_end_ns %0d", $rtoi($floor(poll_start)));
+      bist_window_printed = 1'b1;
     end
     note($sformatf("%s: BIST done %0.0f link cycles after its start, BIST register 0x%02h", what, (done - started) / link_ns, captured[7:0]));
     if ((done - started) / link_ns > 8000.0)
