@@ -134,8 +134,8 @@ elsewhere, so that every bit of both is seen as 0 and as 1 in Mvid7:0 and in the
      - reset values, read and write of every register, read-only and unlisted addresses, 23- and 32-bit transfers, STATUS pin bits, irq_n, write-one-to-clear, a clear swept across a TX_LOCK event, IDCODE after trst_n, after Test-Logic-Reset and by its instruction, shifts through Pause-DR and Pause-IR, BYPASS for every other code, SCAN_MODE kept by rst_n and cleared by trst_n
      - Registers, SPI, JTAG, Requests that meet
    * - bist
-     - two lanes, TU_VALID 62, LAG 1; BIST started in mid-video, started twice, and with a trst_n pulse; a run with faults in macros 1 to 6 (stuck-at 1 in 1, 3 and 6, stuck-at 0 in 5, two coupling faults each in 2 and 4), switched on only while the BIST holds the macros; a clean run after it
-     - done within 8,000 link cycles, pass, BIST_RESULT zero, black frames during the run, video from the next whole input frame, the same duration when started twice or after trst_n; with faults: pass clear, the fail bit of every macro and the first failing address of each failing one against the March C- model
+     - two lanes, TU_VALID 62, LAG 1; BIST started in mid-video, started twice, and with a trst_n pulse; a run with faults in macros 1 to 6 (stuck-at 1 in 1, 3 and 6, stuck-at 0 in 5, two coupling faults each in 2 and 4), switched on only while the BIST holds the macros; a clean run after it. Then a run over 6.6 panel frames of 800 link cycles with whole input frames all through, and a run whose TCK stops in Run-Test/Idle after its start and which rst_n ends 66 link cycles in
+     - done within 8,000 link cycles, pass, BIST_RESULT zero, black frames during the run, video from the next whole input frame, the same duration when started twice or after trst_n; with faults: pass clear, the fail bit of every macro and the first failing address of each failing one against the March C- model. STATUS.source_lost clear all through the long run and IRQ.source_lost clear after it; done still clear 8,000 link cycles after the rst_n, and a whole run at the next start
      - JTAG (BIST), Requests that meet
    * - resets
      - TX_LOCK low for 100 ns in mid-line with an SPI read across it; RX_LOCK low for 1 us in mid-line, then a frame from the first TMDS cycle after the release time; trst_n low for 100 ns in Shift-DR; rst_n low for 1 us during an SPI write; the source stopping at line 4; all resets together

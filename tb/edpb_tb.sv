@@ -147,7 +147,10 @@ module edpb_tb;
     end
   end
 
-  initial forever #20.0 tck = ~tck;
+  // TCK stops low, as IEEE 1149.1 allows in Run-Test/Idle
+  bit tck_stopped = 1'b0;
+
+  initial forever #20.0 tck = tck_stopped ? 1'b0 : ~tck;
 
   wire link_clock = edpb_tb_pkg::link_clk;
   wire tmds_clock = edpb_tb_pkg::tmds_clk;
@@ -1908,6 +1911,109 @@ module edpb_tb;
     return cfg_line_cycles * link_ns;
   endfunction
 
+  // STATUS read over SPI all through a run, beside the JTAG poll for done
+  task automatic bist_source_run(string what);
+    logic [71:0] captured;
+    logic [15:0] value;
+    realtime started;
+    realtime done;
+    bit finished;
+    int reads;
+    int lost;
+    reg_write(A_IRQ, 16'h003F);
+    irq_expect(I_SOURCE_LOST, 1'b0, $sformatf("%s, before the run", what));
+    jtag_instruction(IR_BIST);
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    jtag_dr(8, 72'h1, captured);
+    started = $realtime - 20.0;
+    finished = 1'b0;
+    done = 0.0;
+    reads = 0;
+    lost = 0;
+    fork
+      begin
+        while (!finished && $realtime - started < 12000.0 * link_ns) begin
+          jtag_dr(8, 72'h0, captured);
+          if (captured[0]) begin
+            finished = 1'b1;
+            done = $realtime;
+          end
+        end
+      end
+      begin
+        while (!finished && $realtime - started < 12000.0 * link_ns) begin
+          reg_read(A_STATUS, value);
+          reads++;
+          if (value[8])
+            lost++;
+        end
+      end
+    join
+    if (!finished) begin
+      fail($sformatf("%s: BIST not done after 12,000 link cycles", what));
+      return;
+    end
+    note($sformatf("%s: BIST done %0.0f link cycles after its start, %0.1f panel frames, STATUS.source_lost set in %0d of %0d reads",
+                   what, (done - started) / link_ns, (done - started) / link_ns / frame_cycles(), lost, reads));
+    if (lost > 0)
+      fail($sformatf("%s: STATUS.source_lost read 1 in %0d of %0d reads during the run, expected 0 while input frame starts keep coming", what, lost, reads));
+    wait_panel_frames(2, what);
+    irq_expect(I_SOURCE_LOST, 1'b0, what);
+  endtask
+
+  // rst_n 66 link cycles into a run whose TCK stopped in Run-Test/Idle right after the start. An rst_n
+  // beforehand clears done, so that a run started by the release would show.
+  task automatic bist_reset_run(string what);
+    logic [71:0] captured;
+    realtime started;
+    bit finished;
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    pads_checked = 1'b0;
+    rst_n = 1'b0;
+    #1000.0;
+    rst_n = 1'b1;
+    wait_link(8);
+    ctrl_shadow = 16'h0002;
+    pads_checked = 1'b1;
+    jtag_instruction(IR_BIST);
+    jtag_dr(8, 72'h0, captured);
+    if (captured[0])
+      fail($sformatf("%s: BIST register 0x%02h after rst_n, expected done clear", what, captured[7:0]));
+    jtag_dr(8, 72'h1, captured);
+    started = $realtime - 20.0;
+    tck_stopped = 1'b1;
+    wait_link($rtoi(66.0 - ($realtime - started) / link_ns));
+    pads_checked = 1'b0;
+    rst_n = 1'b0;
+    #1000.0;
+    rst_n = 1'b1;
+    wait_link(8);
+    ctrl_shadow = 16'h0002;
+    pads_checked = 1'b1;
+
+    // a run started by the release would be done by now
+    wait_link(8000);
+    tck_stopped = 1'b0;
+    jtag_dr(8, 72'h0, captured);
+    note($sformatf("%s: BIST register 0x%02h 8,000 link cycles after the release", what, captured[7:0]));
+    if (captured[0])
+      fail($sformatf("%s: BIST register 0x%02h 8,000 link cycles after the release, expected done clear with no run started since the reset",
+                     what, captured[7:0]));
+
+    // the next start still runs
+    jtag_dr(8, 72'h1, captured);
+    started = $realtime - 20.0;
+    finished = 1'b0;
+    while (!finished && $realtime - started < 12000.0 * link_ns) begin
+      jtag_dr(8, 72'h0, captured);
+      finished = captured[0];
+    end
+    if (!finished || !captured[1])
+      fail($sformatf("%s: BIST register 0x%02h after the next start, expected done and pass within 12,000 link cycles", what, captured[7:0]));
+  endtask
+
   task automatic run_bist();
     setup_small();
     cfg_lanes4 = 1'b0;
@@ -1929,6 +2035,20 @@ module edpb_tb;
     bist_run(0, 1500, 1'b0, "BIST with trst_n");
     bist_run(0, 0, 1'b1, "BIST with faults");
     bist_run(0, 0, 1'b0, "BIST after the faults");
+
+    // a run over more than two panel frames of 800 link cycles, with whole input frames all through
+    setup_short(3, 8, 1);
+    cfg_lanes4 = 1'b0;
+    cfg_tu_valid = 62;
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("BIST over panel frames");
+    wait_panel_frames(2, "BIST over panel frames");
+    bist_source_run("BIST over six panel frames with the source present");
+
+    bist_reset_run("rst_n in a BIST run with TCK stopped");
   endtask
 
   // each reset alone in mid-traffic, then all together
