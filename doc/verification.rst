@@ -142,8 +142,8 @@ elsewhere, so that every bit of both is seen as 0 and as 1 in Mvid7:0 and in the
      - HOLD and a retrain to video with IRQ set and registers, SPI and pads untouched; black from the missing pixel, then video; IDCODE at the first cycle after release; reset levels, reset values, an SPI write at the first cycle after release, the TAP kept; the cut at line 4, source lost, black frames, video
      - Resets
    * - reset_sweep
-     - rst_n at six points around the end of an SPI write; RX_LOCK at four TMDS_CLK phases in different lines; TX_LOCK at link clock phases and placed so that the shortest TPS2 ends 3 to -1 cycles before a line start; rst_n at two phases
-     - no half write and no lock-up; the checks of the resets run at each phase
+     - rst_n at six points around the end of an SPI write; RX_LOCK at four TMDS_CLK phases in different lines; TX_LOCK at link clock phases and placed so that the shortest TPS2 ends 3 to -1 cycles before a line start; rst_n at two phases. Four SPI transfers whose spi_cs_n low period begins 50 ns before rst_n falls, with rst_n rising between SCLK edges after 11 to 30 bits: three writes of MVID after the release, and a 24-bit write whose last 14 bits begin with a read command
+     - no half write and no lock-up; the checks of the resets run at each phase. After the transfers begun in rst_n, every register at its reset value and spi_miso low throughout
      - Resets
    * - tmds
      - 12.5 MHz TMDS_CLK with a skew of 0, 2 and 1 characters, VSYNC idling high and odd lines of 99 characters (481 cycles), lines of 56 and 72 pixels; 82.5 MHz (6.060 ns) on four lanes; the same on two lanes, then with RATE_LIMIT 0x3FF. Then 5 active lines of 10 in 96-character lines at LINE_CYCLES 100, with VSYNC from the first control character after the last active line, then with VSYNC in every control character of the last blanking line, up to the first data character of line 0

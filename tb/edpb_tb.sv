@@ -2198,6 +2198,53 @@ module edpb_tb;
     start_link(what);
   endtask
 
+  // A transfer whose spi_cs_n low period begins in rst_n: rst_n falls 50 ns after spi_cs_n and rises 25 ns
+  // after the rising SCLK edge of bit 'during' - 1, and the master sends 'count' bits in all at 10 MHz.
+  task automatic spi_across_release(int during, logic [63:0] bits, int count, string what);
+    logic [15:0] value;
+    pads_checked = 1'b0;
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[count - 1];
+    #50.0;
+    rst_n = 1'b0;
+    #50.0;
+    for (int i = 0; i < count; i++) begin
+      spi_mosi = bits[count - 1 - i];
+      #45.0;
+      if (spi_miso !== 1'b0)
+        fail($sformatf("%s: spi_miso high at bit %0d, %0d bits after the release, expected low in a transfer begun before the port opened",
+                       what, i, i - during));
+      #5.0;
+      spi_sclk = 1'b1;
+      if (i == during - 1) begin
+        #25.0;
+        rst_n = 1'b1;
+        #25.0;
+      end else begin
+        #50.0;
+      end
+      spi_sclk = 1'b0;
+    end
+    #50.0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #100.0;
+    if (spi_miso !== 1'b0)
+      fail($sformatf("%s: spi_miso high after spi_cs_n rose", what));
+    ctrl_shadow = 16'h0002;
+    pads_checked = 1'b1;
+    reg_read(A_MVID, value);
+    note($sformatf("%s: MVID 0x%04h after the transfer", what, value));
+    for (int a = 0; a < 18; a++) begin
+      if (a == A_STATUS || a == A_IRQ)
+        continue;
+      reg_read(7'(a), value);
+      if (value != RESET_VALUE[a])
+        fail($sformatf("%s: register 0x%02h reads 0x%04h after the transfer, expected its reset value 0x%04h with nothing written",
+                       what, a, value, RESET_VALUE[a]));
+    end
+  endtask
+
   task automatic run_resets();
     logic [15:0] value;
     input_frame stopped;
@@ -2376,6 +2423,17 @@ module edpb_tb;
     rst_n_pulse(1.7, "rst_n phase 0");
     rst_n_pulse(5.9, "rst_n phase 1");
     wait_panel_frames(1, "reset sweep");
+
+    // Writes of MVID 0xA5C3 after 11 to 30 rising SCLK edges in rst_n, starting either with the bit whose
+    // high phase spans the release or with the next one, and with 0 to 8 bits after them. Then a 24-bit
+    // write of MVID 0x2000 cut by the release, whose last 14 bits begin with the command of a CHIP_ID read.
+    // None of them writes anything.
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    spi_across_release(11, 64'h0F_A5C3, 34, "MVID write from the 11th bit, the one across the release");
+    spi_across_release(19, {24'h0F_A5C3, 3'b101}, 46, "MVID write after 19 bits in rst_n and 3 bits more");
+    spi_across_release(30, {24'h0F_A5C3, 8'hFF}, 61, "MVID write from the 30th bit and 8 bits more");
+    spi_across_release(11, 64'h0F_2000, 24, "24-bit write with 11 of its rising edges in rst_n");
   endtask
 
   // slow skewed TMDS, the fastest TMDS on four lanes, and two lanes refused
