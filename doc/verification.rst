@@ -101,9 +101,10 @@ Runs
 ----
 
 Small frames are 64 x 8 active pixels in 12 lines of 130 link cycles (107 characters at 100 MHz), unless the table
-says otherwise. All runs together take about 10 s of CPU time on the RTL, and no run more than 1.5 s. MVID and NVID
-are 0xFFFF in workload4, 0x0000 in workload2, 0xD5A3 and 0x8ACE in bist, random in content and 0x2A5C and 0x7531
-elsewhere, so that every bit of both is seen as 0 and as 1 in Mvid7:0 and in the MSA.
+says otherwise. All runs together take 11 to 13 s of wall time on the RTL in a bench-only sign-off run, tall alone 3
+to 6 s with the load on the machine, and no other run more than 2 s. MVID and NVID are 0xFFFF in workload4, 0x0000 in
+workload2, 0xD5A3 and 0x8ACE in bist, random in content and 0x2A5C and 0x7531 elsewhere, so that every bit of both is
+seen as 0 and as 1 in Mvid7:0 and in the MSA.
 
 .. list-table::
    :header-rows: 1
