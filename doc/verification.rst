@@ -101,9 +101,10 @@ Runs
 ----
 
 Small frames are 64 x 8 active pixels in 12 lines of 130 link cycles (107 characters at 100 MHz), unless the table
-says otherwise. All runs together take about 10 s of CPU time on the RTL, and no run more than 1.5 s. MVID and NVID
-are 0xFFFF in workload4, 0x0000 in workload2, 0xD5A3 and 0x8ACE in bist, random in content and 0x2A5C and 0x7531
-elsewhere, so that every bit of both is seen as 0 and as 1 in Mvid7:0 and in the MSA.
+says otherwise. All runs together take 11 to 13 s of wall time on the RTL in a bench-only sign-off run, tall alone 3
+to 6 s with the load on the machine, and no other run more than 2 s. MVID and NVID are 0xFFFF in workload4, 0x0000 in
+workload2, 0xD5A3 and 0x8ACE in bist, random in content and 0x2A5C and 0x7531 elsewhere, so that every bit of both is
+seen as 0 and as 1 in Mvid7:0 and in the MSA.
 
 .. list-table::
    :header-rows: 1
@@ -126,28 +127,28 @@ elsewhere, so that every bit of both is seen as 0 and as 1 in Mvid7:0 and in the
      - entry after SR_FRAMES identical frames, the entry line, idle lanes, sr_active, STATUS.state SELF, IRQ; exit within a line of the changed line, training lengths, resume at the next panel frame start with the changed picture, CHANGED_LINE, the count starting again, no tear at the panel
      - Self-refresh, Panel requirements
    * - sourceloss
-     - LAG 3, V_TOTAL 13, SR_FRAMES 2; exits by sr_inhibit, by CTRL.sr_enable, by hdmi_5v low and by RX_LOCK low; four exits placed so that the shortest TPS2 ends 3 to 0 cycles before a panel line start
-     - exit and training; video (sr_inhibit, sr_enable) or black frames until a whole input frame (source loss); STATUS and IRQ; no entry while inhibited; TPS2 ending at a line start
+     - LAG 3, V_TOTAL 13, SR_FRAMES 2; exits by sr_inhibit, by CTRL.sr_enable, by hdmi_5v low and by RX_LOCK low; four exits placed so that the shortest TPS2 ends 3 to 0 cycles before a panel line start. Then frames of 96-character lines at LINE_CYCLES 100: 6 active lines of 11 at LAG 3 whose data stops after input line 1 for four frames; 4 of 9 at LAG 3 with TMDS_CLK stopped for 0.6 of a frame from the start of blanking line 5; 3 of 10 at LAG 2 with hdmi_5v low from character 72 of input line 0 to character 8 of line 5 and no sync sent meanwhile, so that the VSYNC of that frame is lost
+     - exit and training; video (sr_inhibit, sr_enable) or black frames until a whole input frame (source loss); STATUS and IRQ; no entry while inhibited; TPS2 ending at a line start. In the short frames, black from panel line 2 in the frame whose data stopped, and every panel frame black from the cut (or the loss) until the first input frame that starts after it has arrived whole, then video, so that no line of an earlier input frame is ever sent as video
      - Self-refresh
    * - registers
      - SPI at 10 MHz with the link off; JTAG
      - reset values, read and write of every register, read-only and unlisted addresses, 23- and 32-bit transfers, STATUS pin bits, irq_n, write-one-to-clear, a clear swept across a TX_LOCK event, IDCODE after trst_n, after Test-Logic-Reset and by its instruction, shifts through Pause-DR and Pause-IR, BYPASS for every other code, SCAN_MODE kept by rst_n and cleared by trst_n
      - Registers, SPI, JTAG, Requests that meet
    * - bist
-     - two lanes, TU_VALID 62, LAG 1; BIST started in mid-video, started twice, and with a trst_n pulse; a run with faults in macros 1 to 6 (stuck-at 1 in 1, 3 and 6, stuck-at 0 in 5, two coupling faults each in 2 and 4), switched on only while the BIST holds the macros; a clean run after it
-     - done within 8,000 link cycles, pass, BIST_RESULT zero, black frames during the run, video from the next whole input frame, the same duration when started twice or after trst_n; with faults: pass clear, the fail bit of every macro and the first failing address of each failing one against the March C- model
+     - two lanes, TU_VALID 62, LAG 1; BIST started in mid-video, started twice, and with a trst_n pulse; a run with faults in macros 1 to 6 (stuck-at 1 in 1, 3 and 6, stuck-at 0 in 5, two coupling faults each in 2 and 4), switched on only while the BIST holds the macros; a clean run after it. Then a run over 6.6 panel frames of 800 link cycles with whole input frames all through, and a run whose TCK stops in Run-Test/Idle after its start and which rst_n ends 66 link cycles in
+     - done within 8,000 link cycles, pass, BIST_RESULT zero, black frames during the run, video from the next whole input frame, the same duration when started twice or after trst_n; with faults: pass clear, the fail bit of every macro and the first failing address of each failing one against the March C- model. STATUS.source_lost clear all through the long run and IRQ.source_lost clear after it; done still clear 8,000 link cycles after the rst_n, and a whole run at the next start
      - JTAG (BIST), Requests that meet
    * - resets
      - TX_LOCK low for 100 ns in mid-line with an SPI read across it; RX_LOCK low for 1 us in mid-line, then a frame from the first TMDS cycle after the release time; trst_n low for 100 ns in Shift-DR; rst_n low for 1 us during an SPI write; the source stopping at line 4; all resets together
      - HOLD and a retrain to video with IRQ set and registers, SPI and pads untouched; black from the missing pixel, then video; IDCODE at the first cycle after release; reset levels, reset values, an SPI write at the first cycle after release, the TAP kept; the cut at line 4, source lost, black frames, video
      - Resets
    * - reset_sweep
-     - rst_n at six points around the end of an SPI write; RX_LOCK at four TMDS_CLK phases in different lines; TX_LOCK at link clock phases and placed so that the shortest TPS2 ends 3 to -1 cycles before a line start; rst_n at two phases
-     - no half write and no lock-up; the checks of the resets run at each phase
+     - rst_n at six points around the end of an SPI write; RX_LOCK at four TMDS_CLK phases in different lines; TX_LOCK at link clock phases and placed so that the shortest TPS2 ends 3 to -1 cycles before a line start; rst_n at two phases. Four SPI transfers whose spi_cs_n low period begins 50 ns before rst_n falls, with rst_n rising between SCLK edges after 11 to 30 bits: three writes of MVID after the release, and a 24-bit write whose last 14 bits begin with a read command
+     - no half write and no lock-up; the checks of the resets run at each phase. After the transfers begun in rst_n, every register at its reset value and spi_miso low throughout
      - Resets
    * - tmds
-     - 12.5 MHz TMDS_CLK with a skew of 0, 2 and 1 characters, VSYNC idling high and odd lines of 99 characters (481 cycles), lines of 56 and 72 pixels; 82.5 MHz (6.060 ns) on four lanes; the same on two lanes, then with RATE_LIMIT 0x3FF
-     - every pixel, TMDS_RATE, black after a short line, pixels past H_ACTIVE dropped; video at 82.5 MHz; STATUS.refused, IRQ.refused and black frames on two lanes; video on two lanes once RATE_LIMIT is raised above TMDS_RATE
+     - 12.5 MHz TMDS_CLK with a skew of 0, 2 and 1 characters, VSYNC idling high and odd lines of 99 characters (481 cycles), lines of 56 and 72 pixels; 82.5 MHz (6.060 ns) on four lanes; the same on two lanes, then with RATE_LIMIT 0x3FF. Then 5 active lines of 10 in 96-character lines at LINE_CYCLES 100, with VSYNC from the first control character after the last active line, then with VSYNC in every control character of the last blanking line, up to the first data character of line 0
+     - every pixel, TMDS_RATE, black after a short line, pixels past H_ACTIVE dropped; video at 82.5 MHz; STATUS.refused, IRQ.refused and black frames on two lanes; video on two lanes once RATE_LIMIT is raised above TMDS_RATE. With either VSYNC, every panel frame video with panel line 0 from input line 0
      - Video input, PHY pins, Self-refresh (Two-lane rate limit)
    * - content
      - control periods with all four control codes on every channel (CTL bits on channels 1 and 2 changing through the blanking); four raw pictures; 16 changes of lines 6 and 7 in turn, each one frame long and differing from the line before in the last pixel so that the line CRC differs in bit k alone, for k = 0 to 15; one input frame two lines short; one input frame 5 lines long, so that the next input frame start comes in the panel's active lines, and then no video until the panel has run three frames
@@ -164,6 +165,10 @@ Figure
 The workload runs print ``FIGURE pixels_per_tmds_cycle N``, where N is the number of pixels delivered intact at the
 lanes in three whole video frames divided by the TMDS_CLK cycles of their active lines (H_ACTIVE / 2 for each line).
 It is 2.0 when every pixel arrives.
+
+The bist run prints ``FIGURE bist_window_start_ns N`` and ``FIGURE bist_window_end_ns N`` once each, the times just
+after the Update-DR that starts its first BIST run and at the start of the JTAG poll that finds that run done, so that
+a power analysis can average over March C- alone.
 
 Timing exceptions inside one clock
 ----------------------------------
@@ -278,9 +283,8 @@ build/eco/src). The bench in the patch was written from the patched specificatio
   the first a cut of line V_TOTAL - LAG - 1 of the old LAG in the frame of the write (line 10 cut to 27
   cycles), the second at the next input frame start. The bench's parser takes the new LAG at the next panel
   frame start for this write.
-- A short input frame keeps a blanking line after VSYNC. A VSYNC that ends at the first active line makes the
-  line after it a frame start too (the front end compares each control period with the level before the line),
-  which the release front end does as well.
+- A short input frame keeps a blanking line after VSYNC, so that it does not also test a VSYNC that ends at the
+  first active line. The tmds run sends that VSYNC on its own.
 
 On the patched RTL all 12 runs pass. With the content run's last LAG write added, their simulations took
 19.2 s of wall time in all, in a bench-only sign-off run beside a flow run (17.7 s before it, with the machine

@@ -133,6 +133,8 @@ module edpb_tb;
     forever #(link_ns / 2.0) phy_refclk = ~phy_refclk;
   end
 
+  bit hdmi_stopped = 1'b0;
+
   // Edges are placed on an exact grid, since a half period rounded to the 1 ps step would pull an offset
   // of 0.1% off by up to 100 ppm.
   initial begin
@@ -141,11 +143,14 @@ module edpb_tb;
     forever begin
       next_edge = next_edge + hdmi_ns / 2.0;
       #(next_edge - $realtime);
-      hdmi_clk_p = ~hdmi_clk_p;
+      hdmi_clk_p = hdmi_stopped ? 1'b0 : ~hdmi_clk_p;
     end
   end
 
-  initial forever #20.0 tck = ~tck;
+  // TCK stops low, as IEEE 1149.1 allows in Run-Test/Idle
+  bit tck_stopped = 1'b0;
+
+  initial forever #20.0 tck = tck_stopped ? 1'b0 : ~tck;
 
   wire link_clock = edpb_tb_pkg::link_clk;
   wire tmds_clock = edpb_tb_pkg::tmds_clk;
@@ -183,6 +188,9 @@ module edpb_tb;
   int next_lines = -1;
   bit src_all_controls = 1'b0;
   int src_frame_extra = 0;
+  int src_vsync_from = -1;
+  int src_vsync_to = -1;
+  bit src_sync_off = 1'b0;
   bit raw_seen [3][2][1024];
 
   // video source state
@@ -205,8 +213,8 @@ module edpb_tb;
   endfunction
 
   // A short frame moves VSYNC up a line, so that at least one blanking line
-  // follows it: a VSYNC that ends at the first active line makes the next
-  // line a frame start too.
+  // follows it and the short frame does not also test a VSYNC that ends at
+  // the first active line, which the tmds run sends on its own.
   function automatic int vsync_first();
     return src_v_total >= src_v_active + 4 ? src_v_active + 1 : src_v_active;
   endfunction
@@ -220,6 +228,7 @@ module edpb_tb;
     logic [29:0] raw;
     int width;
     int extra;
+    int position;
     extra = (gen_line == src_v_total - 1) ? src_frame_extra : 0;
     if (gen_char >= src_h_total + extra) begin
       if (extra != 0)
@@ -309,6 +318,15 @@ module edpb_tb;
     end else begin
       hsync = gen_char >= src_width + 4 && gen_char < src_width + 12;
       vsync = src_vsync_hold || (gen_line >= vsync_first() && gen_line < vsync_first() + 2 && gen_line < src_v_total - 1);
+
+      // VSYNC placed by character, counted from the frame's first character
+      position = gen_line * src_h_total + gen_char;
+      if (src_vsync_from >= 0)
+        vsync = src_vsync_hold || (position >= src_vsync_from && position < src_vsync_to);
+      if (src_sync_off) begin
+        hsync = 1'b0;
+        vsync = 1'b0;
+      end
       ch0 = encoders[0].control({vsync ^ src_vsync_low, hsync});
       ch1 = encoders[1].control(src_all_controls ? 2'(gen_char + gen_line) : 2'b00);
       ch2 = encoders[2].control(src_all_controls ? 2'(gen_char / 4 + 3 * gen_line) : 2'b00);
@@ -738,6 +756,18 @@ module edpb_tb;
     cfg_sr_enable = 1'b0;
   endfunction
 
+  // 64 pixels in 96-character lines of 100 link cycles, the input 100 ppm slow
+  function automatic void setup_short(int v_active, int v_total, int lag);
+    setup_small();
+    cfg_v_active = v_active;
+    cfg_v_total = v_total;
+    cfg_line_cycles = 100;
+    cfg_lag = lag;
+    cfg_h_total = 96;
+    cfg_sr_enable = 1'b0;
+    line_offset(1.0e-4);
+  endfunction
+
   function automatic logic [15:0] ctrl_value(bit enable);
     return {10'h0, 3'b111, cfg_sr_enable, cfg_lanes4, enable};
   endfunction
@@ -1018,6 +1048,78 @@ module edpb_tb;
       fail($sformatf("%s: %0d active lines with video between %0.1f us and %0.1f us, expected black", what, video, from / 1000.0, to / 1000.0));
   endtask
 
+  // every panel frame from index 'first' on is a whole video frame
+  task automatic video_frames_expect(int first, string what);
+    int video;
+    frame_record f;
+    video = 0;
+    for (int i = first; i < parser.frames.size(); i++) begin
+      f = parser.frames[i];
+      if (f.kind == FRAME_VIDEO && f.lines_seen == parser.v_active)
+        video++;
+      else
+        fail($sformatf("%s: panel frame %0d is %s with %0d of %0d lines video (first black line %0d), expected every frame video with panel line 0 from input line 0",
+                       what, f.index, frame_kind_name(f.kind), f.video_lines, parser.v_active, f.first_black_line));
+    end
+    note($sformatf("%s: %0d of %0d panel frames video", what, video, parser.frames.size() - first));
+    if (parser.frames.size() - first < 3)
+      fail($sformatf("%s: %0d panel frames seen, expected 3 at least", what, parser.frames.size() - first));
+  endtask
+
+  // the panel frame of an input frame whose data stopped before line 'missing': video up to it, black from it
+  task automatic cut_frame_expect(input_frame source, int missing, string what);
+    frame_record f;
+    if (frame_of(source) < 0) begin
+      fail($sformatf("%s: no panel frame of input frame %0d", what, source.id));
+      return;
+    end
+    f = parser.frames[frame_of(source)];
+    note($sformatf("%s: panel frame %0d of input frame %0d has %0d video, %0d black and %0d other lines", what, f.index, source.id,
+                   f.video_lines, f.black_lines, f.cut_lines + f.bad_lines));
+    if (f.video_lines != missing || f.black_lines != parser.v_active - missing || f.cut_lines + f.bad_lines != 0)
+      fail($sformatf("%s: panel frame %0d of input frame %0d has %0d video lines, %0d black and %0d stale or wrong (first black line %0d), expected lines 0 to %0d video and black from line %0d",
+                     what, f.index, source.id, f.video_lines, f.black_lines, f.cut_lines + f.bad_lines, f.first_black_line, missing - 1, missing));
+  endtask
+
+  // Black frames until an input frame has arrived whole from its start, and video from the next panel frame
+  // start: every panel frame that starts after 'cut' and before the last pixel of 'whole' arrived carries no
+  // video line, and every one that starts after it is video. A frame start within 16 link cycles of that
+  // pixel, the time its words take to reach the RAM, may go either way.
+  task automatic whole_resume_expect(realtime cut, input_frame whole, string what);
+    realtime arrived;
+    real nearest;
+    int black;
+    int video;
+    frame_record f;
+    arrived = whole.line_end[whole.lines - 1];
+    nearest = 1.0e9;
+    black = 0;
+    video = 0;
+    foreach (parser.frames[i]) begin
+      f = parser.frames[i];
+      if (f.start_time <= cut || f.interrupted)
+        continue;
+      if ((f.start_time - arrived) * (f.start_time - arrived) < nearest * nearest * link_ns * link_ns)
+        nearest = (f.start_time - arrived) / link_ns;
+      if (f.start_time < arrived) begin
+        if (f.video_lines + f.cut_lines + f.bad_lines > 0)
+          fail($sformatf("%s: panel frame %0d carries %0d video and %0d stale or wrong lines before input frame %0d arrived whole, expected black",
+                         what, f.index, f.video_lines + f.cut_lines, f.bad_lines, whole.id));
+        else
+          black++;
+      end else if (f.start_time > arrived + 16.0 * link_ns) begin
+        if (f.kind != FRAME_VIDEO)
+          fail($sformatf("%s: panel frame %0d is %s after input frame %0d arrived whole, expected video", what, f.index, frame_kind_name(f.kind), whole.id));
+        else
+          video++;
+      end
+    end
+    note($sformatf("%s: %0d black panel frames before input frame %0d arrived whole, %0d video frames after it, the nearest frame start %0.0f link cycles from its last pixel",
+                   what, black, whole.id, video, nearest));
+    if (video == 0)
+      fail($sformatf("%s: no video frame after input frame %0d arrived whole", what, whole.id));
+  endtask
+
   real figure_sum;
   int figure_lines;
 
@@ -1240,6 +1342,8 @@ module edpb_tb;
     realtime cause;
     realtime back;
     logic [15:0] value;
+    input_frame cut;
+    input_frame whole;
     setup_small();
     cfg_lag = 3;
     cfg_v_total = 13;
@@ -1357,6 +1461,95 @@ module edpb_tb;
     parser.steady = 1'b1;
     wait_entry(entries_before + 3, cfg_sr_frames + 4, "after RX_LOCK");
     after_entry("after RX_LOCK");
+    self_watch = 1'b0;
+
+    // six active lines: the data stops after input line 1 for four frames, with hdmi_5v and RX_LOCK high
+    setup_short(6, 11, 3);
+    picture_mode = 1;
+    picture_base = 250;
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("data stopped after line 1");
+    wait_panel_frames(2, "data stopped after line 1");
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    wait_input_frames(1);
+    cut = inputs[$];
+    src_stop_line = 2;
+    wait_tmds(2 * cfg_v_total * cfg_h_total);
+    src_video = 1'b1;
+    wait_input_frames(1);
+    whole = inputs[$];
+    wait_input_frames(2);
+    wait_panel_frames(1, "data back after line 1");
+    cut_frame_expect(cut, 2, "data stopped after line 1 with V_ACTIVE 6");
+    if (frame_of(cut) >= 0)
+      whole_resume_expect(parser.frames[frame_of(cut)].start_time, whole, "data stopped after line 1 with V_ACTIVE 6");
+
+    // four active lines: TMDS_CLK stops at the start of blanking line V_ACTIVE + 1 for 0.6 of a frame
+    setup_short(4, 9, 3);
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("TMDS_CLK stopped");
+    wait_panel_frames(2, "TMDS_CLK stopped");
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    wait_input_frames(1);
+    while (gen_line != cfg_v_active + 1)
+      @(negedge tmds_clock);
+    hdmi_stopped = 1'b1;
+    cause = $realtime;
+    #(0.6 * frame_cycles() * link_ns);
+    hdmi_stopped = 1'b0;
+    wait_input_frames(1);
+    whole = inputs[$];
+    wait_input_frames(2);
+    wait_panel_frames(1, "TMDS_CLK running again");
+    whole_resume_expect(cause, whole, "TMDS_CLK stopped in the vertical blanking with V_ACTIVE 4");
+
+    // hdmi_5v low from character 72 of input line 0 to character 8 of line 5, with no sync sent meanwhile,
+    // so that the VSYNC of that frame, in its first blanking line, is missing
+    setup_short(3, 10, 2);
+    configure();
+    src_vsync_from = cfg_v_active * cfg_h_total;
+    src_vsync_to = (cfg_v_active + 1) * cfg_h_total;
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("hdmi_5v low across a VSYNC");
+    wait_panel_frames(2, "hdmi_5v low across a VSYNC");
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    wait_input_frames(1);
+    cut = inputs[$];
+    while (!(gen_line == 0 && gen_char >= 72 && gen_char < 74))
+      @(negedge tmds_clock);
+    hdmi_5v = 1'b0;
+    src_blank = 1'b1;
+    src_sync_off = 1'b1;
+    cause = $realtime;
+    while (!(gen_line == 5 && gen_char >= 8 && gen_char < 10))
+      @(negedge tmds_clock);
+    hdmi_5v = 1'b1;
+    src_blank = 1'b0;
+    src_sync_off = 1'b0;
+    back = $realtime;
+    wait_input_frames(2);
+    whole = inputs[$];
+    wait_input_frames(2);
+    wait_panel_frames(1, "hdmi_5v back after a VSYNC");
+
+    // while hdmi_5v is low only line 0 of the interrupted frame may still be sent as video
+    foreach (parser.frames[i])
+      if (parser.frames[i].start_time > cause && parser.frames[i].start_time <= back)
+        if (parser.frames[i].cut_lines + parser.frames[i].bad_lines > 0 || parser.frames[i].video_lines > (parser.frames[i].source == cut ? 1 : 0))
+          fail($sformatf("hdmi_5v low across a VSYNC: panel frame %0d, started while hdmi_5v was low, has %0d video and %0d stale or wrong lines, expected black after line 0 of input frame %0d",
+                         parser.frames[i].index, parser.frames[i].video_lines + parser.frames[i].cut_lines, parser.frames[i].bad_lines, cut.id));
+    whole_resume_expect(back, whole, "hdmi_5v low across a VSYNC");
   endtask
 
   // registers over SPI, JTAG instructions and the test mode bit
@@ -1641,11 +1834,16 @@ module edpb_tb;
       fail($sformatf("%s: BIST_RESULT 0x%018h, expected zero", what, captured));
   endtask
 
+  // The first run prints its span for power analysis: from just after the Update-DR that starts it to the
+  // start of the poll that finds it done.
+  bit bist_window_printed = 1'b0;
+
   task automatic bist_run(int restart_after, int trst_after, bit faulty, string what);
     logic [71:0] captured;
     realtime started;
     realtime done;
     realtime resume;
+    realtime poll_start;
     bit finished;
     jtag_instruction(IR_BIST);
     parser.policy = POLICY_ANY;
@@ -1654,6 +1852,8 @@ module edpb_tb;
     wait_panel_line(3);
     jtag_dr(8, 72'h1, captured);
     started = $realtime - 20.0;
+    if (!bist_window_printed)
+      $display("FIGURE bist_window_start_ns %0d", $rtoi($ceil($realtime)));
 
     // the faults are on only while the BIST holds the macros
     if (faulty) begin
@@ -1677,6 +1877,7 @@ module edpb_tb;
     finished = 1'b0;
     done = 0.0;
     while (!finished && $realtime - started < 12000.0 * link_ns) begin
+      poll_start = $realtime;
       jtag_dr(8, 72'h0, captured);
       if (captured[0]) begin
         finished = 1'b1;
@@ -1686,6 +1887,10 @@ module edpb_tb;
     if (!finished) begin
       fail($sformatf("%s: BIST not done after 12,000 link cycles", what));
       return;
+    end
+    if (!bist_window_printed) begin
+      $display("FIGURE bist_window_end_ns %0d", $rtoi($floor(poll_start)));
+      bist_window_printed = 1'b1;
     end
     note($sformatf("%s: BIST done %0.0f link cycles after its start, BIST register 0x%02h", what, (done - started) / link_ns, captured[7:0]));
     if ((done - started) / link_ns > 8000.0)
@@ -1714,6 +1919,109 @@ module edpb_tb;
     return cfg_line_cycles * link_ns;
   endfunction
 
+  // STATUS read over SPI all through a run, beside the JTAG poll for done
+  task automatic bist_source_run(string what);
+    logic [71:0] captured;
+    logic [15:0] value;
+    realtime started;
+    realtime done;
+    bit finished;
+    int reads;
+    int lost;
+    reg_write(A_IRQ, 16'h003F);
+    irq_expect(I_SOURCE_LOST, 1'b0, $sformatf("%s, before the run", what));
+    jtag_instruction(IR_BIST);
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    jtag_dr(8, 72'h1, captured);
+    started = $realtime - 20.0;
+    finished = 1'b0;
+    done = 0.0;
+    reads = 0;
+    lost = 0;
+    fork
+      begin
+        while (!finished && $realtime - started < 12000.0 * link_ns) begin
+          jtag_dr(8, 72'h0, captured);
+          if (captured[0]) begin
+            finished = 1'b1;
+            done = $realtime;
+          end
+        end
+      end
+      begin
+        while (!finished && $realtime - started < 12000.0 * link_ns) begin
+          reg_read(A_STATUS, value);
+          reads++;
+          if (value[8])
+            lost++;
+        end
+      end
+    join
+    if (!finished) begin
+      fail($sformatf("%s: BIST not done after 12,000 link cycles", what));
+      return;
+    end
+    note($sformatf("%s: BIST done %0.0f link cycles after its start, %0.1f panel frames, STATUS.source_lost set in %0d of %0d reads",
+                   what, (done - started) / link_ns, (done - started) / link_ns / frame_cycles(), lost, reads));
+    if (lost > 0)
+      fail($sformatf("%s: STATUS.source_lost read 1 in %0d of %0d reads during the run, expected 0 while input frame starts keep coming", what, lost, reads));
+    wait_panel_frames(2, what);
+    irq_expect(I_SOURCE_LOST, 1'b0, what);
+  endtask
+
+  // rst_n 66 link cycles into a run whose TCK stopped in Run-Test/Idle right after the start. An rst_n
+  // beforehand clears done, so that a run started by the release would show.
+  task automatic bist_reset_run(string what);
+    logic [71:0] captured;
+    realtime started;
+    bit finished;
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    pads_checked = 1'b0;
+    rst_n = 1'b0;
+    #1000.0;
+    rst_n = 1'b1;
+    wait_link(8);
+    ctrl_shadow = 16'h0002;
+    pads_checked = 1'b1;
+    jtag_instruction(IR_BIST);
+    jtag_dr(8, 72'h0, captured);
+    if (captured[0])
+      fail($sformatf("%s: BIST register 0x%02h after rst_n, expected done clear", what, captured[7:0]));
+    jtag_dr(8, 72'h1, captured);
+    started = $realtime - 20.0;
+    tck_stopped = 1'b1;
+    wait_link($rtoi(66.0 - ($realtime - started) / link_ns));
+    pads_checked = 1'b0;
+    rst_n = 1'b0;
+    #1000.0;
+    rst_n = 1'b1;
+    wait_link(8);
+    ctrl_shadow = 16'h0002;
+    pads_checked = 1'b1;
+
+    // a run started by the release would be done by now
+    wait_link(8000);
+    tck_stopped = 1'b0;
+    jtag_dr(8, 72'h0, captured);
+    note($sformatf("%s: BIST register 0x%02h 8,000 link cycles after the release", what, captured[7:0]));
+    if (captured[0])
+      fail($sformatf("%s: BIST register 0x%02h 8,000 link cycles after the release, expected done clear with no run started since the reset",
+                     what, captured[7:0]));
+
+    // the next start still runs
+    jtag_dr(8, 72'h1, captured);
+    started = $realtime - 20.0;
+    finished = 1'b0;
+    while (!finished && $realtime - started < 12000.0 * link_ns) begin
+      jtag_dr(8, 72'h0, captured);
+      finished = captured[0];
+    end
+    if (!finished || !captured[1])
+      fail($sformatf("%s: BIST register 0x%02h after the next start, expected done and pass within 12,000 link cycles", what, captured[7:0]));
+  endtask
+
   task automatic run_bist();
     setup_small();
     cfg_lanes4 = 1'b0;
@@ -1735,6 +2043,20 @@ module edpb_tb;
     bist_run(0, 1500, 1'b0, "BIST with trst_n");
     bist_run(0, 0, 1'b1, "BIST with faults");
     bist_run(0, 0, 1'b0, "BIST after the faults");
+
+    // a run over more than two panel frames of 800 link cycles, with whole input frames all through
+    setup_short(3, 8, 1);
+    cfg_lanes4 = 1'b0;
+    cfg_tu_valid = 62;
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("BIST over panel frames");
+    wait_panel_frames(2, "BIST over panel frames");
+    bist_source_run("BIST over six panel frames with the source present");
+
+    bist_reset_run("rst_n in a BIST run with TCK stopped");
   endtask
 
   // each reset alone in mid-traffic, then all together
@@ -1882,6 +2204,53 @@ module edpb_tb;
     parser.policy = POLICY_VIDEO;
     parser.steady = 1'b1;
     start_link(what);
+  endtask
+
+  // A transfer whose spi_cs_n low period begins in rst_n: rst_n falls 50 ns after spi_cs_n and rises 25 ns
+  // after the rising SCLK edge of bit 'during' - 1, and the master sends 'count' bits in all at 10 MHz.
+  task automatic spi_across_release(int during, logic [63:0] bits, int count, string what);
+    logic [15:0] value;
+    pads_checked = 1'b0;
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[count - 1];
+    #50.0;
+    rst_n = 1'b0;
+    #50.0;
+    for (int i = 0; i < count; i++) begin
+      spi_mosi = bits[count - 1 - i];
+      #45.0;
+      if (spi_miso !== 1'b0)
+        fail($sformatf("%s: spi_miso high at bit %0d, %0d bits after the release, expected low in a transfer begun before the port opened",
+                       what, i, i - during));
+      #5.0;
+      spi_sclk = 1'b1;
+      if (i == during - 1) begin
+        #25.0;
+        rst_n = 1'b1;
+        #25.0;
+      end else begin
+        #50.0;
+      end
+      spi_sclk = 1'b0;
+    end
+    #50.0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #100.0;
+    if (spi_miso !== 1'b0)
+      fail($sformatf("%s: spi_miso high after spi_cs_n rose", what));
+    ctrl_shadow = 16'h0002;
+    pads_checked = 1'b1;
+    reg_read(A_MVID, value);
+    note($sformatf("%s: MVID 0x%04h after the transfer", what, value));
+    for (int a = 0; a < 18; a++) begin
+      if (a == A_STATUS || a == A_IRQ)
+        continue;
+      reg_read(7'(a), value);
+      if (value != RESET_VALUE[a])
+        fail($sformatf("%s: register 0x%02h reads 0x%04h after the transfer, expected its reset value 0x%04h with nothing written",
+                       what, a, value, RESET_VALUE[a]));
+    end
   endtask
 
   task automatic run_resets();
@@ -2062,12 +2431,24 @@ module edpb_tb;
     rst_n_pulse(1.7, "rst_n phase 0");
     rst_n_pulse(5.9, "rst_n phase 1");
     wait_panel_frames(1, "reset sweep");
+
+    // Writes of MVID 0xA5C3 after 11 to 30 rising SCLK edges in rst_n, starting either with the bit whose
+    // high phase spans the release or with the next one, and with 0 to 8 bits after them. Then a 24-bit
+    // write of MVID 0x2000 cut by the release, whose last 14 bits begin with the command of a CHIP_ID read.
+    // None of them writes anything.
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    spi_across_release(11, 64'h0F_A5C3, 34, "MVID write from the 11th bit, the one across the release");
+    spi_across_release(19, {24'h0F_A5C3, 3'b101}, 46, "MVID write after 19 bits in rst_n and 3 bits more");
+    spi_across_release(30, {24'h0F_A5C3, 8'hFF}, 61, "MVID write from the 30th bit and 8 bits more");
+    spi_across_release(11, 64'h0F_2000, 24, "24-bit write with 11 of its rising edges in rst_n");
   endtask
 
   // slow skewed TMDS, the fastest TMDS on four lanes, and two lanes refused
   task automatic run_tmds();
     logic [15:0] value;
     int expected;
+    int first;
     input_frame narrow;
     setup_slow();
     picture_mode = 1;
@@ -2139,6 +2520,35 @@ module edpb_tb;
     reg_read(A_STATUS, value);
     if (value[7] || !value[9])
       fail($sformatf("STATUS 0x%04h with RATE_LIMIT above TMDS_RATE, expected refused clear and video set", value));
+
+    // VSYNC from the first control character after the last active line to the end of line V_ACTIVE
+    setup_short(5, 10, 2);
+    src_skew = '{0, 0, 0};
+    configure();
+    src_vsync_from = (cfg_v_active - 1) * cfg_h_total + cfg_h_active;
+    src_vsync_to = (cfg_v_active + 1) * cfg_h_total;
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("VSYNC after the last active line");
+    first = parser.frames.size();
+    wait_panel_frames(3, "VSYNC after the last active line");
+    video_frames_expect(first, "VSYNC starting at the first control character after the last active line");
+
+    // VSYNC in every control character of the last blanking line, up to the first data character of line 0,
+    // moved there in an active line
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    while (gen_line != 1)
+      @(negedge tmds_clock);
+    src_vsync_from = (cfg_v_total - 1) * cfg_h_total;
+    src_vsync_to = cfg_v_total * cfg_h_total;
+    wait_input_frames(1);
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    first = parser.frames.size();
+    wait_panel_frames(4, "VSYNC up to line 0");
+    video_frames_expect(first, "VSYNC ending at the first data character of line 0");
   endtask
 
   function automatic int frame_of(input_frame source);
