@@ -4,12 +4,11 @@
 include = "signoff/edpb_chip_common.toml"
 name = "edpb_chip-bist"
 
-# The window is the bench's first BIST run on the routed netlist (done at
-# 243.58 us after 5,310 link cycles), so that the figure is the drop while
-# March C- runs and not an average with the video around it. It must move
-# with the bench's timing.
+# The window is the bench's first BIST run, from its start to just before
+# done is seen, as the run prints it, so that the figure is the drop while
+# March C- runs and not an average with the video around it.
 [power]
 workload = "test=bist"
 mode = "mbist"
-from_ns = 199900
-to_ns = 243500
+from_ns = "bist_window_start_ns"
+to_ns = "bist_window_end_ns"
