@@ -13,6 +13,7 @@ module sr_ctrl_tb;
   localparam int TPS2 = 3;
   localparam int SR_FRAMES = 3;
   localparam int FRAME_CYCLES = LINE_CYCLES * V_TOTAL;
+  localparam int WINDOW = LINE_CYCLES / 4 + 8;
 
   logic clock = 1'b0;
   logic reset_n = 1'b1;
@@ -28,6 +29,7 @@ module sr_ctrl_tb;
   logic sr_inhibit = 1'b0;
   logic [2:0] tmds_cycle_gray = 3'd0;
   logic input_frame_start = 1'b0;
+  logic input_line_start = 1'b0;
   logic input_frame_whole = 1'b0;
   logic line_changed = 1'b0;
   logic frame_done = 1'b0;
@@ -76,6 +78,7 @@ module sr_ctrl_tb;
     .sr_inhibit        (sr_inhibit),
     .tmds_cycle_gray   (tmds_cycle_gray),
     .input_frame_start (input_frame_start),
+    .input_line_start  (input_line_start),
     .input_frame_whole (input_frame_whole),
     .line_changed      (line_changed),
     .frame_done        (frame_done),
@@ -136,11 +139,13 @@ module sr_ctrl_tb;
   always @(negedge clock) begin
     cycle++;
     input_frame_start <= 1'b0;
+    input_line_start <= 1'b0;
     input_frame_whole <= 1'b0;
     frame_done <= 1'b0;
     if (input_running) begin
       input_phase = (input_phase + 1) % input_period;
       input_frame_start <= input_phase == 0;
+      input_line_start <= (input_phase % LINE_CYCLES == 0) && (input_phase < V_ACTIVE * LINE_CYCLES);
       if (input_phase == 0) last_input_start = cycle;
       input_frame_whole <= input_whole_on && (input_phase == V_ACTIVE * LINE_CYCLES + 5);
       frame_done <= input_phase == V_ACTIVE * LINE_CYCLES + 10;
@@ -229,7 +234,8 @@ module sr_ctrl_tb;
       if (line_start) begin
         if (link_mode != MODE_NORMAL) fail("line start outside normal mode");
         if ((last_line >= 0) && (cycle - last_start < 16)) fail($sformatf("line start %0d cycles after the last", cycle - last_start));
-        if ((last_line >= 0) && last_active && (cycle - last_start != LINE_CYCLES)) begin
+        // an active line whose anchor does not come ends at LINE_CYCLES + W
+        if ((last_line >= 0) && last_active && (cycle - last_start != LINE_CYCLES) && (cycle - last_start != LINE_CYCLES + WINDOW)) begin
           fail($sformatf("active line %0d lasted %0d cycles", last_line, cycle - last_start));
         end
         if ((last_line >= 0) && (last_line < V_ACTIVE - 1) && last_active && (line_number != last_line + 1)) begin
@@ -237,7 +243,8 @@ module sr_ctrl_tb;
         end
         last_start = cycle;
         last_active = (line_kind == LINE_VIDEO) || (line_kind == LINE_BLACK);
-        if ((last_line >= 0) && (line_number != (last_line + 1) % V_TOTAL) && (line_number != V_TOTAL - LAG)) begin
+        if ((last_line >= 0) && (line_number != (last_line + 1) % V_TOTAL) && (line_number != V_TOTAL - LAG)
+            && !((line_number == V_TOTAL - LAG - 1) && (last_line == V_TOTAL - LAG - 1))) begin
           fail($sformatf("line %0d followed line %0d", line_number, last_line));
         end
         if (next_blank != (((line_number + 1) % V_TOTAL) >= V_ACTIVE)) fail("bad next_blank");
@@ -491,11 +498,11 @@ module sr_ctrl_tb;
     step(3 * FRAME_CYCLES);
     if (!video_frame) fail("no video after BIST");
 
-    // input frames stop: lost after two whole panel frames
+    // input frames stop: lost after two whole panel frames, one line of which waits W for its anchor
     input_running = 1'b0;
     while (!source_lost && (cycle - last_input_start < 4 * FRAME_CYCLES)) step(1);
     lost_at = cycle - last_input_start;
-    if ((lost_at < 2 * FRAME_CYCLES + LAG * LINE_CYCLES) || (lost_at > 2 * FRAME_CYCLES + LAG * LINE_CYCLES + 6)) begin
+    if ((lost_at < 2 * FRAME_CYCLES + LAG * LINE_CYCLES + WINDOW) || (lost_at > 2 * FRAME_CYCLES + LAG * LINE_CYCLES + WINDOW + 6)) begin
       fail($sformatf("source lost %0d cycles after the last input frame start", lost_at));
     end
     step(FRAME_CYCLES);
