@@ -327,6 +327,7 @@ module edpb_core
   logic        input_frame_start;
   logic        input_line_start;
   logic        input_frame_whole;
+  logic        active_end;
   logic        line_start;
   logic [10:0] line_number;
   logic        read_request;
@@ -350,6 +351,7 @@ module edpb_core
     .input_frame_start(input_frame_start),
     .input_line_start (input_line_start),
     .input_frame_whole(input_frame_whole),
+    .read_frame_end   (active_end),
     .read_line_start  (line_start),
     .read_line        (line_number),
     .read_request     (read_request),
@@ -416,6 +418,7 @@ module edpb_core
     .lane_clock_enable (lane_clock_enable),
     .lane_reset        (lane_reset),
     .link_mode         (link_mode),
+    .active_end        (active_end),
     .line_start        (line_start),
     .line_number       (line_number),
     .line_kind         (line_kind),

@@ -24,6 +24,7 @@ module line_buffer
   output logic                     input_frame_start,
   output logic                     input_line_start,
   output logic                     input_frame_whole,
+  input  logic                     read_frame_end,
   input  logic                     read_line_start,
   input  logic [10:0]              read_line,
   input  logic                     read_request,
@@ -152,6 +153,9 @@ module line_buffer
   // slot tags
   // A slot is complete once its eol has come and every word before it is in the RAM. Words past the count
   // of a complete slot read as black without missing, as a short input line is padded.
+  // Every tag is dropped when the panel timing leaves its active lines, because a slot can still hold the
+  // line of the same number from an older input frame. A panel frame then finds only lines written since,
+  // which in locked operation are those of its own input frame.
   logic [TAG_BITS-1:0] tag_line [LINES];
   logic [9:0]          tag_count [LINES];
   logic [LINES-1:0]    tag_valid;
@@ -177,6 +181,9 @@ module line_buffer
         tag_closing[s] <= 1'b0;
         tag_complete[s] <= 1'b0;
       end else begin
+        if (read_frame_end) begin
+          tag_valid[s] <= 1'b0;
+        end
         tag_count[s] <= tag_count[s] + 10'(retire_first && retire_first_slot == SLOT_BITS'(s))
                                      + 10'(retire_second && retire_second_slot == SLOT_BITS'(s));
         if (line_close && line_slot == SLOT_BITS'(s)) begin

@@ -49,6 +49,7 @@ module sr_ctrl (
   output logic        lane_clock_enable,
   output logic        lane_reset,
   output logic [1:0]  link_mode,
+  output logic        active_end,
   output logic        line_start,
   output logic [10:0] line_number,
   output logic [2:0]  line_kind,
@@ -132,6 +133,10 @@ module sr_ctrl (
   assign line_active = line < frame_v_active;
   assign first_blank = line == frame_v_active;
   assign following_blank = last_line ? (frame_v_active == 11'd0) : ({1'b0, line} + 12'd1 >= {1'b0, frame_v_active});
+
+  // Taken with tick, a cycle ahead of line_start, so that the line buffer drops the tags of exactly the
+  // lines begun before the first blanking line, where their frame start could not move the generator.
+  assign active_end = tick && first_blank;
 
   // TMDS rate
   rate_monitor u_rate (

@@ -18,6 +18,7 @@ module line_buffer_tb;
   logic        bist_active = 1'b0;
   logic        input_frame_start;
   logic        input_frame_whole;
+  logic        read_frame_end = 1'b0;
   logic        read_line_start = 1'b0;
   logic [10:0] read_line = '0;
   logic        read_request = 1'b0;
@@ -44,6 +45,7 @@ module line_buffer_tb;
     .bist_active      (bist_active),
     .input_frame_start(input_frame_start),
     .input_frame_whole(input_frame_whole),
+    .read_frame_end   (read_frame_end),
     .read_line_start  (read_line_start),
     .read_line        (read_line),
     .read_request     (read_request),
@@ -196,6 +198,25 @@ module line_buffer_tb;
       end
     end
     repeat (6) @(negedge clock);
+  endtask
+
+  // the panel timing enters its first blanking line
+  task automatic end_panel_frame();
+    @(negedge clock);
+    read_frame_end = 1'b1;
+    @(negedge clock);
+    read_frame_end = 1'b0;
+  endtask
+
+  // end of the panel's active lines in the cycle of an input line begin, or one cycle after it
+  task automatic end_panel_frame_at_begin(input int delay);
+    do begin
+      @(negedge clock);
+    end while (!dut.u_packer.line_begin);
+    repeat (delay) @(negedge clock);
+    read_frame_end = 1'b1;
+    @(negedge clock);
+    read_frame_end = 1'b0;
   endtask
 
   // compare what came back; expect_from is the first word expected missing
@@ -357,6 +378,54 @@ module line_buffer_tb;
     repeat (10) @(negedge clock);
     read_panel_line(3, 24, 0);
     check_line(5, 3, 64, 1'b1, 24, 24, "after BIST rewritten");
+
+    // Input frame 7 stops after two lines. Slots 2 and 3 still hold lines 2 and 3 of frame 6, which
+    // must read as missing in the next panel frame.
+    v_active = 11'd6;
+    send_frame(6, 6, 64);
+    end_panel_frame();
+    send_line(7, 0, 64, 1'b1);
+    send_line(7, 1, 64, 1'b0);
+    repeat (10) @(negedge clock);
+    for (int n = 0; n < 2; n++) begin
+      read_panel_line(n, 24, 0);
+      check_line(7, n, 64, 1'b1, 24, 24, $sformatf("line %0d of a frame cut after two lines", n));
+    end
+    for (int n = 2; n < 4; n++) begin
+      read_panel_line(n, 24, 2);
+      check_line(6, n, 64, 1'b1, 24, 0, $sformatf("line %0d left from the frame before", n));
+    end
+
+    // a panel frame that starts before its input frame finds the last frame's line 0 missing
+    v_active = 11'd4;
+    send_frame(8, 4, 64);
+    end_panel_frame();
+    read_panel_line(0, 24, 0);
+    check_line(8, 0, 64, 1'b1, 24, 0, "line 0 read before its input frame");
+    send_frame(9, 4, 64);
+    repeat (10) @(negedge clock);
+    for (int n = 0; n < 4; n++) begin
+      read_panel_line(n, 24, 1);
+      check_line(9, n, 64, 1'b1, 24, 24, $sformatf("line %0d of the late frame", n));
+    end
+
+    // a line begun with the end of the active lines is kept, one begun a cycle earlier is dropped
+    fork
+      send_frame(10, 4, 64);
+      end_panel_frame_at_begin(0);
+    join
+    repeat (10) @(negedge clock);
+    read_panel_line(0, 24, 0);
+    check_line(10, 0, 64, 1'b1, 24, 24, "line begun with the end of the active lines");
+    fork
+      send_frame(11, 4, 64);
+      end_panel_frame_at_begin(1);
+    join
+    repeat (10) @(negedge clock);
+    read_panel_line(0, 24, 0);
+    check_line(11, 0, 64, 1'b1, 24, 0, "line begun before the end of the active lines");
+    read_panel_line(1, 24, 0);
+    check_line(11, 1, 64, 1'b1, 24, 24, "line after the end of the active lines");
 
     $display("queue: at most %0d words, %0d cycles with its oldest word held by a read", max_level, meetings);
     $display("line_buffer_tb: %0d passed, %0d failed", passed, failed);

@@ -52,6 +52,7 @@ module sr_ctrl_tb;
   logic lane_clock_enable;
   logic lane_reset;
   logic [1:0] link_mode;
+  logic active_end;
   logic line_start;
   logic [10:0] line_number;
   logic [2:0] line_kind;
@@ -100,6 +101,7 @@ module sr_ctrl_tb;
     .lane_clock_enable (lane_clock_enable),
     .lane_reset        (lane_reset),
     .link_mode         (link_mode),
+    .active_end        (active_end),
     .line_start        (line_start),
     .line_number       (line_number),
     .line_kind         (line_kind),
@@ -159,6 +161,7 @@ module sr_ctrl_tb;
   int mode_run = 0;
   logic [1:0] last_mode = MODE_EIDLE;
   logic last_gate = 1'b0;
+  logic last_active_end = 1'b0;
   logic last_tx_lock = 1'b1;
   logic [2:0] last_state = STATE_OFF;
   int last_line = -1;
@@ -178,7 +181,7 @@ module sr_ctrl_tb;
 
   always @(posedge clock) begin
     if (reset_n) begin
-      if ((^{state, link_mode, lane_clock_enable, lane_reset, line_start, line_number, line_kind, next_blank, video_frame,
+      if ((^{state, link_mode, lane_clock_enable, lane_reset, active_end, line_start, line_number, line_kind, next_blank, video_frame,
              source_lost, refused, sr_count, frame_count, tmds_rate, event_tx_lock_lost, event_source_lost,
              event_sr_entered, event_sr_exited, event_refused}) === 1'bx) begin
         fail("unknown output");
@@ -248,6 +251,7 @@ module sr_ctrl_tb;
           fail($sformatf("line %0d followed line %0d", line_number, last_line));
         end
         if (next_blank != (((line_number + 1) % V_TOTAL) >= V_ACTIVE)) fail("bad next_blank");
+        if (last_active_end != (line_number == V_ACTIVE)) fail("active_end not one cycle ahead of the first blanking line");
         case (state)
           STATE_WAIT: if (line_kind != LINE_IDLE) fail("WAIT line is not idle");
           STATE_ACTIVE: begin
@@ -285,6 +289,7 @@ module sr_ctrl_tb;
     mode_run = (link_mode == last_mode) ? mode_run + 1 : 1;
     last_mode = link_mode;
     last_gate = lane_clock_enable;
+    last_active_end = active_end;
     last_tx_lock = tx_lock;
     last_state = state;
   end
