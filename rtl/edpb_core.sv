@@ -324,6 +324,7 @@ module edpb_core
     .bist_fail_address(crc_bist_fail_address)
   );
 
+  logic        source_frame_start;
   logic        input_frame_start;
   logic        input_line_start;
   logic        input_frame_whole;
@@ -336,36 +337,37 @@ module edpb_core
   logic        read_missing;
 
   line_buffer u_line_buffer (
-    .clock            (link_clock),
-    .reset_n          (link_reset_n),
-    .test_mode        (test_mode),
-    .lanes4           (lanes4),
-    .h_active         (h_active),
-    .v_active         (v_active),
-    .pixel_valid      (pixel_valid),
-    .pixel_pair       (pixel_pair),
-    .pixel_sof        (pixel_sof),
-    .pixel_sol        (pixel_sol),
-    .pixel_eol        (pixel_eol),
-    .bist_active      (bist_active),
-    .input_frame_start(input_frame_start),
-    .input_line_start (input_line_start),
-    .input_frame_whole(input_frame_whole),
-    .read_frame_end   (active_end),
-    .read_line_start  (line_start),
-    .read_line        (line_number),
-    .read_request     (read_request),
-    .read_valid       (read_valid),
-    .read_word        (read_word),
-    .read_missing     (read_missing),
-    .bist_mode        (bist_mode),
-    .bist_op_valid    (bist_op_valid),
-    .bist_op_write    (bist_op_write),
-    .bist_op_read     (bist_op_read),
-    .bist_address     (bist_address),
-    .bist_data        (bist_data),
-    .bist_fail        (line_bist_fail),
-    .bist_fail_address(line_bist_fail_address)
+    .clock             (link_clock),
+    .reset_n           (link_reset_n),
+    .test_mode         (test_mode),
+    .lanes4            (lanes4),
+    .h_active          (h_active),
+    .v_active          (v_active),
+    .pixel_valid       (pixel_valid),
+    .pixel_pair        (pixel_pair),
+    .pixel_sof         (pixel_sof),
+    .pixel_sol         (pixel_sol),
+    .pixel_eol         (pixel_eol),
+    .bist_active       (bist_active),
+    .source_frame_start(source_frame_start),
+    .input_frame_start (input_frame_start),
+    .input_line_start  (input_line_start),
+    .input_frame_whole (input_frame_whole),
+    .read_frame_end    (active_end),
+    .read_line_start   (line_start),
+    .read_line         (line_number),
+    .read_request      (read_request),
+    .read_valid        (read_valid),
+    .read_word         (read_word),
+    .read_missing      (read_missing),
+    .bist_mode         (bist_mode),
+    .bist_op_valid     (bist_op_valid),
+    .bist_op_write     (bist_op_write),
+    .bist_op_read      (bist_op_read),
+    .bist_address      (bist_address),
+    .bist_data         (bist_data),
+    .bist_fail         (line_bist_fail),
+    .bist_fail_address (line_bist_fail_address)
   );
 
   // self-refresh controller
@@ -395,6 +397,7 @@ module edpb_core
     .tx_lock           (tx_lock),
     .sr_inhibit        (sr_inhibit_sync),
     .tmds_cycle_gray   (tmds_cycle_gray),
+    .source_frame_start(source_frame_start),
     .input_frame_start (input_frame_start),
     .input_line_start  (input_line_start),
     .input_frame_whole (input_frame_whole),

@@ -18,6 +18,7 @@ module line_packer
   input  logic                   pixel_sol,
   input  logic                   pixel_eol,
   input  logic                   bist_active,
+  output logic                   source_frame_start,
   output logic                   frame_start,
   output logic                   line_begin,
   output logic [SLOT_BITS-1:0]   line_slot,
@@ -142,12 +143,14 @@ module line_packer
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      source_frame_start <= 1'b0;
       frame_start <= 1'b0;
       line_begin <= 1'b0;
       line_close <= 1'b0;
       line_last <= 1'b0;
       is_last <= 1'b0;
     end else begin
+      source_frame_start <= sof_seen;
       frame_start <= sof_seen & ~bist_active;
       line_begin <= start & ~bist_active;
       line_close <= finish & ~bist_active;

@@ -26,6 +26,7 @@ module sr_ctrl (
   input  logic        tx_lock,
   input  logic        sr_inhibit,
   input  logic [2:0]  tmds_cycle_gray,
+  input  logic        source_frame_start,
   input  logic        input_frame_start,
   input  logic        input_line_start,
   input  logic        input_frame_whole,
@@ -148,11 +149,12 @@ module sr_ctrl (
 
   // source loss and refusal
   // The frame counter starts saturated, so the source counts as lost until
-  // the first input frame start.
+  // the first input frame start. It takes the source's frame starts, which
+  // also come while BIST holds the line buffer.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       missing_frames <= 2'd3;
-    end else if (input_frame_start) begin
+    end else if (source_frame_start) begin
       missing_frames <= 2'd0;
     end else if (frame_tick && (missing_frames != 2'd3)) begin
       missing_frames <= missing_frames + 2'd1;

@@ -16,6 +16,7 @@ module line_buffer_tb;
   logic        pixel_sol = 1'b0;
   logic        pixel_eol = 1'b0;
   logic        bist_active = 1'b0;
+  logic        source_frame_start;
   logic        input_frame_start;
   logic        input_frame_whole;
   logic        read_frame_end = 1'b0;
@@ -31,35 +32,36 @@ module line_buffer_tb;
   always #4.115 clock = ~clock;
 
   line_buffer dut (
-    .clock            (clock),
-    .reset_n          (reset_n),
-    .test_mode        (1'b0),
-    .lanes4           (lanes4),
-    .h_active         (h_active),
-    .v_active         (v_active),
-    .pixel_valid      (pixel_valid),
-    .pixel_pair       (pixel_pair),
-    .pixel_sof        (pixel_sof),
-    .pixel_sol        (pixel_sol),
-    .pixel_eol        (pixel_eol),
-    .bist_active      (bist_active),
-    .input_frame_start(input_frame_start),
-    .input_frame_whole(input_frame_whole),
-    .read_frame_end   (read_frame_end),
-    .read_line_start  (read_line_start),
-    .read_line        (read_line),
-    .read_request     (read_request),
-    .read_valid       (read_valid),
-    .read_word        (read_word),
-    .read_missing     (read_missing),
-    .bist_mode        (1'b0),
-    .bist_op_valid    (1'b0),
-    .bist_op_write    (1'b0),
-    .bist_op_read     (1'b0),
-    .bist_address     (9'd0),
-    .bist_data        (1'b0),
-    .bist_fail        (bist_fail),
-    .bist_fail_address(bist_fail_address)
+    .clock             (clock),
+    .reset_n           (reset_n),
+    .test_mode         (1'b0),
+    .lanes4            (lanes4),
+    .h_active          (h_active),
+    .v_active          (v_active),
+    .pixel_valid       (pixel_valid),
+    .pixel_pair        (pixel_pair),
+    .pixel_sof         (pixel_sof),
+    .pixel_sol         (pixel_sol),
+    .pixel_eol         (pixel_eol),
+    .bist_active       (bist_active),
+    .source_frame_start(source_frame_start),
+    .input_frame_start (input_frame_start),
+    .input_frame_whole (input_frame_whole),
+    .read_frame_end    (read_frame_end),
+    .read_line_start   (read_line_start),
+    .read_line         (read_line),
+    .read_request      (read_request),
+    .read_valid        (read_valid),
+    .read_word         (read_word),
+    .read_missing      (read_missing),
+    .bist_mode         (1'b0),
+    .bist_op_valid     (1'b0),
+    .bist_op_write     (1'b0),
+    .bist_op_read      (1'b0),
+    .bist_address      (9'd0),
+    .bist_data         (1'b0),
+    .bist_fail         (bist_fail),
+    .bist_fail_address (bist_fail_address)
   );
 
   int passed = 0;
@@ -111,6 +113,7 @@ module line_buffer_tb;
   int request_cycles[$];
   logic [63:0] got_word[$];
   bit got_missing[$];
+  int source_frame_starts = 0;
   int frame_starts = 0;
   int frame_wholes = 0;
   int max_level = 0;
@@ -134,6 +137,9 @@ module line_buffer_tb;
       end
       got_word.push_back(read_word);
       got_missing.push_back(read_missing);
+    end
+    if (source_frame_start) begin
+      source_frame_starts++;
     end
     if (input_frame_start) begin
       frame_starts++;
@@ -370,6 +376,17 @@ module line_buffer_tb;
     repeat (3) @(negedge clock);
     read_panel_line(1, 24, 0);
     check_line(4, 1, 64, 1'b1, 24, 0, "during BIST");
+    begin
+      int sources_before;
+      int starts_before;
+      int wholes_before;
+      sources_before = source_frame_starts;
+      starts_before = frame_starts;
+      wholes_before = frame_wholes;
+      send_frame(12, 4, 64);
+      check(source_frame_starts == sources_before + 1, "source frame start during BIST");
+      check(frame_starts == starts_before && frame_wholes == wholes_before, "no input frame during BIST");
+    end
     bist_active = 1'b0;
     repeat (3) @(negedge clock);
     read_panel_line(1, 24, 0);

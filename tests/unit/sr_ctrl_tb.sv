@@ -28,6 +28,7 @@ module sr_ctrl_tb;
   logic tx_lock = 1'b1;
   logic sr_inhibit = 1'b0;
   logic [2:0] tmds_cycle_gray = 3'd0;
+  logic source_frame_start = 1'b0;
   logic input_frame_start = 1'b0;
   logic input_line_start = 1'b0;
   logic input_frame_whole = 1'b0;
@@ -78,6 +79,7 @@ module sr_ctrl_tb;
     .tx_lock           (tx_lock),
     .sr_inhibit        (sr_inhibit),
     .tmds_cycle_gray   (tmds_cycle_gray),
+    .source_frame_start(source_frame_start),
     .input_frame_start (input_frame_start),
     .input_line_start  (input_line_start),
     .input_frame_whole (input_frame_whole),
@@ -130,7 +132,7 @@ module sr_ctrl_tb;
     $display("ERROR at cycle %0d: %s", cycle, message);
   endtask
 
-  // input frames
+  // input frames, held back by BIST as the line buffer does, except for the source's frame starts
   bit input_running = 1'b0;
   bit input_whole_on = 1'b1;
   bit identical = 1'b0;
@@ -140,16 +142,18 @@ module sr_ctrl_tb;
 
   always @(negedge clock) begin
     cycle++;
+    source_frame_start <= 1'b0;
     input_frame_start <= 1'b0;
     input_line_start <= 1'b0;
     input_frame_whole <= 1'b0;
     frame_done <= 1'b0;
     if (input_running) begin
       input_phase = (input_phase + 1) % input_period;
-      input_frame_start <= input_phase == 0;
-      input_line_start <= (input_phase % LINE_CYCLES == 0) && (input_phase < V_ACTIVE * LINE_CYCLES);
+      source_frame_start <= input_phase == 0;
+      input_frame_start <= (input_phase == 0) && !bist_active;
+      input_line_start <= (input_phase % LINE_CYCLES == 0) && (input_phase < V_ACTIVE * LINE_CYCLES) && !bist_active;
       if (input_phase == 0) last_input_start = cycle;
-      input_frame_whole <= input_whole_on && (input_phase == V_ACTIVE * LINE_CYCLES + 5);
+      input_frame_whole <= input_whole_on && (input_phase == V_ACTIVE * LINE_CYCLES + 5) && !bist_active;
       frame_done <= input_phase == V_ACTIVE * LINE_CYCLES + 10;
       frame_identical <= identical;
     end
@@ -502,6 +506,19 @@ module sr_ctrl_tb;
     bist_active = 1'b0;
     step(3 * FRAME_CYCLES);
     if (!video_frame) fail("no video after BIST");
+
+    // a BIST run over five panel frames, with the source sending whole frames: no source loss
+    saved = source_losses;
+    lost_at = 0;
+    bist_active = 1'b1;
+    repeat (5 * FRAME_CYCLES) begin
+      step(1);
+      if (source_lost) lost_at++;
+    end
+    bist_active = 1'b0;
+    if ((lost_at != 0) || (source_losses != saved)) fail($sformatf("source lost for %0d cycles of a long BIST run", lost_at));
+    step(3 * FRAME_CYCLES);
+    if (!video_frame) fail("no video after a long BIST run");
 
     // input frames stop: lost after two whole panel frames, one line of which waits W for its anchor
     input_running = 1'b0;
