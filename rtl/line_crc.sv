@@ -13,6 +13,7 @@ module line_crc (
   input  logic        pixel_sol,
   input  logic        pixel_eol,
   input  logic        bist_active,
+  input  logic        source_loss,
   output logic        line_changed,
   output logic [10:0] changed_line,
   output logic        frame_done,
@@ -66,6 +67,7 @@ module line_crc (
   assign line_end = in_valid & in_eol & (line_open | line_start);
   assign abandoned = line_start & line_open;
 
+  // a source loss drops the framing until the next sof
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       framed <= 1'b0;
@@ -74,6 +76,8 @@ module line_crc (
     end else begin
       if (frame_start) begin
         framed <= 1'b1;
+      end else if (source_loss) begin
+        framed <= 1'b0;
       end
       if (bist_active) begin
         line_open <= 1'b0;
@@ -200,8 +204,8 @@ module line_crc (
   assign changed = ~(old_ready & old_valid & (crc == old_crc));
 
   // frame bookkeeping
-  // A frame whose lines are not all stored in order (a line without eol, or BIST) leaves the table good only
-  // up to the lines it did store, so the next frame compares just those.
+  // A frame cut short leaves the table good up to the lines it stored, so the next frame compares just
+  // those. After a line without eol, BIST or a source loss the next frame compares none.
   logic [10:0] frame_lines;
   logic        frame_broken;
   logic        frame_equal;
@@ -223,7 +227,7 @@ module line_crc (
       frame_broken <= 1'b0;
       frame_equal <= 1'b1;
     end else begin
-      if (abandoned) begin
+      if (abandoned | source_loss) begin
         frame_broken <= 1'b1;
         frame_equal <= 1'b0;
       end

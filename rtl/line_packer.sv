@@ -18,6 +18,7 @@ module line_packer
   input  logic                   pixel_sol,
   input  logic                   pixel_eol,
   input  logic                   bist_active,
+  input  logic                   source_loss,
   output logic                   source_frame_start,
   output logic                   frame_start,
   output logic                   line_begin,
@@ -99,6 +100,8 @@ module line_packer
   assign four_now = start ? lanes4 : four;
   assign accept = in_valid & (line_open | start) & ~bist_active & (pair_index < h_active[10:1]) & (pair_index < 10'd960);
 
+  // A source loss drops the framing and the whole frame until the next sof, so that lines whose frame
+  // start was not seen are not counted on as the rest of the frame before.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       framed <= 1'b0;
@@ -110,6 +113,8 @@ module line_packer
     end else begin
       if (sof_seen) begin
         framed <= 1'b1;
+      end else if (source_loss) begin
+        framed <= 1'b0;
       end
       if (bist_active) begin
         line_open <= 1'b0;
@@ -120,7 +125,7 @@ module line_packer
         frame_whole <= 1'b0;
       end else if (sof_seen) begin
         frame_whole <= 1'b1;
-      end else if (start & line_open) begin
+      end else if (source_loss | (start & line_open)) begin
         frame_whole <= 1'b0;
       end
       if (sof_seen) begin

@@ -16,6 +16,7 @@ module line_buffer_tb;
   logic        pixel_sol = 1'b0;
   logic        pixel_eol = 1'b0;
   logic        bist_active = 1'b0;
+  logic        source_loss = 1'b0;
   logic        source_frame_start;
   logic        input_frame_start;
   logic        input_frame_whole;
@@ -44,6 +45,7 @@ module line_buffer_tb;
     .pixel_sol         (pixel_sol),
     .pixel_eol         (pixel_eol),
     .bist_active       (bist_active),
+    .source_loss       (source_loss),
     .source_frame_start(source_frame_start),
     .input_frame_start (input_frame_start),
     .input_frame_whole (input_frame_whole),
@@ -212,6 +214,13 @@ module line_buffer_tb;
     read_frame_end = 1'b1;
     @(negedge clock);
     read_frame_end = 1'b0;
+  endtask
+
+  task automatic lose_source();
+    @(negedge clock);
+    source_loss = 1'b1;
+    @(negedge clock);
+    source_loss = 1'b0;
   endtask
 
   // end of the panel's active lines in the cycle of an input line begin, or one cycle after it
@@ -443,6 +452,50 @@ module line_buffer_tb;
     check_line(11, 0, 64, 1'b1, 24, 0, "line begun before the end of the active lines");
     read_panel_line(1, 24, 0);
     check_line(11, 1, 64, 1'b1, 24, 24, "line after the end of the active lines");
+
+    // A source loss after line 0 of frame 13, whose vertical sync then went missing: the lines of frame
+    // 14 are not taken until a frame start, and frame 13 never reads as whole.
+    v_active = 11'd3;
+    begin
+      int wholes_before;
+      wholes_before = frame_wholes;
+      end_panel_frame();
+      send_line(13, 0, 64, 1'b1);
+      lose_source();
+      for (int n = 0; n < 3; n++) begin
+        send_line(14, n, 64, 1'b0);
+      end
+      repeat (10) @(negedge clock);
+      check(frame_wholes == wholes_before, "no whole frame from lines after a source loss");
+      read_panel_line(0, 24, 0);
+      check_line(13, 0, 64, 1'b1, 24, 24, "line before a source loss");
+      for (int n = 1; n < 3; n++) begin
+        read_panel_line(n, 24, 0);
+        check_line(14, n - 1, 64, 1'b1, 24, 0, $sformatf("line %0d after a source loss, before a frame start", n - 1));
+      end
+      send_frame(15, 3, 64);
+      repeat (10) @(negedge clock);
+      check(frame_wholes == wholes_before + 1, "whole frame after a source loss");
+      for (int n = 0; n < 3; n++) begin
+        read_panel_line(n, 24, 2);
+        check_line(15, n, 64, 1'b1, 24, 24, $sformatf("line %0d of the frame after a source loss", n));
+      end
+
+      // a loss during the last line: the line is written, but its frame is not whole
+      send_line(16, 0, 64, 1'b1);
+      send_line(16, 1, 64, 1'b0);
+      fork
+        send_line(16, 2, 64, 1'b0);
+        begin
+          repeat (10) @(negedge clock);
+          lose_source();
+        end
+      join
+      repeat (10) @(negedge clock);
+      check(frame_wholes == wholes_before + 1, "no whole frame with a loss in its last line");
+      read_panel_line(2, 24, 0);
+      check_line(16, 2, 64, 1'b1, 24, 24, "last line written through a source loss");
+    end
 
     $display("queue: at most %0d words, %0d cycles with its oldest word held by a read", max_level, meetings);
     $display("line_buffer_tb: %0d passed, %0d failed", passed, failed);

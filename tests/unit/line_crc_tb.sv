@@ -12,6 +12,7 @@ module line_crc_tb;
   logic        pixel_sol = 1'b0;
   logic        pixel_eol = 1'b0;
   logic        bist_active = 1'b0;
+  logic        source_loss = 1'b0;
   logic        line_changed;
   logic [10:0] changed_line;
   logic        frame_done;
@@ -32,6 +33,7 @@ module line_crc_tb;
     .pixel_sol        (pixel_sol),
     .pixel_eol        (pixel_eol),
     .bist_active      (bist_active),
+    .source_loss      (source_loss),
     .line_changed     (line_changed),
     .changed_line     (changed_line),
     .frame_done       (frame_done),
@@ -215,6 +217,30 @@ module line_crc_tb;
     expect_frame("ten lines, eight active", 1'b0, 0, 8);
     send_frame(3, 10, 9);
     expect_frame("change past v_active", 1'b1, 0, 0);
+
+    // A source loss after line 0, then a frame without its frame start: its lines are neither compared
+    // nor stored, and the next frame compares none.
+    send_frame(4, 8, -1);
+    expect_frame("new picture", 1'b0, 0, 8);
+    send_frame(4, 8, -1);
+    expect_frame("still picture", 1'b1, 0, 0);
+    send_line(4, 0, 32, 1'b1);
+    @(negedge clock);
+    source_loss = 1'b1;
+    @(negedge clock);
+    source_loss = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      send_line(4, n, 32, 1'b0);
+    end
+    repeat (8) @(negedge clock);
+    check(changes.size() == 0 && dones == 0, $sformatf("lines after a source loss: %0d changed, %0d frame ends",
+                                                      changes.size(), dones));
+    changes.delete();
+    dones = 0;
+    send_frame(4, 8, -1);
+    expect_frame("first frame after a source loss", 1'b0, 0, 8);
+    send_frame(4, 8, -1);
+    expect_frame("second frame after a source loss", 1'b1, 0, 0);
 
     $display("line_crc_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
