@@ -21,9 +21,12 @@ module line_buffer
   input  logic                     pixel_sol,
   input  logic                     pixel_eol,
   input  logic                     bist_active,
+  input  logic                     source_loss,
+  output logic                     source_frame_start,
   output logic                     input_frame_start,
   output logic                     input_line_start,
   output logic                     input_frame_whole,
+  input  logic                     read_frame_end,
   input  logic                     read_line_start,
   input  logic [10:0]              read_line,
   input  logic                     read_request,
@@ -55,28 +58,30 @@ module line_buffer
   assign input_line_start = line_begin;
 
   line_packer u_packer (
-    .clock       (clock),
-    .reset_n     (reset_n),
-    .lanes4      (lanes4),
-    .h_active    (h_active),
-    .v_active    (v_active),
-    .pixel_valid (pixel_valid),
-    .pixel_pair  (pixel_pair),
-    .pixel_sof   (pixel_sof),
-    .pixel_sol   (pixel_sol),
-    .pixel_eol   (pixel_eol),
-    .bist_active (bist_active),
-    .frame_start (input_frame_start),
-    .line_begin  (line_begin),
-    .line_slot   (line_slot),
-    .line_tag    (line_tag),
-    .line_close  (line_close),
-    .line_last   (line_last),
-    .word_push   (word_push),
-    .word_data   (word_data),
-    .word_macro  (word_macro),
-    .word_address(word_address),
-    .word_slot   (word_slot)
+    .clock             (clock),
+    .reset_n           (reset_n),
+    .lanes4            (lanes4),
+    .h_active          (h_active),
+    .v_active          (v_active),
+    .pixel_valid       (pixel_valid),
+    .pixel_pair        (pixel_pair),
+    .pixel_sof         (pixel_sof),
+    .pixel_sol         (pixel_sol),
+    .pixel_eol         (pixel_eol),
+    .bist_active       (bist_active),
+    .source_loss       (source_loss),
+    .source_frame_start(source_frame_start),
+    .frame_start       (input_frame_start),
+    .line_begin        (line_begin),
+    .line_slot         (line_slot),
+    .line_tag          (line_tag),
+    .line_close        (line_close),
+    .line_last         (line_last),
+    .word_push         (word_push),
+    .word_data         (word_data),
+    .word_macro        (word_macro),
+    .word_address      (word_address),
+    .word_slot         (word_slot)
   );
 
   // read position
@@ -152,6 +157,9 @@ module line_buffer
   // slot tags
   // A slot is complete once its eol has come and every word before it is in the RAM. Words past the count
   // of a complete slot read as black without missing, as a short input line is padded.
+  // Every tag is dropped when the panel timing leaves its active lines, because a slot can still hold the
+  // line of the same number from an older input frame. A panel frame then finds only lines written since,
+  // which in locked operation are those of its own input frame.
   logic [TAG_BITS-1:0] tag_line [LINES];
   logic [9:0]          tag_count [LINES];
   logic [LINES-1:0]    tag_valid;
@@ -177,6 +185,9 @@ module line_buffer
         tag_closing[s] <= 1'b0;
         tag_complete[s] <= 1'b0;
       end else begin
+        if (read_frame_end) begin
+          tag_valid[s] <= 1'b0;
+        end
         tag_count[s] <= tag_count[s] + 10'(retire_first && retire_first_slot == SLOT_BITS'(s))
                                      + 10'(retire_second && retire_second_slot == SLOT_BITS'(s));
         if (line_close && line_slot == SLOT_BITS'(s)) begin

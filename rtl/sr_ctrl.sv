@@ -26,6 +26,7 @@ module sr_ctrl (
   input  logic        tx_lock,
   input  logic        sr_inhibit,
   input  logic [2:0]  tmds_cycle_gray,
+  input  logic        source_frame_start,
   input  logic        input_frame_start,
   input  logic        input_line_start,
   input  logic        input_frame_whole,
@@ -49,6 +50,7 @@ module sr_ctrl (
   output logic        lane_clock_enable,
   output logic        lane_reset,
   output logic [1:0]  link_mode,
+  output logic        active_end,
   output logic        line_start,
   output logic [10:0] line_number,
   output logic [2:0]  line_kind,
@@ -133,6 +135,10 @@ module sr_ctrl (
   assign first_blank = line == frame_v_active;
   assign following_blank = last_line ? (frame_v_active == 11'd0) : ({1'b0, line} + 12'd1 >= {1'b0, frame_v_active});
 
+  // Taken with tick, a cycle ahead of line_start, so that the line buffer drops the tags of exactly the
+  // lines begun before the first blanking line, where their frame start could not move the generator.
+  assign active_end = tick && first_blank;
+
   // TMDS rate
   rate_monitor u_rate (
     .clock          (clock),
@@ -143,11 +149,12 @@ module sr_ctrl (
 
   // source loss and refusal
   // The frame counter starts saturated, so the source counts as lost until
-  // the first input frame start.
+  // the first input frame start. It takes the source's frame starts, which
+  // also come while BIST holds the line buffer.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       missing_frames <= 2'd3;
-    end else if (input_frame_start) begin
+    end else if (source_frame_start) begin
       missing_frames <= 2'd0;
     end else if (frame_tick && (missing_frames != 2'd3)) begin
       missing_frames <= missing_frames + 2'd1;

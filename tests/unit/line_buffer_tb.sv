@@ -16,8 +16,11 @@ module line_buffer_tb;
   logic        pixel_sol = 1'b0;
   logic        pixel_eol = 1'b0;
   logic        bist_active = 1'b0;
+  logic        source_loss = 1'b0;
+  logic        source_frame_start;
   logic        input_frame_start;
   logic        input_frame_whole;
+  logic        read_frame_end = 1'b0;
   logic        read_line_start = 1'b0;
   logic [10:0] read_line = '0;
   logic        read_request = 1'b0;
@@ -30,34 +33,37 @@ module line_buffer_tb;
   always #4.115 clock = ~clock;
 
   line_buffer dut (
-    .clock            (clock),
-    .reset_n          (reset_n),
-    .test_mode        (1'b0),
-    .lanes4           (lanes4),
-    .h_active         (h_active),
-    .v_active         (v_active),
-    .pixel_valid      (pixel_valid),
-    .pixel_pair       (pixel_pair),
-    .pixel_sof        (pixel_sof),
-    .pixel_sol        (pixel_sol),
-    .pixel_eol        (pixel_eol),
-    .bist_active      (bist_active),
-    .input_frame_start(input_frame_start),
-    .input_frame_whole(input_frame_whole),
-    .read_line_start  (read_line_start),
-    .read_line        (read_line),
-    .read_request     (read_request),
-    .read_valid       (read_valid),
-    .read_word        (read_word),
-    .read_missing     (read_missing),
-    .bist_mode        (1'b0),
-    .bist_op_valid    (1'b0),
-    .bist_op_write    (1'b0),
-    .bist_op_read     (1'b0),
-    .bist_address     (9'd0),
-    .bist_data        (1'b0),
-    .bist_fail        (bist_fail),
-    .bist_fail_address(bist_fail_address)
+    .clock             (clock),
+    .reset_n           (reset_n),
+    .test_mode         (1'b0),
+    .lanes4            (lanes4),
+    .h_active          (h_active),
+    .v_active          (v_active),
+    .pixel_valid       (pixel_valid),
+    .pixel_pair        (pixel_pair),
+    .pixel_sof         (pixel_sof),
+    .pixel_sol         (pixel_sol),
+    .pixel_eol         (pixel_eol),
+    .bist_active       (bist_active),
+    .source_loss       (source_loss),
+    .source_frame_start(source_frame_start),
+    .input_frame_start (input_frame_start),
+    .input_frame_whole (input_frame_whole),
+    .read_frame_end    (read_frame_end),
+    .read_line_start   (read_line_start),
+    .read_line         (read_line),
+    .read_request      (read_request),
+    .read_valid        (read_valid),
+    .read_word         (read_word),
+    .read_missing      (read_missing),
+    .bist_mode         (1'b0),
+    .bist_op_valid     (1'b0),
+    .bist_op_write     (1'b0),
+    .bist_op_read      (1'b0),
+    .bist_address      (9'd0),
+    .bist_data         (1'b0),
+    .bist_fail         (bist_fail),
+    .bist_fail_address (bist_fail_address)
   );
 
   int passed = 0;
@@ -109,6 +115,7 @@ module line_buffer_tb;
   int request_cycles[$];
   logic [63:0] got_word[$];
   bit got_missing[$];
+  int source_frame_starts = 0;
   int frame_starts = 0;
   int frame_wholes = 0;
   int max_level = 0;
@@ -132,6 +139,9 @@ module line_buffer_tb;
       end
       got_word.push_back(read_word);
       got_missing.push_back(read_missing);
+    end
+    if (source_frame_start) begin
+      source_frame_starts++;
     end
     if (input_frame_start) begin
       frame_starts++;
@@ -196,6 +206,32 @@ module line_buffer_tb;
       end
     end
     repeat (6) @(negedge clock);
+  endtask
+
+  // the panel timing enters its first blanking line
+  task automatic end_panel_frame();
+    @(negedge clock);
+    read_frame_end = 1'b1;
+    @(negedge clock);
+    read_frame_end = 1'b0;
+  endtask
+
+  task automatic lose_source();
+    @(negedge clock);
+    source_loss = 1'b1;
+    @(negedge clock);
+    source_loss = 1'b0;
+  endtask
+
+  // end of the panel's active lines in the cycle of an input line begin, or one cycle after it
+  task automatic end_panel_frame_at_begin(input int delay);
+    do begin
+      @(negedge clock);
+    end while (!dut.u_packer.line_begin);
+    repeat (delay) @(negedge clock);
+    read_frame_end = 1'b1;
+    @(negedge clock);
+    read_frame_end = 1'b0;
   endtask
 
   // compare what came back; expect_from is the first word expected missing
@@ -349,6 +385,17 @@ module line_buffer_tb;
     repeat (3) @(negedge clock);
     read_panel_line(1, 24, 0);
     check_line(4, 1, 64, 1'b1, 24, 0, "during BIST");
+    begin
+      int sources_before;
+      int starts_before;
+      int wholes_before;
+      sources_before = source_frame_starts;
+      starts_before = frame_starts;
+      wholes_before = frame_wholes;
+      send_frame(12, 4, 64);
+      check(source_frame_starts == sources_before + 1, "source frame start during BIST");
+      check(frame_starts == starts_before && frame_wholes == wholes_before, "no input frame during BIST");
+    end
     bist_active = 1'b0;
     repeat (3) @(negedge clock);
     read_panel_line(1, 24, 0);
@@ -357,6 +404,98 @@ module line_buffer_tb;
     repeat (10) @(negedge clock);
     read_panel_line(3, 24, 0);
     check_line(5, 3, 64, 1'b1, 24, 24, "after BIST rewritten");
+
+    // Input frame 7 stops after two lines. Slots 2 and 3 still hold lines 2 and 3 of frame 6, which
+    // must read as missing in the next panel frame.
+    v_active = 11'd6;
+    send_frame(6, 6, 64);
+    end_panel_frame();
+    send_line(7, 0, 64, 1'b1);
+    send_line(7, 1, 64, 1'b0);
+    repeat (10) @(negedge clock);
+    for (int n = 0; n < 2; n++) begin
+      read_panel_line(n, 24, 0);
+      check_line(7, n, 64, 1'b1, 24, 24, $sformatf("line %0d of a frame cut after two lines", n));
+    end
+    for (int n = 2; n < 4; n++) begin
+      read_panel_line(n, 24, 2);
+      check_line(6, n, 64, 1'b1, 24, 0, $sformatf("line %0d left from the frame before", n));
+    end
+
+    // a panel frame that starts before its input frame finds the last frame's line 0 missing
+    v_active = 11'd4;
+    send_frame(8, 4, 64);
+    end_panel_frame();
+    read_panel_line(0, 24, 0);
+    check_line(8, 0, 64, 1'b1, 24, 0, "line 0 read before its input frame");
+    send_frame(9, 4, 64);
+    repeat (10) @(negedge clock);
+    for (int n = 0; n < 4; n++) begin
+      read_panel_line(n, 24, 1);
+      check_line(9, n, 64, 1'b1, 24, 24, $sformatf("line %0d of the late frame", n));
+    end
+
+    // a line begun with the end of the active lines is kept, one begun a cycle earlier is dropped
+    fork
+      send_frame(10, 4, 64);
+      end_panel_frame_at_begin(0);
+    join
+    repeat (10) @(negedge clock);
+    read_panel_line(0, 24, 0);
+    check_line(10, 0, 64, 1'b1, 24, 24, "line begun with the end of the active lines");
+    fork
+      send_frame(11, 4, 64);
+      end_panel_frame_at_begin(1);
+    join
+    repeat (10) @(negedge clock);
+    read_panel_line(0, 24, 0);
+    check_line(11, 0, 64, 1'b1, 24, 0, "line begun before the end of the active lines");
+    read_panel_line(1, 24, 0);
+    check_line(11, 1, 64, 1'b1, 24, 24, "line after the end of the active lines");
+
+    // A source loss after line 0 of frame 13, whose vertical sync then went missing: the lines of frame
+    // 14 are not taken until a frame start, and frame 13 never reads as whole.
+    v_active = 11'd3;
+    begin
+      int wholes_before;
+      wholes_before = frame_wholes;
+      end_panel_frame();
+      send_line(13, 0, 64, 1'b1);
+      lose_source();
+      for (int n = 0; n < 3; n++) begin
+        send_line(14, n, 64, 1'b0);
+      end
+      repeat (10) @(negedge clock);
+      check(frame_wholes == wholes_before, "no whole frame from lines after a source loss");
+      read_panel_line(0, 24, 0);
+      check_line(13, 0, 64, 1'b1, 24, 24, "line before a source loss");
+      for (int n = 1; n < 3; n++) begin
+        read_panel_line(n, 24, 0);
+        check_line(14, n - 1, 64, 1'b1, 24, 0, $sformatf("line %0d after a source loss, before a frame start", n - 1));
+      end
+      send_frame(15, 3, 64);
+      repeat (10) @(negedge clock);
+      check(frame_wholes == wholes_before + 1, "whole frame after a source loss");
+      for (int n = 0; n < 3; n++) begin
+        read_panel_line(n, 24, 2);
+        check_line(15, n, 64, 1'b1, 24, 24, $sformatf("line %0d of the frame after a source loss", n));
+      end
+
+      // a loss during the last line: the line is written, but its frame is not whole
+      send_line(16, 0, 64, 1'b1);
+      send_line(16, 1, 64, 1'b0);
+      fork
+        send_line(16, 2, 64, 1'b0);
+        begin
+          repeat (10) @(negedge clock);
+          lose_source();
+        end
+      join
+      repeat (10) @(negedge clock);
+      check(frame_wholes == wholes_before + 1, "no whole frame with a loss in its last line");
+      read_panel_line(2, 24, 0);
+      check_line(16, 2, 64, 1'b1, 24, 24, "last line written through a source loss");
+    end
 
     $display("queue: at most %0d words, %0d cycles with its oldest word held by a read", max_level, meetings);
     $display("line_buffer_tb: %0d passed, %0d failed", passed, failed);

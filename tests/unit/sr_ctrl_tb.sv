@@ -13,6 +13,7 @@ module sr_ctrl_tb;
   localparam int TPS2 = 3;
   localparam int SR_FRAMES = 3;
   localparam int FRAME_CYCLES = LINE_CYCLES * V_TOTAL;
+  localparam int WINDOW = LINE_CYCLES / 4 + 8;
 
   logic clock = 1'b0;
   logic reset_n = 1'b1;
@@ -27,7 +28,9 @@ module sr_ctrl_tb;
   logic tx_lock = 1'b1;
   logic sr_inhibit = 1'b0;
   logic [2:0] tmds_cycle_gray = 3'd0;
+  logic source_frame_start = 1'b0;
   logic input_frame_start = 1'b0;
+  logic input_line_start = 1'b0;
   logic input_frame_whole = 1'b0;
   logic line_changed = 1'b0;
   logic frame_done = 1'b0;
@@ -50,6 +53,7 @@ module sr_ctrl_tb;
   logic lane_clock_enable;
   logic lane_reset;
   logic [1:0] link_mode;
+  logic active_end;
   logic line_start;
   logic [10:0] line_number;
   logic [2:0] line_kind;
@@ -75,7 +79,9 @@ module sr_ctrl_tb;
     .tx_lock           (tx_lock),
     .sr_inhibit        (sr_inhibit),
     .tmds_cycle_gray   (tmds_cycle_gray),
+    .source_frame_start(source_frame_start),
     .input_frame_start (input_frame_start),
+    .input_line_start  (input_line_start),
     .input_frame_whole (input_frame_whole),
     .line_changed      (line_changed),
     .frame_done        (frame_done),
@@ -97,6 +103,7 @@ module sr_ctrl_tb;
     .lane_clock_enable (lane_clock_enable),
     .lane_reset        (lane_reset),
     .link_mode         (link_mode),
+    .active_end        (active_end),
     .line_start        (line_start),
     .line_number       (line_number),
     .line_kind         (line_kind),
@@ -125,7 +132,7 @@ module sr_ctrl_tb;
     $display("ERROR at cycle %0d: %s", cycle, message);
   endtask
 
-  // input frames
+  // input frames, held back by BIST as the line buffer does, except for the source's frame starts
   bit input_running = 1'b0;
   bit input_whole_on = 1'b1;
   bit identical = 1'b0;
@@ -135,14 +142,18 @@ module sr_ctrl_tb;
 
   always @(negedge clock) begin
     cycle++;
+    source_frame_start <= 1'b0;
     input_frame_start <= 1'b0;
+    input_line_start <= 1'b0;
     input_frame_whole <= 1'b0;
     frame_done <= 1'b0;
     if (input_running) begin
       input_phase = (input_phase + 1) % input_period;
-      input_frame_start <= input_phase == 0;
+      source_frame_start <= input_phase == 0;
+      input_frame_start <= (input_phase == 0) && !bist_active;
+      input_line_start <= (input_phase % LINE_CYCLES == 0) && (input_phase < V_ACTIVE * LINE_CYCLES) && !bist_active;
       if (input_phase == 0) last_input_start = cycle;
-      input_frame_whole <= input_whole_on && (input_phase == V_ACTIVE * LINE_CYCLES + 5);
+      input_frame_whole <= input_whole_on && (input_phase == V_ACTIVE * LINE_CYCLES + 5) && !bist_active;
       frame_done <= input_phase == V_ACTIVE * LINE_CYCLES + 10;
       frame_identical <= identical;
     end
@@ -154,6 +165,7 @@ module sr_ctrl_tb;
   int mode_run = 0;
   logic [1:0] last_mode = MODE_EIDLE;
   logic last_gate = 1'b0;
+  logic last_active_end = 1'b0;
   logic last_tx_lock = 1'b1;
   logic [2:0] last_state = STATE_OFF;
   int last_line = -1;
@@ -173,7 +185,7 @@ module sr_ctrl_tb;
 
   always @(posedge clock) begin
     if (reset_n) begin
-      if ((^{state, link_mode, lane_clock_enable, lane_reset, line_start, line_number, line_kind, next_blank, video_frame,
+      if ((^{state, link_mode, lane_clock_enable, lane_reset, active_end, line_start, line_number, line_kind, next_blank, video_frame,
              source_lost, refused, sr_count, frame_count, tmds_rate, event_tx_lock_lost, event_source_lost,
              event_sr_entered, event_sr_exited, event_refused}) === 1'bx) begin
         fail("unknown output");
@@ -229,7 +241,8 @@ module sr_ctrl_tb;
       if (line_start) begin
         if (link_mode != MODE_NORMAL) fail("line start outside normal mode");
         if ((last_line >= 0) && (cycle - last_start < 16)) fail($sformatf("line start %0d cycles after the last", cycle - last_start));
-        if ((last_line >= 0) && last_active && (cycle - last_start != LINE_CYCLES)) begin
+        // an active line whose anchor does not come ends at LINE_CYCLES + W
+        if ((last_line >= 0) && last_active && (cycle - last_start != LINE_CYCLES) && (cycle - last_start != LINE_CYCLES + WINDOW)) begin
           fail($sformatf("active line %0d lasted %0d cycles", last_line, cycle - last_start));
         end
         if ((last_line >= 0) && (last_line < V_ACTIVE - 1) && last_active && (line_number != last_line + 1)) begin
@@ -237,10 +250,12 @@ module sr_ctrl_tb;
         end
         last_start = cycle;
         last_active = (line_kind == LINE_VIDEO) || (line_kind == LINE_BLACK);
-        if ((last_line >= 0) && (line_number != (last_line + 1) % V_TOTAL) && (line_number != V_TOTAL - LAG)) begin
+        if ((last_line >= 0) && (line_number != (last_line + 1) % V_TOTAL) && (line_number != V_TOTAL - LAG)
+            && !((line_number == V_TOTAL - LAG - 1) && (last_line == V_TOTAL - LAG - 1))) begin
           fail($sformatf("line %0d followed line %0d", line_number, last_line));
         end
         if (next_blank != (((line_number + 1) % V_TOTAL) >= V_ACTIVE)) fail("bad next_blank");
+        if (last_active_end != (line_number == V_ACTIVE)) fail("active_end not one cycle ahead of the first blanking line");
         case (state)
           STATE_WAIT: if (line_kind != LINE_IDLE) fail("WAIT line is not idle");
           STATE_ACTIVE: begin
@@ -278,6 +293,7 @@ module sr_ctrl_tb;
     mode_run = (link_mode == last_mode) ? mode_run + 1 : 1;
     last_mode = link_mode;
     last_gate = lane_clock_enable;
+    last_active_end = active_end;
     last_tx_lock = tx_lock;
     last_state = state;
   end
@@ -491,11 +507,24 @@ module sr_ctrl_tb;
     step(3 * FRAME_CYCLES);
     if (!video_frame) fail("no video after BIST");
 
-    // input frames stop: lost after two whole panel frames
+    // a BIST run over five panel frames, with the source sending whole frames: no source loss
+    saved = source_losses;
+    lost_at = 0;
+    bist_active = 1'b1;
+    repeat (5 * FRAME_CYCLES) begin
+      step(1);
+      if (source_lost) lost_at++;
+    end
+    bist_active = 1'b0;
+    if ((lost_at != 0) || (source_losses != saved)) fail($sformatf("source lost for %0d cycles of a long BIST run", lost_at));
+    step(3 * FRAME_CYCLES);
+    if (!video_frame) fail("no video after a long BIST run");
+
+    // input frames stop: lost after two whole panel frames, one line of which waits W for its anchor
     input_running = 1'b0;
     while (!source_lost && (cycle - last_input_start < 4 * FRAME_CYCLES)) step(1);
     lost_at = cycle - last_input_start;
-    if ((lost_at < 2 * FRAME_CYCLES + LAG * LINE_CYCLES) || (lost_at > 2 * FRAME_CYCLES + LAG * LINE_CYCLES + 6)) begin
+    if ((lost_at < 2 * FRAME_CYCLES + LAG * LINE_CYCLES + WINDOW) || (lost_at > 2 * FRAME_CYCLES + LAG * LINE_CYCLES + WINDOW + 6)) begin
       fail($sformatf("source lost %0d cycles after the last input frame start", lost_at));
     end
     step(FRAME_CYCLES);
