@@ -111,7 +111,11 @@ An active line is the run of data characters between two control periods.
 Its length must be a multiple of 8 pixels, from 16 to 1920. The first
 active line after a vertical sync starts a frame. A vertical sync is any
 control period in which VSYNC differs from its level during the last active
-line, so either polarity works.
+line, so either polarity works. That level is taken from the control
+characters on both sides of a line, and a line whose two sides differ (a
+sync pulse that begins or ends right at the line) leaves it unchanged. After
+rst_n or RX_LOCK low no level is known, and no frame starts until a line whose
+two sides agree has passed.
 
 The input must keep these bounds:
 
