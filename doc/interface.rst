@@ -631,8 +631,14 @@ irq_n high, spi_miso low, hdmi_hpd, panel_vdd_en, panel_bl_en, sr_active
 and link_ready low. The TAP and SCAN_MODE keep their state.
 
 RX_LOCK low alone. The front end and both FIFO pointers are cleared. The
-FIFO writer then drops pixels until the next input frame start. The link
-side sees a source loss, and registers, state and SPI are untouched.
+FIFO writer then drops pixels until the next input frame start. When
+RX_LOCK rises while all three channels are in a control period, the first
+frame start follows the first vertical sync after an active line whose two
+sides agree (see Video input). When it rises inside an active line, the rest
+of that line is taken as a line with no defined level before it, which
+leaves the frame starts before the second vertical sync after the release
+undefined. The release of rst_n behaves the same. The link side sees a source loss, and
+registers, state and SPI are untouched.
 
 TX_LOCK low alone. The lane datapath is held in reset, in step with the
 link clock, while its clock runs. Registers, the panel timing generator,
