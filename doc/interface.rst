@@ -557,7 +557,8 @@ data, or on a read the register's value, which spi_miso drives from the
 falling SCLK edge after the command byte. The value is taken when the
 command's last bit has been sampled. spi_miso is low outside a read's data
 phase. Bits past the 24th are ignored, and a transfer that ends early
-writes nothing.
+writes nothing. After rst_n the port stays closed until it has seen
+spi_cs_n high.
 
 Timing at the pins: SCLK high and low at least 50 ns, spi_cs_n low at least
 100 ns before the first rising SCLK edge, rising at least 50 ns after the
@@ -658,6 +659,8 @@ Requests that meet
 - Read and write to one line buffer macro in one cycle: the read goes first
   and the write waits in a four-entry queue. The queue never overflows at
   the input's highest rate.
+- SPI transfer and rst_n: the transfer is ignored, its bits after the
+  release included, and spi_miso stays low.
 - BIST start while a BIST run is in progress: ignored.
 - SCAN_MODE written while BIST runs: the BIST result is undefined.
 - Exit event and entry decision in one cycle: the exit wins, and the entry
