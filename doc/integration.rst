@@ -473,7 +473,10 @@ While it runs, the line buffer and the CRC unit make no requests and the
 panel receives black frames. The logic enforces this itself. The system must
 keep rst_n high and phy_refclk running, since a reset ends the run and a
 stopped clock stalls it, both with done clear. It must not write SCAN_MODE,
-which leaves the result undefined. A second start during a run is ignored.
+which leaves the result undefined. After a reset only a new Update-DR with
+BIST[0] set starts a run, even when TCK has stopped since the start. Release
+rst_n before step 1, since a start that reaches the link clock domain while
+rst_n is still asserted is lost. A second start during a run is ignored.
 Video resumes with the next whole input frame, and every line of that frame
 counts as changed, so a BIST run with a source present ends self-refresh.
 

@@ -598,7 +598,10 @@ BIST. Writing 1 to BIST[0] in Update-DR starts a March C- test on all seven
 macros at once at the link clock. During it the line buffer and the CRC
 unit make no requests, and the panel receives black frames. BIST[0] done is
 set when all macros have finished, about 5,200 link cycles later, and stays
-set until the next start. Video resumes with the next whole input frame.
+set until the next start or rst_n. rst_n also ends a run in progress with
+done clear, and no run follows the release until the next Update-DR with
+BIST[0] set, even when TCK has stopped since the start. Video resumes with
+the next whole input frame.
 
 Test mode. SCAN_MODE = 1 switches every core clock to TCK, drives every
 asynchronous reset from rst_n, opens every clock gate, and turns the twelve
@@ -616,7 +619,8 @@ after it, the port behind it accepts no transfer.
 =========== =========== =================================== =================
 Reset       Min length  Resets                              Port closed
 =========== =========== =================================== =================
-rst_n       1 us        TMDS and link logic, registers,     SPI, video input
+rst_n       1 us        TMDS and link logic except the      SPI, video input
+                        BIST start synchronizer, registers,
                         SPI, pad outputs, pixel FIFO
 RX_LOCK low 1 us        TMDS front end, pixel FIFO          video input
 TX_LOCK low 100 ns      lane datapath only (goes to HOLD)   lanes
@@ -662,6 +666,8 @@ Requests that meet
 - SPI transfer and rst_n: the transfer is ignored, its bits after the
   release included, and spi_miso stays low.
 - BIST start while a BIST run is in progress: ignored.
+- BIST start whose edge reaches the link clock domain while rst_n is
+  asserted: ignored.
 - SCAN_MODE written while BIST runs: the BIST result is undefined.
 - Exit event and entry decision in one cycle: the exit wins, and the entry
   line is not sent.
