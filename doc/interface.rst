@@ -111,7 +111,11 @@ An active line is the run of data characters between two control periods.
 Its length must be a multiple of 8 pixels, from 16 to 1920. The first
 active line after a vertical sync starts a frame. A vertical sync is any
 control period in which VSYNC differs from its level during the last active
-line, so either polarity works.
+line, so either polarity works. That level is taken from the control
+characters on both sides of a line, and a line whose two sides differ (a
+sync pulse that begins or ends right at the line) leaves it unchanged. After
+rst_n or RX_LOCK low no level is known, and no frame starts until a line whose
+two sides agree has passed.
 
 The input must keep these bounds:
 
@@ -553,7 +557,8 @@ data, or on a read the register's value, which spi_miso drives from the
 falling SCLK edge after the command byte. The value is taken when the
 command's last bit has been sampled. spi_miso is low outside a read's data
 phase. Bits past the 24th are ignored, and a transfer that ends early
-writes nothing.
+writes nothing. After rst_n the port stays closed until it has seen
+spi_cs_n high.
 
 Timing at the pins: SCLK high and low at least 50 ns, spi_cs_n low at least
 100 ns before the first rising SCLK edge, rising at least 50 ns after the
@@ -593,7 +598,10 @@ BIST. Writing 1 to BIST[0] in Update-DR starts a March C- test on all seven
 macros at once at the link clock. During it the line buffer and the CRC
 unit make no requests, and the panel receives black frames. BIST[0] done is
 set when all macros have finished, about 5,200 link cycles later, and stays
-set until the next start. Video resumes with the next whole input frame.
+set until the next start or rst_n. rst_n also ends a run in progress with
+done clear, and no run follows the release until the next Update-DR with
+BIST[0] set, even when TCK has stopped since the start. Video resumes with
+the next whole input frame.
 
 Test mode. SCAN_MODE = 1 switches every core clock to TCK, drives every
 asynchronous reset from rst_n, opens every clock gate, and turns the twelve
@@ -611,7 +619,8 @@ after it, the port behind it accepts no transfer.
 =========== =========== =================================== =================
 Reset       Min length  Resets                              Port closed
 =========== =========== =================================== =================
-rst_n       1 us        TMDS and link logic, registers,     SPI, video input
+rst_n       1 us        TMDS and link logic except the      SPI, video input
+                        BIST start synchronizer, registers,
                         SPI, pad outputs, pixel FIFO
 RX_LOCK low 1 us        TMDS front end, pixel FIFO          video input
 TX_LOCK low 100 ns      lane datapath only (goes to HOLD)   lanes
@@ -627,8 +636,14 @@ irq_n high, spi_miso low, hdmi_hpd, panel_vdd_en, panel_bl_en, sr_active
 and link_ready low. The TAP and SCAN_MODE keep their state.
 
 RX_LOCK low alone. The front end and both FIFO pointers are cleared. The
-FIFO writer then drops pixels until the next input frame start. The link
-side sees a source loss, and registers, state and SPI are untouched.
+FIFO writer then drops pixels until the next input frame start. When
+RX_LOCK rises while all three channels are in a control period, the first
+frame start follows the first vertical sync after an active line whose two
+sides agree (see Video input). When it rises inside an active line, the rest
+of that line is taken as a line with no defined level before it, which
+leaves the frame starts before the second vertical sync after the release
+undefined. The release of rst_n behaves the same. The link side sees a source loss, and
+registers, state and SPI are untouched.
 
 TX_LOCK low alone. The lane datapath is held in reset, in step with the
 link clock, while its clock runs. Registers, the panel timing generator,
@@ -648,7 +663,11 @@ Requests that meet
 - Read and write to one line buffer macro in one cycle: the read goes first
   and the write waits in a four-entry queue. The queue never overflows at
   the input's highest rate.
+- SPI transfer and rst_n: the transfer is ignored, its bits after the
+  release included, and spi_miso stays low.
 - BIST start while a BIST run is in progress: ignored.
+- BIST start whose edge reaches the link clock domain while rst_n is
+  asserted: ignored.
 - SCAN_MODE written while BIST runs: the BIST result is undefined.
 - Exit event and entry decision in one cycle: the exit wins, and the entry
   line is not sent.
