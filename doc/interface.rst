@@ -361,6 +361,10 @@ them, at most nine words ahead of the symbols being sent (the lane
 datapath's eight-word FIFO and its gearbox) and never before the line's
 first cycle. A word is sent correctly when it is in the RAM when
 it is read and input line n + 4, which reuses its slot, has not started.
+Every slot is emptied when the panel enters line V_ACTIVE, so a panel frame
+reads only input lines that started after the active lines of the panel
+frame before. In locked operation these are the lines of its own input
+frame.
 Counted in link cycles from the start of input line n at the line buffer:
 
 - Word w is in the RAM at most a_w + 12 cycles after that start, where a_w
@@ -450,7 +454,7 @@ green and blue bytes of every pixel of the input line, those past H_ACTIVE
 included, in pixel order, most significant bit first. A line is changed when
 its CRC differs from that of the same line of the last input frame received,
 however long ago, or when that frame did not have the line whole, and every
-line of the first frame after rst_n or a BIST run is changed. CHANGED_LINE
+line of the first frame after rst_n, a BIST run or a source loss is changed. CHANGED_LINE
 and IRQ.changed_line report each changed line in every state. Two different
 lines with one CRC are taken as equal, so a change is missed with a chance
 of about 1 in 65,536.
@@ -476,7 +480,8 @@ Source loss. The source is lost when hdmi_5v is low, when RX_LOCK is low, or
 when no input frame start has come for two whole panel frames. At a source
 loss link_ready and STATUS.video clear at once, and every panel line whose BE
 reaches the lanes more than 20 link cycles after the loss is black until
-video resumes.
+video resumes. After a loss no input line is stored, checked or counted
+until the next input frame start.
 
 Two-lane rate limit. Two lanes carry at most 162 Mpixel/s. With
 CTRL.lanes4 clear, when TMDS_RATE is above RATE_LIMIT, every frame is sent
