@@ -253,12 +253,10 @@ the earlier draw also planted a fault in the test-mode block of macro 0's enable
        start, so both load the same value at the same edge. In training and electrical idle the kind is not
        used, and the next line start loads it again.
 
-Panel timing ECO
-----------------
+Panel timing checks
+-------------------
 
-Release 1.2 changes the panel timing generator by an ECO, and its bench, model, RTL and interface specification
-are the patch eco/panel_timing.patch on the files above (``make eco-sources`` applies it to a copy in
-build/eco/src). The bench in the patch was written from the patched specification. What it changes:
+The bench holds the panel timing to the specification line by line:
 
 - Every line is checked exactly. Lines V_ACTIVE - 1 to V_TOTAL - 2 last LINE_CYCLES. Every anchored line starts
   D link cycles after its input line's arrival plus LAG x LINE_CYCLES, with D between 20 and 90 and within 2
@@ -270,69 +268,31 @@ build/eco/src). The bench in the patch was written from the patched specificatio
 - The TMDS clock is set from LINE_CYCLES x 8.23 ns x (1 + offset) / H_TOTAL on an exact time grid: workload4 runs
   at +0.1%, workload2 at -0.1%, bist at +0.1% with LAG 1, sourceloss at -0.1% with LAG 3, and the runs with
   small frames at 93 ppm slow.
-- The new run tall sends 1,125-line frames (1,080 active) of 113-cycle lines on two lanes, H_ACTIVE 120 and
+- The run tall sends 1,125-line frames (1,080 active) of 113-cycle lines on two lanes, H_ACTIVE 120 and
   H_TOTAL 136, at LAG 3 and -0.1%, with TU_VALID 60, the smallest that the TU_VALID rule allows there, so that a
-  line's data ends at 0.84 of the line as at 1080p60 and the input drifts 1.1 lines a frame. One frame takes
-  about 1.4 s.
-- content replaces its late frame start with four moves (a frame start 5 lines late in the active lines, 1.5
-  lines early in line V_ACTIVE, in the first cycles of line V_ACTIVE, and a late one with CTRL.enable clear) and
-  writes LAG down and up with the link enabled, each giving exactly one move. Then it writes LAG down again
-  and up once more, this time while the input frame in progress runs short, so that the next input frame start
-  comes early in line V_TOTAL - LAG of the new LAG, inside the panel frame of the write. That frame still runs
-  with the old LAG, for which the frame start is out of step in a blanking line: the run requires two moves,
-  the first a cut of line V_TOTAL - LAG - 1 of the old LAG in the frame of the write (line 10 cut to 27
-  cycles), the second at the next input frame start. The bench's parser takes the new LAG at the next panel
-  frame start for this write.
+  line's data ends at 0.84 of the line as at 1080p60 and the input drifts 1.1 lines a frame.
+- content sends four moves (a frame start 5 lines late in the active lines, 1.5 lines early in line V_ACTIVE, in
+  the first cycles of line V_ACTIVE, and a late one with CTRL.enable clear) and writes LAG down and up with the
+  link enabled, each giving exactly one move. Then it writes LAG down again and up once more, this time while
+  the input frame in progress runs short, so that the next input frame start comes early in line
+  V_TOTAL - LAG of the new LAG, inside the panel frame of the write. That frame still runs with the old LAG, for
+  which the frame start is out of step in a blanking line: the run requires two moves, the first a cut of line
+  V_TOTAL - LAG - 1 of the old LAG in the frame of the write (line 10 cut to 27 cycles), the second at the next
+  input frame start. The bench's parser takes the new LAG at the next panel frame start for this write.
 - A short input frame keeps a blanking line after VSYNC, so that it does not also test a VSYNC that ends at the
   first active line. The tmds run sends that VSYNC on its own.
 
-On the patched RTL all 12 runs pass. With the content run's last LAG write added, their simulations took
-19.2 s of wall time in all, in a bench-only sign-off run beside a flow run (17.7 s before it, with the machine
-less loaded). On release 1.1's RTL the same bench fails 10 of 12 (``make eco-bad-case``, records in
-runs/eco_panel_timing.rst): workload4 at +0.1% and tall fail on D and on frames of other lengths in normal
-operation, the others on lines of LINE_CYCLES plus or minus one and on VB-ID. registers and bist pass there,
-since registers sends no video and bist's 12-line frames drift under 2 cycles a frame, so the release's move
-in blanking never needs to go back over an active line.
+The check of D is stricter than the specification for lines of an odd number of characters with the channels
+skewed by an odd number of characters, where D may also differ by one TMDS_CLK cycle between lines that start
+on different characters of a cycle. No run has both.
 
-Sign-off's mutant check on the patched RTL (development build, runs/eco_panel_timing.rst) draws another 30 and
-20. Two of its survivors were new, in the new generator, and the rest are the release's, listed above. The
-first of the two still survives, and the second is now caught:
-
-- panel_timing: write_pointer[0] stuck at 1 where a frame start or a lost lock empties the anchor queue without
-  a push. The read pointer set there is used only if a later push comes at a line start that is not a frame
-  start with the queue still empty and the generator still locked. Pushes stop when the lock is lost, and every
-  input frame start is also an input line start, which pushes unless V_ACTIVE is 0 or four anchors are still
-  queued. An anchor is due LAG x LINE_CYCLES after its line starts, so with the vertical blanking at LAG + 2
-  lines or more the queue is empty at every input frame start. This leaves a locked generator whose V_ACTIVE
-  goes from 0 to more while the link runs, which the bench never does.
-- panel_timing: the line that a move goes to taken in every cycle instead of at the panel frame start. It
-  differs only after LAG is written, until the next panel frame start. In that time the in-step test still
-  passes on the other of its two lines, since a locked input frame start comes in the last cycle of line
-  V_TOTAL - LAG - 1, and the move's line is used only when a frame start finds the panel in the move's line
-  itself. The content run's first LAG writes, just after a panel frame start, fail if the panel timing moves
-  in that frame, which the specification forbids, but the mutant does not move there either (checked with the
-  mutant built into the bench by hand). The content run's last LAG write, with the early input frame start
-  described above, now catches it: with the mutant written into a copy of the RTL, that frame start is found in
-  step, the frame of the write is not moved, there is one move instead of two, and eight panel lines carry
-  pixels where no input frame stands behind them. Sign-off's mutant check with this bench (a mutants-only run
-  on the sources of commit d74e68d) draws the same mutants and catches it: 18 of 20 in control (90%), and
-  still 25 of 30 over all. In release 1.2's ``make signoff`` (commit 1586c89) the proof that spi_port's
-  reg_write needs no reset finished in time, so that mutant counted as equivalent and another was drawn and
-  caught: 19 of 20 (95%). The control figure can therefore differ between runs of the same sources, with the
-  load on the machine.
-
-Not checked by the ECO's bench: an anchor that comes earlier than LINE_CYCLES - W (it needs an input line shorter
-than its own active part and blanking), the read times inside the line buffer (shown only by every pixel
-arriving right), D from frame to frame other than through line V_TOTAL - 1, and a source that changes its
-timing with the link enabled one input frame after CTRL.enable was set (the runs wait for two frame starts).
+Not checked: an anchor that comes earlier than LINE_CYCLES - W (it needs an input line shorter than its own
+active part and blanking), the read times inside the line buffer (shown only by every pixel arriving right), D
+from frame to frame other than through line V_TOTAL - 1, and a source that changes its timing with the link
+enabled one input frame after CTRL.enable was set (the runs wait for two frame starts).
 
 Known weaknesses
 ----------------
 
-- Release 1.1: with the input line period 0.09% longer than LINE_CYCLES, inside the specification's 0.1% bound,
-  the panel timing generator cuts one blanking line to 17 cycles in every frame, because each input frame start
-  moves it back, and at 1080p60 frame sizes it sends lines twice or black frames. The ECO's bench shows it on the
-  release RTL in runs workload4 (+0.1%) and tall (1,125 lines at -0.1%, LAG 3), which fail there. Release 1.2
-  closes it: both pass on the patched RTL and on the ECO's netlists.
 - Every run passes on the synthesized and the routed netlist of run second_route (sign-off's gatesim, from three
   random starts and from all ones), but without delays: the netlist runs show function, not timing.
