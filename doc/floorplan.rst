@@ -169,7 +169,9 @@ With the PHY's 24 that makes 64 pad sites. Corner cells go in the three
 corners that are ours, and a filler that would touch the PHY is removed, so
 that our ring rails stop short of its edge. The bond pads sit outside the
 pads as in the platform's pad frame. The signal ports are moved from the
-bond pads' TopMetal2 down to Metal5, the top signal layer.
+bond pads' TopMetal2 down to Metal5, the top signal layer. VDD, VSS, IOVDD
+and IOVSS keep a TopMetal2 pin on each of their bond pads, so that each core
+supply is fed from its six pads.
 
 SRAMs
 -----
@@ -228,7 +230,10 @@ In BIST all seven SRAMs run at once, about 9 mW each, or 7.5 mA per SRAM at
 columns (the periphery, the bottom 39 um in R0), 65 VDDARRAY! columns and 69
 VSS! columns with about 1,000 vias a net, and the TopMetal1 stripes pick the
 straps up above it. Two VDD straps cross the periphery in either
-orientation. A Metal5 strap of 1.8 um is rated at 3.6 mA, so one strap per
+orientation. The SRAM grid's halo is 4 um, inside the rows' 5 um keep-out,
+so that the row beside each SRAM, where its capture flops sit, keeps the via
+stacks of its rails. With a halo as wide as the keep-out, those rails would
+lie on its edge and lose every stack along the SRAM. A Metal5 strap of 1.8 um is rated at 3.6 mA, so one strap per
 net could carry a whole SRAM, and the strap pitch was chosen for many short
 current paths rather than for current. Rows shorter than the TopMetal1
 pitch are removed (the slot between the two north macros), since such a row
