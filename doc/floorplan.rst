@@ -233,7 +233,8 @@ straps up above it. Two VDD straps cross the periphery in either
 orientation. The SRAM grid's halo is 4 um, inside the rows' 5 um keep-out,
 so that the row beside each SRAM, where its capture flops sit, keeps the via
 stacks of its rails. With a halo as wide as the keep-out, those rails would
-lie on its edge and lose every stack along the SRAM. A Metal5 strap of 1.8 um is rated at 3.6 mA, so one strap per
+lie on its edge and lose every stack along the SRAM. A Metal5 strap of
+1.8 um is rated at 3.6 mA, so one strap per
 net could carry a whole SRAM, and the strap pitch was chosen for many short
 current paths rather than for current. Rows shorter than the TopMetal1
 pitch are removed (the slot between the two north macros), since such a row
