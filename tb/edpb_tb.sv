@@ -2549,6 +2549,20 @@ module edpb_tb;
     first = parser.frames.size();
     wait_panel_frames(4, "VSYNC up to line 0");
     video_frames_expect(first, "VSYNC ending at the first data character of line 0");
+
+    // VSYNC in every control character of the vertical blanking, so that its control period shows no other level
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    while (gen_line != 1)
+      @(negedge tmds_clock);
+    src_vsync_from = (cfg_v_active - 1) * cfg_h_total + cfg_h_active;
+    src_vsync_to = cfg_v_total * cfg_h_total;
+    wait_input_frames(1);
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    first = parser.frames.size();
+    wait_panel_frames(3, "VSYNC over the whole blanking");
+    video_frames_expect(first, "VSYNC in every control character of the vertical blanking");
   endtask
 
   function automatic int frame_of(input_frame source);
