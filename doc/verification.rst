@@ -216,10 +216,11 @@ Mutants the bench does not catch
 --------------------------------
 
 The sign-off mutant check plants one fault at a time in the RTL and runs every run of the bench. On the RTL
-with two input register stages per line macro it catches 26 of the 30 mutants drawn over all modules (86.7%,
-bar 85%) and 18 of the 20 drawn in control logic (90%). The mutants below survive it, and for each we give the
-reason no test written from the specification sees it. The draw follows the RTL, so the list changes with it:
-the earlier draw also planted a fault in the test-mode block of macro 0's enable, which this one did not.
+of release 1.3 it catches 25 of the 30 mutants drawn over all modules (83.3%, below the bar of 85%, a row of
+signoff/pending) and 18 of the 20 drawn in control logic (90%). The mutants below survive it, and for each we give
+the reason no test written from the specification sees it. The draw follows the RTL, so the list changes with it.
+Whether a proof of equivalence finishes in time depends on the load on the machine, so the control figure can
+differ between runs of the same sources.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,14 @@ the earlier draw also planted a fault in the test-mode block of macro 0's enable
 
    * - Mutant
      - Why it survives
+   * - panel_timing: write_pointer[0] stuck at 1 where a frame start or a lost lock empties the anchor queue
+       without a push
+     - The read pointer set there is used only if a later push comes at a line start that is not a frame start,
+       with the queue still empty and the generator still locked. Pushes stop when the lock is lost, and every
+       input frame start is also an input line start, which pushes unless V_ACTIVE is 0 or four anchors are
+       still queued. An anchor is due LAG x LINE_CYCLES after its line starts, so with the vertical blanking at
+       LAG + 2 lines or more the queue is empty at every input frame start. This leaves a locked generator whose
+       V_ACTIVE goes from 0 to more while the link runs, which the bench never does.
    * - rate_monitor: bit 5 of the window counter inverted at its flop output
      - The counter then steps from x to (x xor 32) + 1. From reset this still reaches all ones exactly every 1024
        cycles, at the same cycles as the true counter, so TMDS_RATE never changes. The mutant is equivalent, but
@@ -294,5 +303,15 @@ enabled one input frame after CTRL.enable was set (the runs wait for two frame s
 Known weaknesses
 ----------------
 
-- Every run passes on the synthesized and the routed netlist of run second_route (sign-off's gatesim, from three
+- Every run passes on the synthesized and the routed netlist of release 1.3 (sign-off's gatesim, from three
   random starts and from all ones), but without delays: the netlist runs show function, not timing.
+- A release of RX_LOCK or rst_n inside an active line can give a false frame start before the second vertical
+  sync after it, which the specification leaves undefined. No run judges the frame starts there.
+- The cases of VSYNC at the edges of the vertical blanking (tmds run) use an active-high VSYNC only. Both
+  polarities are driven in the front end's unit bench.
+- The short-frame cases of the sourceloss run stop the source's data at V_ACTIVE 6 and stop TMDS_CLK at
+  V_ACTIVE 4, the latter outside the TMDS_CLK bound. V_ACTIVE 1 to 3 are not driven at chip level.
+- The source loss during a long BIST run is driven at LAG 1 on two lanes only, and the hdmi_5v loss across a
+  VSYNC at LAG 2 only.
+- An rst_n after a BIST run that has finished, with TCK stopped since its start, is driven only in the BIST
+  sequencer's unit bench. The bist run drives rst_n inside a run.
