@@ -10,19 +10,15 @@ specification, the reasons behind the design in the design plan, and the
 layout in the floorplan description.
 
 Figures that change from build to build are kept in tables with the run they
-come from. They come from the final run, the ``make signoff`` of release 1.1
-(commit d5c557d) from a clean checkout, which built the frozen RTL on the
-2716 um die (runs/final.rst). Its layout is byte-identical to release 1.0's
-(runs/release.rst).
+come from. They come from release 1.3's run, the ``make signoff`` of commit
+8f080a3 from a clean checkout on the 2716 um die (runs/release_1_3.rst),
+unless a table names another run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes these files from the panel timing ECO's final
-database into ``build/handoff``, and release 1.1's into
-``build/flow/handoff``. The tables below give release 1.1's figures. The
-ECO's, from its development build, are in runs/eco_panel_timing.rst, and its
-chains hold 949 to 954 flops with four lockup latches.
+``make handoff`` writes these files from the final database into
+``build/flow/handoff``.
 
 =========================== ===================================================== ==========================
 File                        Content                                               Written by
@@ -141,18 +137,18 @@ The kit's density rules are judged over the whole die and over every window
 of 800 um. A window fits inside the quadrant, so the PHY's layout must meet
 the window rules on its own. It must also lift the die-wide Activ figure,
 which falls short while the quadrant is empty. The table gives the density rules
-of the DRC deck on the final run's GDS, whose Metal1 to Metal5 fill is
+of the DRC deck on release 1.3's GDS, whose Metal1 to Metal5 fill is
 our own. Only Activ over the die and the windows that overlap the quadrant
 fail.
 
 =========================== ============= ==================================== =====================
 Rule                        Limit         With the quadrant empty              Run
 =========================== ============= ==================================== =====================
-Activ, die                  35 to 55%     34.72%                               final
-Activ, 800 um window        25 to 65%     9 windows under 25%                  final
-GatPoly, die                at least 15%  20.22%                               final
-Metal1 to 5, die            35 to 60%     42.53, 39.31, 43.48, 47.93, 48.65%   final
-Metal1 to 5, 800 um window  25 to 75%     8 or 9 windows a layer under 25%     final
+Activ, die                  35 to 55%     34.75%                               release_1_3
+Activ, 800 um window        25 to 65%     9 windows under 25%                  release_1_3
+GatPoly, die                at least 15%  20.15%                               release_1_3
+Metal1 to 5, die            35 to 60%     42.46, 39.20, 43.35, 47.89, 48.81%   release_1_3
+Metal1 to 5, 800 um window  25 to 75%     8 or 9 windows a layer under 25%     release_1_3
 =========================== ============= ==================================== =====================
 
 TopMetal1 and TopMetal2 (25 to 70% over the die) are not among the misses.
@@ -199,9 +195,9 @@ room for that path.
 ====================================== ================================ ===========
 Figure                                 Value                            Run
 ====================================== ================================ ===========
-link clock insertion, limit 2.7 ns     2.062 / 1.388 / 0.999 ns at      final
+link clock insertion, limit 2.7 ns     2.060 / 1.393 / 1.007 ns at      release_1_3
                                        slow / typical / fast
-setup at LANE_D and LANE_EIDLE         met                              final
+setup at LANE_D and LANE_EIDLE         met                              release_1_3
 ====================================== ================================ ===========
 
 Board
@@ -240,20 +236,21 @@ west north  x 105    hdmi_5v 1445, vdd_5 1618, hdmi_hpd 1791, rst_n 1964, vss_5 
 =========== ======== ====================================================================
 
 The static IR drop limit is 1.6% for each rail at the workload's power, which
-stands for 2% at 1.25 times that power. The PHY's views carry no power, so
+stands for 2% at 1.25 times that power. The drop is taken with each core
+supply fed at its six bond pads. The full-motion figure is the power of one
+whole frame of steady four-lane video with 96 active lines in 100 (1080p60's
+share) and a new picture in every frame. The PHY's views carry no power, so
 its own consumption is in none of these figures. While March C- runs on all
-seven macros the core draws about twice the workload's power, and the drop
-is over 1.6% on both rails. That figure is an estimate, taken over the
-bench's first BIST run alone, and release 1.1 and 1.2 differ in it by 0.02
-points.
+seven macros the core draws about 1.6 times the full-motion power. That
+figure is an estimate, taken over the bench's first BIST run alone.
 
 ======================================== ========= ================== ======================
 Workload                                 Power     Static IR drop     Run
 ======================================== ========= ================== ======================
-four lanes at 1080p60 (bench workload4)  57.6 mW   VDD 1.28%, VSS     final
-                                                   1.49% (17.8 mV)
-BIST on all seven macros (estimate)      113.8 mW  VDD 2.49%, VSS     bist_span_ir
-                                                   2.70% (32.4 mV)
+four lanes at 1080p60, full motion       70.6 mW   VDD 0.48%, VSS     release_1_3
+(bench workload4, one frame)                       0.45% (5.7 mV)
+BIST on all seven macros (estimate)      115.7 mW  VDD 0.65%, VSS     release_1_3
+                                                   0.59% (7.8 mV)
 ======================================== ========= ================== ======================
 
 Clocks, inputs and loads
@@ -302,7 +299,7 @@ Bring-up
 Panel timing
 ~~~~~~~~~~~~
 
-From release 1.2 the panel timing generator follows the input line by line.
+The panel timing generator follows the input line by line.
 The source's clock is never exactly LINE_CYCLES link cycles per line, so the
 panel sees its active lines at the input's own line period, up to 0.1% and
 a link cycle or two away from LINE_CYCLES. With an odd number of characters
@@ -311,9 +308,7 @@ shorter than that period. The counted blanking lines last
 LINE_CYCLES exactly, and the last blanking line of each frame takes up the
 drift of the vertical blanking, about 83 cycles either way at 1080p60 with
 CEA timing at the 0.1% bound. Every frame has V_TOTAL lines in order, and
-VB-ID always announces the line that follows. Release 1.1 instead moved
-once a frame and, near the bound, sent lines twice, skipped them or
-announced an active line that did not come.
+VB-ID always announces the line that follows.
 
 The panel sees a frame of another length only when the generator moves:
 after a reset, a BIST run, the source's return, a change of the frame
@@ -363,8 +358,8 @@ BYPASS      0b1111 1      0                                            no action
 
 Every code not listed selects BYPASS. In IDCODE the version field [31:28]
 is 0x1 and the part number [27:12] is 0xED9B. The manufacturer field [11:1]
-is 0, which is no JEDEC code. Release 1.2 keeps release 1.1's IDCODE, version
-field included, so a tester cannot tell the two apart over JTAG.
+is 0, which is no JEDEC code. Releases 1.1 to 1.3 share this IDCODE,
+version field included, so a tester cannot tell them apart over JTAG.
 
 Scan
 ~~~~
@@ -411,21 +406,21 @@ rst_n           high while shifting, since it resets every core flop in test mod
 tdo             stays low, as the TAP is not shifting.
 =============== ======================================================================
 
-The six chains, as traced on the routed database of the final run for the
-hand-off's chain definitions:
+The six chains, as traced on the routed database of release 1.3's run for
+the hand-off's chain definitions:
 
 ===== ========== ============ ====== ========================== =================
 Chain Scan in    Scan out     Length Flops by clock tree        Lockup latch
 ===== ========== ============ ====== ========================== =================
-0     spi_sclk   spi_miso     925    link 925                   none
-1     spi_cs_n   hdmi_hpd     925    link 340, then TMDS 585    u_scan_lockup_1_0
-2     spi_mosi   panel_vdd_en 925    link 925                   none
-3     edp_hpd    panel_bl_en  925    link 925                   none
-4     hdmi_5v    sr_active    925    lane 265, then TMDS 660    u_scan_lockup_4_1
-5     sr_inhibit link_ready   926    lane 926                   none
+0     spi_sclk   spi_miso     954    link 954                   none
+1     spi_cs_n   hdmi_hpd     954    link 424, then TMDS 530    u_scan_lockup_1_0
+2     spi_mosi   panel_vdd_en 954    link 954                   none
+3     edp_hpd    panel_bl_en  953    link 953                   none
+4     hdmi_5v    sr_active    954    lane 237, then TMDS 717    u_scan_lockup_4_1
+5     sr_inhibit link_ready   954    lane 954                   none
 ===== ========== ============ ====== ========================== =================
 
-A load of the longest chain takes 926 TCK cycles, 37.0 us. The bit applied
+A load of the longest chain takes 954 TCK cycles, 38.2 us. The bit applied
 before rising edge n shows at the scan-out pin after rising edge n + L - 1,
 where L is the chain's length. Each lockup latch (sg13g2_dllrq_1) follows the
 last flop of the first tree and is open while that flop's clock is low, so it
@@ -483,10 +478,10 @@ counts as changed, so a BIST run with a source present ends self-refresh.
 =========================== ============================================ ============
 Figure                      Value                                        Run
 =========================== ============================================ ============
-BIST length, bench          5,266 to 5,310 link cycles from the start    final
+BIST length, bench          5,266 to 5,310 link cycles from the start    release_1_3
                             to the poll that sees done (target under
                             8,000)
-BIST on the routed netlist  5,310 link cycles, all seven macros pass     final
+BIST on the routed netlist  5,310 link cycles, all seven macros pass     release_1_3
 =========================== ============================================ ============
 
 Known misses
@@ -498,9 +493,9 @@ integration or test.
 ================================== ================================== ===================== ========================================
 Miss                               Figure                             Run                   What it means
 ================================== ================================== ===================== ========================================
-TDO output budget of 16 ns         -3.544 / -1.219 / -0.103 ns at     final                 The tester must strobe TDO later than
+TDO output budget of 16 ns         -3.557 / -1.230 / -0.113 ns at     release_1_3           The tester must strobe TDO later than
                                    slow / typical / fast                                    the other pins, see below.
-density over the PHY's quadrant    see the PHY's density table        final                 The PHY's layout must bring its fill.
+density over the PHY's quadrant    see the PHY's density table        release_1_3           The PHY's layout must bring its fill.
 ================================== ================================== ===================== ========================================
 
 TDO strobe window
@@ -515,9 +510,9 @@ settles, with the uncertainty and the 5% derate included:
 ======== ============ ===================================== ============================ ===========
 Corner   tdo slack    TDO settles after the rising edge     Left before the next edge    Run
 ======== ============ ===================================== ============================ ===========
-slow     -3.544 ns    26.34 ns                              13.66 ns                     final
-typical  -1.219 ns    24.02 ns                              15.98 ns                     final
-fast     -0.103 ns    22.90 ns                              17.10 ns                     final
+slow     -3.557 ns    26.36 ns                              13.64 ns                     release_1_3
+typical  -1.230 ns    24.03 ns                              15.97 ns                     release_1_3
+fast     -0.113 ns    22.91 ns                              17.09 ns                     release_1_3
 ======== ============ ===================================== ============================ ===========
 
 At 25 MHz the tester must therefore strobe TDO in the last 13.6 ns before a
