@@ -138,7 +138,9 @@ V1      A LAG change with CTRL.enable set unlocked the   medium   Every anchor o
         black.
 V2      The latency D of 20 to 60 link cycles does not   low      The range is 20 to 90 link cycles,    bench lag check in every
         hold at low TMDS clocks, since about 7 of its             with at most 2 cycles of change in a  run
-        cycles are TMDS cycles (about 87 at 12.5 MHz).            locked frame.
+        cycles are TMDS cycles (about 87 at 12.5 MHz).            locked frame among lines that start
+                                                                  on the same character of a TMDS_CLK
+                                                                  cycle.
 V3      The list of times at which a move happens did    low      Restated: a move comes only when an   bench runs sourceloss and bist
         not match the design: a BIST run or a source              input frame start finds the
         gap that keeps the input's phase needs none,              generator unlocked or out of step,
@@ -176,28 +178,27 @@ run (sign-off's gatesim, 22 of 22 items). The assertion of finding 4
 sits in every SRAM wrapper and was active in the RTL runs; the netlists carry
 no assertions.
 
-On the routed layout of the final run, the ``make signoff`` of release 1.1
-(runs/final.rst), 2716 um:
+On the routed layout of release 1.3's ``make signoff`` (runs/release_1_3.rst),
+2716 um:
 
-- Finding 1: TDO misses its output budget in every mode, by 3.544, 1.219 and
-  0.103 ns at the slow, typical and fast corners, with the launch flop beside
-  its pad on the TCK pad's own net. The 30 mA output pad alone takes 4.337 ns
-  into 10 pF at slow against 2.8 ns, and no pad of the kit is faster.
+- Finding 1: TDO misses its output budget in every mode, by 3.557, 1.230 and
+  0.113 ns at the slow, typical and fast corners, with the launch flop beside
+  its pad on the TCK pad's own net. The 30 mA output pad alone takes about
+  4.3 ns into 10 pF at slow against 2.8 ns, and no pad of the kit is faster.
 - Finding 3: the scan shift simulation passes on the routed netlist
   (``make scan-sim-routed``), and the bench run registers passes.
 - Finding 9: the floorplan check runs in CI and passes at the 2716 um die;
   the grid and macros items of sign-off pass on the routed layout.
 - Finding 10: power and IR drop over the bench's first BIST run on all seven
-  macros gave 113.8 mW, 55.6 mW of it in the macros, and drops of 2.49%
-  (VDD) and 2.70% (VSS) (``make signoff-bist``, runs/bist_span_ir.rst), an
-  estimate over the 1.6% of the workload and listed. The earlier figure of
-  61.6 mW with 1.37% and 1.56% averaged the whole bench run, in which BIST
-  runs for 30% of the time, and so did not show the miss.
+  macros gave 115.7 mW, 56.6 mW of it in the macros, and drops of 0.65%
+  (VDD) and 0.59% (VSS) (``make signoff-bist``), an estimate, under the 1.6%
+  of the workload. Each core supply is fed at its six bond pads, and the row
+  beside each SRAM keeps its rail vias (floorplan description, Power grid).
 - Finding 11: port skew passes in every mode and corner with the TAP's
   registers listed as a timing offset in shift and capture.
 - R3: setup and hold pass at every scan flop in shift at all three corners
   with scan enable free against TCK.
-- R7: stitching is 3.66% of routed signal wire (``make check-scan``).
+- R7: stitching is 3.57% of routed signal wire (``make check-scan``).
 - R8: the view check passes and hold passes at the slow corner on every
   TMDS input with the held arc.
 - R10: setup (+0.204 ns), slew and capacitance pass after routing, the last
