@@ -210,3 +210,7 @@ the bench asked for. At that commit the bench passes, coverage is 98.6% of
 lines and 97.5% of branches, and mutants are caught at 26 of 30 and 18 of 20
 in control logic. Coverage and mutants run in CI. A later change to the RTL
 names the report line, review finding or failing test that needs it.
+Release 1.3's RTL adds the line-by-line panel timing generator of release
+1.2 and six mends, each with the bench case that fails without it
+(runs/release_1_3.rst). On it coverage is 98.95% of lines and 98.02% of
+branches, and mutants are caught at 25 of 30 and 18 of 20.

@@ -29,6 +29,9 @@ eco_panel_timing    e4ac7a5  ECO, GDS       +0.230    0        +0.044    0     0
 release_1_2         75e411b  make signoff   +0.230    0        +0.044    0     0              690,383 (release 1.2, ECO)
 bist_span_ir        75e411b  BIST power, IR n/a       n/a      n/a       n/a   n/a            n/a (both levels)
 release_1_2 final   1586c89  make signoff   +0.230    0        +0.044    0     0              690,383 (release 1.2, exit 0)
+release_1_3 dev 1   8e494f1  make signoff   +0.300    0        +0.028    0     0              690,205 (full-motion window, one pad a supply)
+release_1_3 dev 2   ed8ff6f  make signoff   +0.316    0        +0.053    0     0              688,013 (development build)
+release_1_3         8f080a3  make signoff   +0.316    0        +0.053    0     0              688,013 (release 1.3)
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
 The second_route rows 1 to 3 are the one-stage versions of the SRAM input
@@ -48,4 +51,7 @@ development build, and the ECO bench's bad case on release 1.1),
 release_1_2.rst (the ``make signoff`` runs of the release 1.2 commits
 1586c89 and 75e411b from clean checkouts, with the picture of the ECO's
 cells, eco_cells.png),
-bist_span_ir.rst (the BIST-mode IR drop over BIST alone, on both levels).
+bist_span_ir.rst (the BIST-mode IR drop over BIST alone, on both levels),
+release_1_3.rst (release 1.3: the six mends, the full-motion power window,
+the two grid mends with their studies, its development builds and its
+``make signoff`` from a clean checkout).
