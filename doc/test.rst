@@ -279,7 +279,7 @@ through buffers.
 
 BIST length. ``scripts/check_bist_cycles.py`` builds the bench in Verilator
 with the kit's cells from their Liberty functions, runs ``+test=bist`` and
-reads the length of each of its five BIST runs from the bench's notes, or
+reads the length of each of its six BIST runs from the bench's notes, or
 reads them from the log of a run made elsewhere (BIST_LOG). The bench counts
 from the start scan to the poll that first sees done, so the figure includes
 up to one poll of TAP traffic, about 60 link cycles. The bench compiles at
@@ -328,7 +328,7 @@ chains on the routed database       953 to 954 flops, two lockups,
                                     stitching 3.57% of routed signal
                                     wire (4.48% as HPWL)
 BIST length, bench                  5,266 to 5,310 link cycles in the
-                                    five runs
+                                    six runs
 BIST length, routed netlist         5,310 link cycles, all seven macros pass
 scan shift, routed netlist          six chains shift through the hand-off chain definitions
 reset simulation                    no output X or Z in 4,336 samples
