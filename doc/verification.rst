@@ -101,8 +101,8 @@ Runs
 ----
 
 Small frames are 64 x 8 active pixels in 12 lines of 130 link cycles (107 characters at 100 MHz), unless the table
-says otherwise. All runs together take 11 to 13 s of wall time on the RTL in a bench-only sign-off run, tall alone 3
-to 6 s with the load on the machine, and no other run more than 2 s. MVID and NVID are 0xFFFF in workload4, 0x0000 in
+says otherwise. All runs together take 15 to 21 s of wall time on the RTL in a bench-only sign-off run, workload4
+alone about 8 s, tall 3 to 6 s with the load on the machine, and no other run more than 2 s. MVID and NVID are 0xFFFF in workload4, 0x0000 in
 workload2, 0xD5A3 and 0x8ACE in bist, random in content and 0x2A5C and 0x7531 elsewhere, so that every bit of both is
 seen as 0 and as 1 in Mvid7:0 and in the MSA.
 
@@ -115,11 +115,11 @@ seen as 0 and as 1 in Mvid7:0 and in the MSA.
      - Checks
      - Section
    * - workload4
-     - 1080p60 lines (hdmi_clk_p 6.734 ns, 2,200 characters, 1,920 active) in frames of 6 active lines of 10, four lanes, TU_VALID 30, LINE_CYCLES 1800, a new picture every frame
-     - every pixel of three frames, STATUS, TMDS_RATE, FRAME_COUNT against the frames seen, SR_COUNT zero, the figure
+     - 1080p60 lines (hdmi_clk_p 6.734 ns, 2,200 characters, 1,920 active) in frames of 96 active lines of 100 (1080p60's share), four lanes, TU_VALID 30, LINE_CYCLES 1800, a new picture every frame
+     - every pixel of three frames, STATUS, TMDS_RATE, FRAME_COUNT against the frames seen, SR_COUNT zero, the figure; it prints the span of its second whole panel frame of video, over which sign-off takes the power
      - Video input, Link output, Registers
    * - workload2
-     - the same on two lanes, TU_VALID 59
+     - the same lines in frames of 6 active lines of 10, on two lanes, TU_VALID 59
      - the same
      - the same
    * - selfrefresh
