@@ -39,12 +39,20 @@ module tmds_rx (
   logic        line_start;
   logic        in_line;
   logic        line_end;
-  logic        last_vsync;
-  logic        start_vsync;
   logic        idle_vsync;
   logic        level_known;
   logic        high_seen;
   logic        low_seen;
+  logic        period_whole;
+  logic [15:0] period_length;
+  logic [15:0] last_length;
+  logic        last_single;
+  logic        last_vsync;
+  logic        shorter;
+  logic        longer;
+  logic        next_idle;
+  logic        next_known;
+  logic        vertical_sync;
 
   logic [2:0]  cycle_binary;
   logic [2:0]  cycle_next;
@@ -179,33 +187,63 @@ module tmds_rx (
   assign second_vsync = !second_pixel[0];
   assign line_end = in_line && first_control;
 
-  // A sync pulse may begin or end right at a line, so the control characters
-  // on the two sides of a line can differ. We take the idle level only from a
-  // line whose two sides agree, and a control period that shows the other
-  // level anywhere is a vertical sync.
+  // A sync pulse may begin or end right at a line, so the sides of a line
+  // tell nothing of the idle level. We take it from a horizontal blanking
+  // instead: of two control periods in a row, the shorter one, when it shows
+  // one level, can only be one, since the vertical blanking is at least three
+  // lines long. A control period that shows both levels is a vertical sync
+  // whatever the idle level. The period in which reset ends counts for nothing.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      last_vsync <= 1'b0;
-      start_vsync <= 1'b0;
-      idle_vsync <= 1'b0;
-      level_known <= 1'b0;
       high_seen <= 1'b0;
       low_seen <= 1'b0;
+      period_whole <= 1'b0;
+      period_length <= '0;
     end else begin
-      if (second_control) begin
-        last_vsync <= second_vsync;
-      end else if (first_control) begin
-        last_vsync <= first_vsync;
-      end
-      if (line_start) begin
-        start_vsync <= last_vsync;
-      end
-      if (line_end && first_vsync == start_vsync) begin
-        idle_vsync <= first_vsync;
-        level_known <= 1'b1;
-      end
       high_seen <= (high_seen && !line_end) || (first_control && first_vsync) || (second_control && second_vsync);
       low_seen <= (low_seen && !line_end) || (first_control && !first_vsync) || (second_control && !second_vsync);
+      if (line_end) begin
+        period_whole <= 1'b1;
+        period_length <= 16'd1;
+      end else if (!in_line && period_length != '1) begin
+        period_length <= period_length + 16'd1;
+      end
+    end
+  end
+
+  // control period length against the one before
+  assign shorter = period_length < last_length;
+  assign longer = last_length != '0 && period_length > last_length;
+
+  always_comb begin
+    next_idle = idle_vsync;
+    next_known = level_known;
+    if (high_seen != low_seen && shorter) begin
+      next_idle = high_seen;
+      next_known = 1'b1;
+    end else if (last_single && longer) begin
+      next_idle = last_vsync;
+      next_known = 1'b1;
+    end
+  end
+
+  assign vertical_sync = period_whole && ((high_seen && low_seen) || (next_known && (next_idle ? low_seen : high_seen)));
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      idle_vsync <= 1'b0;
+      level_known <= 1'b0;
+      last_length <= '0;
+      last_single <= 1'b0;
+      last_vsync <= 1'b0;
+    end else if (line_start) begin
+      if (period_whole) begin
+        idle_vsync <= next_idle;
+        level_known <= next_known;
+        last_length <= period_length;
+      end
+      last_single <= high_seen != low_seen;
+      last_vsync <= high_seen;
     end
   end
 
@@ -218,7 +256,7 @@ module tmds_rx (
       pixel_eol <= 1'b0;
     end else begin
       pixel_valid <= line_valid;
-      pixel_sof <= line_start && level_known && (idle_vsync ? low_seen : high_seen);
+      pixel_sof <= line_start && vertical_sync;
       pixel_sol <= line_start;
       pixel_eol <= line_valid && next_control;
     end

@@ -196,6 +196,26 @@ module tmds_rx_tb;
     play(skew[0], skew[1], skew[2], $sformatf("VSYNC in characters %0d to %0d of the blanking, idle %0b", first, last - 1, vsync_idle));
   endtask
 
+  // Frames of one or two active lines of 16 characters, 24 of horizontal
+  // blanking and five blanking lines, so the vertical blanking is one control
+  // period of 224 characters with VSYNC active in characters first to last - 1.
+  // The stream starts inside that period, as after a release of RX_LOCK, so the
+  // first line 0 carries no sof and every later one does.
+  task automatic run_short_frame_case(input int lines, input int first, input int last, input logic vsync_idle);
+    int skew [3];
+    for (int c = 0; c < 3; c++) skew[c] = $urandom_range(4, 0) - 2;
+    new_stream();
+    control_period(30, vsync_idle, last >= 224 ? 0 : 30, last >= 224 ? 30 : 0);
+    for (int frame = 0; frame < 4; frame++) begin
+      for (int n = 0; n < lines; n++) begin
+        line(16, 0, frame > 0 && n == 0);
+        if (n < lines - 1) blanking(24, vsync_idle, 1'b0);
+      end
+      control_period(224, vsync_idle, first, last);
+    end
+    play(skew[0], skew[1], skew[2], $sformatf("%0d active lines, VSYNC in characters %0d to %0d of the blanking, idle %0b", lines, first, last - 1, vsync_idle));
+  endtask
+
   // drive the stream and compare the output words
   task automatic play(input int skew0, input int skew1, input int skew2, input string name);
     int skew [3];
@@ -280,6 +300,17 @@ module tmds_rx_tb;
       run_vsync_case(1, 48, 1'(polarity));
       run_vsync_case(0, 47, 1'(polarity));
       run_vsync_case(0, 48, 1'(polarity));
+    end
+
+    // frames of one and two active lines with VSYNC at an edge of the blanking or over all of it
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      run_short_frame_case(1, 184, 224, 1'(polarity));
+      run_short_frame_case(1, 144, 224, 1'(polarity));
+      run_short_frame_case(1, 0, 64, 1'(polarity));
+      run_short_frame_case(1, 0, 24, 1'(polarity));
+      run_short_frame_case(2, 0, 224, 1'(polarity));
+      run_short_frame_case(2, 0, 64, 1'(polarity));
+      run_short_frame_case(2, 184, 224, 1'(polarity));
     end
 
     if (gray_errors != 0) begin
