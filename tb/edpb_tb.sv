@@ -2444,6 +2444,63 @@ module edpb_tb;
     spi_across_release(11, 64'h0F_2000, 24, "24-bit write with 11 of its rising edges in rst_n");
   endtask
 
+  // Every panel frame that starts after input frame 'from' started is a whole video frame, 'least' of them
+  // at least. One line reports all of them, because fail() prints only the first 60 failures of a run.
+  task automatic video_since_expect(input_frame from, int least, string what);
+    int seen;
+    int video;
+    frame_record f;
+    frame_record wrong;
+    seen = 0;
+    video = 0;
+    wrong = null;
+    foreach (parser.frames[i]) begin
+      f = parser.frames[i];
+      if (f.start_time <= from.start)
+        continue;
+      seen++;
+      if (f.kind == FRAME_VIDEO && f.lines_seen == parser.v_active && !f.interrupted)
+        video++;
+      else if (wrong == null)
+        wrong = f;
+    end
+    note($sformatf("%s: %0d of %0d panel frames video from input frame %0d on", what, video, seen, from.id));
+    if (wrong != null)
+      fail($sformatf("%s: %0d of %0d panel frames from input frame %0d on are not video, the first being panel frame %0d, %s with %0d of %0d lines video (first black line %0d), expected every frame video with panel line 0 from input line 0",
+                     what, seen - video, seen, from.id, wrong.index, frame_kind_name(wrong.kind), wrong.video_lines, parser.v_active, wrong.first_black_line));
+    if (seen < least)
+      fail($sformatf("%s: %0d panel frames from input frame %0d on, expected %0d at least", what, seen, from.id, least));
+  endtask
+
+  // RX_LOCK falls at the start of the first blanking line and rises 1.5 us later in the second, and VSYNC
+  // moves to characters 'from' to 'to' - 1 of the frame meanwhile. Video must come back with the input
+  // frame after the first one that starts after the release.
+  task automatic release_vsync_case(int from, int to, bit low, string what);
+    input_frame second;
+
+    // video with VSYNC clear of the active lines
+    parser.policy = POLICY_ANY;
+    parser.steady = 1'b0;
+    src_vsync_from = -1;
+    src_vsync_to = -1;
+    wait_video_frame($realtime, 6, $sformatf("%s, before the pulse", what));
+
+    // pulse
+    while (!(gen_line == src_v_active && gen_char < 4))
+      @(negedge tmds_clock);
+    edpb_tb_pkg::rx_lock = 1'b0;
+    src_vsync_from = from;
+    src_vsync_to = to;
+    src_vsync_low = low;
+    #1500.0;
+    edpb_tb_pkg::rx_lock = 1'b1;
+
+    wait_input_frames(2);
+    second = inputs[$];
+    wait_panel_frames(9, what);
+    video_since_expect(second, 8, what);
+  endtask
+
   // slow skewed TMDS, the fastest TMDS on four lanes, and two lanes refused
   task automatic run_tmds();
     logic [15:0] value;
@@ -2563,6 +2620,35 @@ module edpb_tb;
     first = parser.frames.size();
     wait_panel_frames(3, "VSYNC over the whole blanking");
     video_frames_expect(first, "VSYNC in every control character of the vertical blanking");
+
+    // one active line in six, with VSYNC pulses that touch line 0
+    setup_short(1, 6, 2);
+    src_vsync_from = -1;
+    src_vsync_to = -1;
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("one active line");
+    wait_panel_frames(2, "one active line");
+    release_vsync_case((cfg_v_total - 1) * cfg_h_total, cfg_v_total * cfg_h_total, 1'b0, "one active line, VSYNC high over the last blanking line");
+    release_vsync_case((cfg_v_total - 1) * cfg_h_total, cfg_v_total * cfg_h_total, 1'b1, "one active line, VSYNC low over the last blanking line");
+    release_vsync_case(cfg_h_active, 2 * cfg_h_total, 1'b1, "one active line, VSYNC low from the end of line 0 to the end of blanking line 0");
+    release_vsync_case(cfg_h_active, 3 * cfg_h_total, 1'b0, "one active line, VSYNC high from the end of line 0 to the end of blanking line 1");
+    release_vsync_case(cfg_h_active, 3 * cfg_h_total, 1'b1, "one active line, VSYNC low from the end of line 0 to the end of blanking line 1");
+
+    // two active lines in seven, VSYNC over the whole vertical blanking and clear between the lines
+    setup_short(2, 7, 2);
+    src_vsync_from = -1;
+    src_vsync_to = -1;
+    configure();
+    wait_settled();
+    parser.policy = POLICY_VIDEO;
+    parser.steady = 1'b1;
+    start_link("two active lines");
+    wait_panel_frames(2, "two active lines");
+    release_vsync_case(cfg_h_total + cfg_h_active, cfg_v_total * cfg_h_total, 1'b0, "two active lines, VSYNC high over the vertical blanking");
+    release_vsync_case(cfg_h_total + cfg_h_active, cfg_v_total * cfg_h_total, 1'b1, "two active lines, VSYNC low over the vertical blanking");
   endtask
 
   function automatic int frame_of(input_frame source);
@@ -2983,7 +3069,7 @@ module edpb_tb;
     case (test)
       "workload4": watchdog_us = 12000.0;
       "workload2": watchdog_us = 1500.0;
-      "tmds": watchdog_us = 1500.0;
+      "tmds": watchdog_us = 2000.0;
       "tall": watchdog_us = 8000.0;
       default: watchdog_us = 3000.0;
     endcase
