@@ -147,9 +147,9 @@ seen as 0 and as 1 in Mvid7:0 and in the MSA.
      - no half write and no lock-up; the checks of the resets run at each phase. After the transfers begun in rst_n, every register at its reset value and spi_miso low throughout
      - Resets
    * - tmds
-     - 12.5 MHz TMDS_CLK with a skew of 0, 2 and 1 characters, VSYNC idling high and odd lines of 99 characters (481 cycles), lines of 56 and 72 pixels; 82.5 MHz (6.060 ns) on four lanes; the same on two lanes, then with RATE_LIMIT 0x3FF. Then 5 active lines of 10 in 96-character lines at LINE_CYCLES 100, with VSYNC from the first control character after the last active line, then with VSYNC in every control character of the last blanking line, up to the first data character of line 0
-     - every pixel, TMDS_RATE, black after a short line, pixels past H_ACTIVE dropped; video at 82.5 MHz; STATUS.refused, IRQ.refused and black frames on two lanes; video on two lanes once RATE_LIMIT is raised above TMDS_RATE. With either VSYNC, every panel frame video with panel line 0 from input line 0
-     - Video input, PHY pins, Self-refresh (Two-lane rate limit)
+     - 12.5 MHz TMDS_CLK with a skew of 0, 2 and 1 characters, VSYNC idling high and odd lines of 99 characters (481 cycles), lines of 56 and 72 pixels; 82.5 MHz (6.060 ns) on four lanes; the same on two lanes, then with RATE_LIMIT 0x3FF. Then 5 active lines of 10 in 96-character lines at LINE_CYCLES 100, with VSYNC from the first control character after the last active line, then with VSYNC in every control character of the last blanking line, up to the first data character of line 0. Then 1 active line of 6 and 2 of 7, each case after its own RX_LOCK pulse of 1.5 us that rises in the second blanking line, with VSYNC high and low over the last blanking line, from the end of line 0 to the end of the second blanking line and (2 lines) over the whole vertical blanking, and low from the end of line 0 to the end of the first blanking line
+     - every pixel, TMDS_RATE, black after a short line, pixels past H_ACTIVE dropped; video at 82.5 MHz; STATUS.refused, IRQ.refused and black frames on two lanes; video on two lanes once RATE_LIMIT is raised above TMDS_RATE. With every VSYNC, every panel frame video with panel line 0 from input line 0, after an RX_LOCK pulse from the input frame after the first whole one on and for eight frames at least
+     - Video input, PHY pins, Self-refresh (Two-lane rate limit), Resets
    * - content
      - control periods with all four control codes on every channel (CTL bits on channels 1 and 2 changing through the blanking); four raw pictures; 16 changes of lines 6 and 7 in turn, each one frame long and differing from the line before in the last pixel so that the line CRC differs in bit k alone, for k = 0 to 15; one input frame two lines short; one input frame 5 lines long, so that the next input frame start comes in the panel's active lines, and then no video until the panel has run three frames
      - every pixel, every data character sent on every channel at both pixel parities; CHANGED_LINE after every change, IRQ.changed_line set, and clear after three unchanged frames; after the short frame, IRQ.changed_line set and CHANGED_LINE V_ACTIVE - 1; the panel frame starts after the late input frame start LAG lines after it give or take whole frames, at least two of them within three frames; video once the source is back
