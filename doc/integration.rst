@@ -303,8 +303,9 @@ The panel timing generator follows the input line by line.
 The source's clock is never exactly LINE_CYCLES link cycles per line, so the
 panel sees its active lines at the input's own line period, up to 0.1% and
 a link cycle or two away from LINE_CYCLES. With an odd number of characters
-per line the active lines are in turn half a TMDS_CLK cycle longer and
-shorter than that period. The counted blanking lines last
+per line and a fixed skew the active lines are in turn half a TMDS_CLK cycle
+longer and shorter than that period, and a change of skew between two lines
+can move the line between them by up to one TMDS_CLK cycle more. The counted blanking lines last
 LINE_CYCLES exactly, and the last blanking line of each frame takes up the
 drift of the vertical blanking, about 83 cycles either way at 1080p60 with
 CEA timing at the 0.1% bound. Every frame has V_TOTAL lines in order, and

@@ -111,11 +111,13 @@ An active line is the run of data characters between two control periods.
 Its length must be a multiple of 8 pixels, from 16 to 1920. The first
 active line after a vertical sync starts a frame. A vertical sync is any
 control period in which VSYNC differs from its level during the last active
-line, so either polarity works. That level is taken from the control
-characters on both sides of a line, and a line whose two sides differ (a
-sync pulse that begins or ends right at the line) leaves it unchanged. After
-rst_n or RX_LOCK low no level is known, and no frame starts until a line whose
-two sides agree has passed.
+line, so either polarity works. That level is taken from a horizontal
+blanking: of two control periods in a row, the shorter one, when VSYNC has
+one level all through it, is a horizontal blanking, since the vertical
+blanking is at least three lines long. A control period in which VSYNC shows
+both levels is a vertical sync even while no level is known. After rst_n or
+RX_LOCK low no level is known, and neither the first line after the release
+nor the rest of a line in which it falls starts a frame.
 
 The input must keep these bounds:
 
@@ -270,15 +272,16 @@ The arrival is the rising TMDS_CLK edge at which the first data character of
 the line is on TMDS_D of all three channels (of the latest one, when they
 are skewed), and the start is the rising LINK_CLK edge at which the
 line's first symbol (BE) is on LANE_D. D is the bridge's latency, between 20
-and 90 link cycles, since part of it is counted in TMDS cycles. Within one
-locked frame D varies by at most 2 link cycles among lines that start on the
-same character of a TMDS_CLK cycle, one for the pixel FIFO's crossing and one
-for the phase of the two clocks, and by up to one TMDS_CLK cycle more between
-lines that start on different ones. With an odd number of characters per
-line the lines start on alternate characters. The anchors fix the start of
-every active line, so each active line lasts from its input line's arrival
-to the next one's, give or take the change of D, and the lag does not drift
-over a frame.
+and 90 link cycles, since part of it is counted in TMDS cycles. D is one
+TMDS_CLK cycle less for a line whose first data characters on the three
+channels arrive in two TMDS_CLK cycles than for one where they arrive in one.
+Within one locked frame D varies by at most 2 link cycles among lines of one
+kind, one for the pixel FIFO's crossing and one for the phase of the two
+clocks. Where the earliest and the latest channel are one character apart
+and a line has an odd number of characters, the lines alternate between the
+two kinds. The anchors fix the start of every active line, so each active
+line lasts from its input line's arrival to the next one's, give or take the
+change of D, and the lag does not drift over a frame.
 The remaining lines are counted:
 
 ============================ ================================================
@@ -300,8 +303,9 @@ lasts about::
 link cycles. Its exact end is the anchor, from the arrival of the next
 frame's first line. For example, at 1080p60 with CEA timing
 (LINE_CYCLES = 1800, V_TOTAL = 1125, V_ACTIVE = 1080) and an input 0.1% slow
-(P = 1801.8), the active lines last 1801 or 1802 cycles (1800 to 1803 with
-the crossing's jitter), lines 1079 to 1123 last 1800, and line 1124 lasts
+(P = 1801.8) and a fixed skew, the active lines last 1801 or 1802 cycles
+(1800 to 1803 with the crossing's jitter), lines 1079 to 1123 last 1800, and
+line 1124 lasts
 about 1883. With the input 0.1% fast, line 1124 lasts about 1717.
 
 Lock. Let W = floor(LINE_CYCLES / 4) + 8 link cycles. The generator counts
@@ -312,11 +316,12 @@ the generator, and the line runs to LINE_CYCLES. A line that reaches
 LINE_CYCLES + W cycles while its anchor is still to come (the source
 stopped or broke its bounds) ends there and unlocks the generator. An
 unlocked generator sets no anchors and counts every line at LINE_CYCLES.
-Within the input bounds a locked generator stays locked: at the 0.1% bound
-line V_TOTAL - 1 differs from LINE_CYCLES by at most
-241 x 0.001 x LINE_CYCLES + 2 cycles, and by half a TMDS_CLK cycle (under 5
-link cycles) more when line V_ACTIVE - 1 and the next frame's line 0 start
-on different characters, which is less than W.
+Within the input bounds and with a fixed skew a locked generator stays
+locked: at the 0.1% bound line V_TOTAL - 1 differs from LINE_CYCLES by at
+most 241 x 0.001 x LINE_CYCLES + 2 cycles, and by half a TMDS_CLK cycle
+(under 5 link cycles) more when line V_ACTIVE - 1 and the next frame's line 0
+start on different characters, which is less than W. A change of skew
+between those two lines can add up to one TMDS_CLK cycle.
 
 Acquisition. The generator checks each input frame start against its count.
 Let e be the start of panel line 0 as the counted lines would place it,
@@ -641,13 +646,9 @@ irq_n high, spi_miso low, hdmi_hpd, panel_vdd_en, panel_bl_en, sr_active
 and link_ready low. The TAP and SCAN_MODE keep their state.
 
 RX_LOCK low alone. The front end and both FIFO pointers are cleared. The
-FIFO writer then drops pixels until the next input frame start. When
-RX_LOCK rises while all three channels are in a control period, the first
-frame start follows the first vertical sync after an active line whose two
-sides agree (see Video input). When it rises inside an active line, the rest
-of that line is taken as a line with no defined level before it, which
-leaves the frame starts before the second vertical sync after the release
-undefined. The release of rst_n behaves the same. The link side sees a source loss, and
+FIFO writer then drops pixels until the next input frame start. Frame
+starts then follow Video input from the second line after RX_LOCK rises.
+The release of rst_n behaves the same. The link side sees a source loss, and
 registers, state and SPI are untouched.
 
 TX_LOCK low alone. The lane datapath is held in reset, in step with the

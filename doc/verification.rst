@@ -189,8 +189,8 @@ Where the specification leaves room, the bench reads it as follows.
 - A register listed without a bit field holds all 16 bits. H_ACTIVE, V_ACTIVE and V_TOTAL hold bits 10 to 0.
 - The entry line is the frame's first blanking line and carries the MSA.
 - After black frames, video comes back with the input frame after the first one that arrived whole, as the panel
-  timing section says. After RX_LOCK low the front end has no VSYNC level from a last active line, so the frame
-  after that may be the first one seen whole. A loss of hdmi_5v leaves the front end running, so an input frame that
+  timing section says. After RX_LOCK low the front end knows no VSYNC level and the first line after the release
+  starts no frame, so the frame after that may be the first one seen whole. A loss of hdmi_5v leaves the front end running, so an input frame that
   started during the loss may count as whole.
 - Line settings are taken in every cycle while CTRL.enable is clear. The bench still sends one long input frame
   after it changes LINE_CYCLES or LAG with the link enabled.
@@ -291,9 +291,9 @@ The bench holds the panel timing to the specification line by line:
 - A short input frame keeps a blanking line after VSYNC, so that it does not also test a VSYNC that ends at the
   first active line. The tmds run sends that VSYNC on its own.
 
-The check of D is stricter than the specification for lines of an odd number of characters with the channels
-skewed by an odd number of characters, where D may also differ by one TMDS_CLK cycle between lines that start
-on different characters of a cycle. No run has both.
+The check of D is stricter than the specification for frames with lines of both kinds, where D may differ by one
+TMDS_CLK cycle: lines of an odd number of characters with the earliest and the latest channel one character
+apart, or a skew that changes within a frame. No run has either.
 
 Not checked: an anchor that comes earlier than LINE_CYCLES - W (it needs an input line shorter than its own
 active part and blanking), the read times inside the line buffer (shown only by every pixel arriving right), D
@@ -305,12 +305,12 @@ Known weaknesses
 
 - Every run passes on the synthesized and the routed netlist of release 1.3 (sign-off's gatesim, from three
   random starts and from all ones), but without delays: the netlist runs show function, not timing.
-- A release of RX_LOCK or rst_n inside an active line can give a false frame start before the second vertical
-  sync after it, which the specification leaves undefined. No run judges the frame starts there.
-- The cases of VSYNC at the edges of the vertical blanking (tmds run) use an active-high VSYNC only. Both
-  polarities are driven in the front end's unit bench.
+- No run releases RX_LOCK or rst_n inside an active line, so the rule that the rest of that line starts no
+  frame is not driven, at chip level or in the front end's unit bench.
+- The cases of VSYNC at the edges of the vertical blanking with five active lines (tmds run) use an active-high
+  VSYNC only. Those with one and two active lines use both polarities, as does the front end's unit bench.
 - The short-frame cases of the sourceloss run stop the source's data at V_ACTIVE 6 and stop TMDS_CLK at
-  V_ACTIVE 4, the latter outside the TMDS_CLK bound. V_ACTIVE 1 to 3 are not driven at chip level.
+  V_ACTIVE 4, the latter outside the TMDS_CLK bound. They do not use V_ACTIVE 1 to 3.
 - The source loss during a long BIST run is driven at LAG 1 on two lanes only, and the hdmi_5v loss across a
   VSYNC at LAG 2 only.
 - An rst_n after a BIST run that has finished, with TCK stopped since its start, is driven only in the BIST
