@@ -178,11 +178,11 @@ run (sign-off's gatesim, 22 of 22 items). The assertion of finding 4
 sits in every SRAM wrapper and was active in the RTL runs; the netlists carry
 no assertions.
 
-On the routed layout of release 1.3's ``make signoff`` (runs/release_1_3.rst),
+On the routed layout of release 1.4's ``make signoff`` (runs/release_1_4.rst),
 2716 um:
 
-- Finding 1: TDO misses its output budget in every mode, by 3.557, 1.230 and
-  0.113 ns at the slow, typical and fast corners, with the launch flop beside
+- Finding 1: TDO misses its output budget in every mode, by 3.505, 1.207 and
+  0.100 ns at the slow, typical and fast corners, with the launch flop beside
   its pad on the TCK pad's own net. The 30 mA output pad alone takes about
   4.3 ns into 10 pF at slow against 2.8 ns, and no pad of the kit is faster.
 - Finding 3: the scan shift simulation passes on the routed netlist
@@ -190,15 +190,15 @@ On the routed layout of release 1.3's ``make signoff`` (runs/release_1_3.rst),
 - Finding 9: the floorplan check runs in CI and passes at the 2716 um die;
   the grid and macros items of sign-off pass on the routed layout.
 - Finding 10: power and IR drop over the bench's first BIST run on all seven
-  macros gave 115.7 mW, 56.6 mW of it in the macros, and drops of 0.65%
-  (VDD) and 0.59% (VSS) (``make signoff-bist``), an estimate, under the 1.6%
+  macros gave 116.3 mW, 56.6 mW of it in the macros, and drops of 0.67%
+  (VDD) and 0.60% (VSS) (``make signoff-bist``), an estimate, under the 1.6%
   of the workload. Each core supply is fed at its six bond pads, and the row
   beside each SRAM keeps its rail vias (floorplan description, Power grid).
 - Finding 11: port skew passes in every mode and corner with the TAP's
   registers listed as a timing offset in shift and capture.
 - R3: setup and hold pass at every scan flop in shift at all three corners
   with scan enable free against TCK.
-- R7: stitching is 3.57% of routed signal wire (``make check-scan``).
+- R7: stitching is 3.71% of routed signal wire (``make check-scan``).
 - R8: the view check passes and hold passes at the slow corner on every
   TMDS input with the held arc.
 - R10: setup (+0.204 ns), slew and capacitance pass after routing, the last

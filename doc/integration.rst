@@ -10,8 +10,8 @@ specification, the reasons behind the design in the design plan, and the
 layout in the floorplan description.
 
 Figures that change from build to build are kept in tables with the run they
-come from. They come from release 1.3's run, the ``make signoff`` of commit
-8f080a3 from a clean checkout on the 2716 um die (runs/release_1_3.rst),
+come from. They come from release 1.4's run, the ``make signoff`` of commit
+ee09e02 from a clean checkout on the 2716 um die (runs/release_1_4.rst),
 unless a table names another run.
 
 Hand-off views
@@ -137,18 +137,18 @@ The kit's density rules are judged over the whole die and over every window
 of 800 um. A window fits inside the quadrant, so the PHY's layout must meet
 the window rules on its own. It must also lift the die-wide Activ figure,
 which falls short while the quadrant is empty. The table gives the density rules
-of the DRC deck on release 1.3's GDS, whose Metal1 to Metal5 fill is
+of the DRC deck on release 1.4's GDS, whose Metal1 to Metal5 fill is
 our own. Only Activ over the die and the windows that overlap the quadrant
 fail.
 
 =========================== ============= ==================================== =====================
 Rule                        Limit         With the quadrant empty              Run
 =========================== ============= ==================================== =====================
-Activ, die                  35 to 55%     34.75%                               release_1_3
-Activ, 800 um window        25 to 65%     9 windows under 25%                  release_1_3
-GatPoly, die                at least 15%  20.15%                               release_1_3
-Metal1 to 5, die            35 to 60%     42.46, 39.20, 43.35, 47.89, 48.81%   release_1_3
-Metal1 to 5, 800 um window  25 to 75%     8 or 9 windows a layer under 25%     release_1_3
+Activ, die                  35 to 55%     34.76%                               release_1_4
+Activ, 800 um window        25 to 65%     9 windows under 25%                  release_1_4
+GatPoly, die                at least 15%  20.13%                               release_1_4
+Metal1 to 5, die            35 to 60%     42.43, 39.18, 43.27, 47.73, 48.67%   release_1_4
+Metal1 to 5, 800 um window  25 to 75%     8 or 9 windows a layer under 25%     release_1_4
 =========================== ============= ==================================== =====================
 
 TopMetal1 and TopMetal2 (25 to 70% over the die) are not among the misses.
@@ -195,9 +195,9 @@ room for that path.
 ====================================== ================================ ===========
 Figure                                 Value                            Run
 ====================================== ================================ ===========
-link clock insertion, limit 2.7 ns     2.060 / 1.393 / 1.007 ns at      release_1_3
+link clock insertion, limit 2.7 ns     2.070 / 1.377 / 0.984 ns at      release_1_4
                                        slow / typical / fast
-setup at LANE_D and LANE_EIDLE         met                              release_1_3
+setup at LANE_D and LANE_EIDLE         met                              release_1_4
 ====================================== ================================ ===========
 
 Board
@@ -247,10 +247,10 @@ figure is an estimate, taken over the bench's first BIST run alone.
 ======================================== ========= ================== ======================
 Workload                                 Power     Static IR drop     Run
 ======================================== ========= ================== ======================
-four lanes at 1080p60, full motion       70.6 mW   VDD 0.48%, VSS     release_1_3
-(bench workload4, one frame)                       0.45% (5.7 mV)
-BIST on all seven macros (estimate)      115.7 mW  VDD 0.65%, VSS     release_1_3
-                                                   0.59% (7.8 mV)
+four lanes at 1080p60, full motion       71.3 mW   VDD 0.50%, VSS     release_1_4
+(bench workload4, one frame)                       0.47% (6.0 mV)
+BIST on all seven macros (estimate)      116.3 mW  VDD 0.67%, VSS     release_1_4
+                                                   0.60% (8.0 mV)
 ======================================== ========= ================== ======================
 
 Clocks, inputs and loads
@@ -359,7 +359,7 @@ BYPASS      0b1111 1      0                                            no action
 
 Every code not listed selects BYPASS. In IDCODE the version field [31:28]
 is 0x1 and the part number [27:12] is 0xED9B. The manufacturer field [11:1]
-is 0, which is no JEDEC code. Releases 1.1 to 1.3 share this IDCODE,
+is 0, which is no JEDEC code. Releases 1.1 to 1.4 share this IDCODE,
 version field included, so a tester cannot tell them apart over JTAG.
 
 Scan
@@ -407,21 +407,21 @@ rst_n           high while shifting, since it resets every core flop in test mod
 tdo             stays low, as the TAP is not shifting.
 =============== ======================================================================
 
-The six chains, as traced on the routed database of release 1.3's run for
+The six chains, as traced on the routed database of release 1.4's run for
 the hand-off's chain definitions:
 
 ===== ========== ============ ====== ========================== =================
 Chain Scan in    Scan out     Length Flops by clock tree        Lockup latch
 ===== ========== ============ ====== ========================== =================
-0     spi_sclk   spi_miso     954    link 954                   none
-1     spi_cs_n   hdmi_hpd     954    link 424, then TMDS 530    u_scan_lockup_1_0
-2     spi_mosi   panel_vdd_en 954    link 954                   none
-3     edp_hpd    panel_bl_en  953    link 953                   none
-4     hdmi_5v    sr_active    954    lane 237, then TMDS 717    u_scan_lockup_4_1
-5     sr_inhibit link_ready   954    lane 954                   none
+0     spi_sclk   spi_miso     959    link 959                   none
+1     spi_cs_n   hdmi_hpd     959    link 408, then TMDS 551    u_scan_lockup_1_0
+2     spi_mosi   panel_vdd_en 959    link 959                   none
+3     edp_hpd    panel_bl_en  959    link 959                   none
+4     hdmi_5v    sr_active    960    lane 231, then TMDS 729    u_scan_lockup_4_1
+5     sr_inhibit link_ready   960    lane 960                   none
 ===== ========== ============ ====== ========================== =================
 
-A load of the longest chain takes 954 TCK cycles, 38.2 us. The bit applied
+A load of the longest chain takes 960 TCK cycles, 38.4 us. The bit applied
 before rising edge n shows at the scan-out pin after rising edge n + L - 1,
 where L is the chain's length. Each lockup latch (sg13g2_dllrq_1) follows the
 last flop of the first tree and is open while that flop's clock is low, so it
@@ -479,10 +479,10 @@ counts as changed, so a BIST run with a source present ends self-refresh.
 =========================== ============================================ ============
 Figure                      Value                                        Run
 =========================== ============================================ ============
-BIST length, bench          5,266 to 5,310 link cycles from the start    release_1_3
+BIST length, bench          5,266 to 5,310 link cycles from the start    release_1_4
                             to the poll that sees done (target under
                             8,000)
-BIST on the routed netlist  5,310 link cycles, all seven macros pass     release_1_3
+BIST on the routed netlist  5,310 link cycles, all seven macros pass     release_1_4
 =========================== ============================================ ============
 
 Known misses
@@ -494,9 +494,9 @@ integration or test.
 ================================== ================================== ===================== ========================================
 Miss                               Figure                             Run                   What it means
 ================================== ================================== ===================== ========================================
-TDO output budget of 16 ns         -3.557 / -1.230 / -0.113 ns at     release_1_3           The tester must strobe TDO later than
+TDO output budget of 16 ns         -3.505 / -1.207 / -0.100 ns at     release_1_4           The tester must strobe TDO later than
                                    slow / typical / fast                                    the other pins, see below.
-density over the PHY's quadrant    see the PHY's density table        release_1_3           The PHY's layout must bring its fill.
+density over the PHY's quadrant    see the PHY's density table        release_1_4           The PHY's layout must bring its fill.
 ================================== ================================== ===================== ========================================
 
 TDO strobe window
@@ -511,9 +511,9 @@ settles, with the uncertainty and the 5% derate included:
 ======== ============ ===================================== ============================ ===========
 Corner   tdo slack    TDO settles after the rising edge     Left before the next edge    Run
 ======== ============ ===================================== ============================ ===========
-slow     -3.557 ns    26.36 ns                              13.64 ns                     release_1_3
-typical  -1.230 ns    24.03 ns                              15.97 ns                     release_1_3
-fast     -0.113 ns    22.91 ns                              17.09 ns                     release_1_3
+slow     -3.505 ns    26.31 ns                              13.69 ns                     release_1_4
+typical  -1.207 ns    24.01 ns                              15.99 ns                     release_1_4
+fast     -0.100 ns    22.90 ns                              17.10 ns                     release_1_4
 ======== ============ ===================================== ============================ ===========
 
 At 25 MHz the tester must therefore strobe TDO in the last 13.6 ns before a

@@ -212,5 +212,8 @@ in control logic. Coverage and mutants run in CI. A later change to the RTL
 names the report line, review finding or failing test that needs it.
 Release 1.3's RTL adds the line-by-line panel timing generator of release
 1.2 and six mends, each with the bench case that fails without it
-(runs/release_1_3.rst). On it coverage is 98.95% of lines and 98.02% of
-branches, and mutants are caught at 25 of 30 and 18 of 20.
+(runs/release_1_3.rst). Release 1.4's front end takes VSYNC's idle level
+from a horizontal blanking, so that frames of one or two active lines
+start, with seven bench cases that fail without it (runs/release_1_4.rst).
+On release 1.4's RTL coverage is 98.96% of lines and 98.03% of branches,
+and mutants are caught at 25 of 30 and 18 of 20.

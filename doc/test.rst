@@ -310,28 +310,27 @@ clock tree can take its neighbour's new value. The build takes about 75 s
 and the run under a second. ``make scan-sim-routed`` runs the shift
 simulation above on the routed database in the same way.
 
-Figures on the routed database of release 1.3's ``make signoff``
-(runs/release_1_3.rst):
+Figures on the routed database of release 1.4's ``make signoff``
+(runs/release_1_4.rst):
 
 =================================== ======================================
 Figure                              Value
 =================================== ======================================
-hold buffers                        848 (847 sg13g2_dlygate4sd3_1, one
-                                    sg13g2_buf_16), 13,877 um2, 2.14% of
-                                    649,700 um2
-link clock insertion                2.060 ns slow, 1.393 ns typical,
-                                    1.007 ns fast
-L utilization at the floorplan      52.68%
+hold buffers                        906 sg13g2_dlygate4sd3_1, 14,795 um2,
+                                    2.26% of 655,924 um2
+link clock insertion                2.070 ns slow, 1.377 ns typical,
+                                    0.984 ns fast
+L utilization at the floorplan      52.79%
 pads                                64 sites: PHY 24, VDD 6, VSS 6, I/O
                                     supply 8, signal 20, 12 shared
-chains on the routed database       953 to 954 flops, two lockups,
-                                    stitching 3.57% of routed signal
-                                    wire (4.48% as HPWL)
+chains on the routed database       959 to 960 flops, two lockups,
+                                    stitching 3.71% of routed signal
+                                    wire (4.79% as HPWL)
 BIST length, bench                  5,266 to 5,310 link cycles in the
                                     six runs
 BIST length, routed netlist         5,310 link cycles, all seven macros pass
 scan shift, routed netlist          six chains shift through the hand-off chain definitions
-reset simulation                    no output X or Z in 4,336 samples
+reset simulation                    no output X or Z in 4,337 samples
 =================================== ======================================
 
 What is not covered

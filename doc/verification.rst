@@ -101,8 +101,8 @@ Runs
 ----
 
 Small frames are 64 x 8 active pixels in 12 lines of 130 link cycles (107 characters at 100 MHz), unless the table
-says otherwise. All runs together take 15 to 21 s of wall time on the RTL in a bench-only sign-off run, workload4
-alone about 8 s, tall 3 to 6 s with the load on the machine, and no other run more than 2 s. MVID and NVID are 0xFFFF in workload4, 0x0000 in
+says otherwise. All runs together take 19 to 23 s of wall time on the RTL in sign-off's bench group, workload4
+alone 6 to 7 s, tall 5 to 7 s with the load on the machine, and no other run more than 2 s. MVID and NVID are 0xFFFF in workload4, 0x0000 in
 workload2, 0xD5A3 and 0x8ACE in bist, random in content and 0x2A5C and 0x7531 elsewhere, so that every bit of both is
 seen as 0 and as 1 in Mvid7:0 and in the MSA.
 
@@ -216,7 +216,7 @@ Mutants the bench does not catch
 --------------------------------
 
 The sign-off mutant check plants one fault at a time in the RTL and runs every run of the bench. On the RTL
-of release 1.3 it catches 25 of the 30 mutants drawn over all modules (83.3%, below the bar of 85%, a row of
+of release 1.4 it catches 25 of the 30 mutants drawn over all modules (83.3%, below the bar of 85%, a row of
 signoff/pending) and 18 of the 20 drawn in control logic (90%). The mutants below survive it, and for each we give
 the reason no test written from the specification sees it. The draw follows the RTL, so the list changes with it.
 Whether a proof of equivalence finishes in time depends on the load on the machine, so the control figure can
@@ -303,7 +303,7 @@ enabled one input frame after CTRL.enable was set (the runs wait for two frame s
 Known weaknesses
 ----------------
 
-- Every run passes on the synthesized and the routed netlist of release 1.3 (sign-off's gatesim, from three
+- Every run passes on the synthesized and the routed netlist of release 1.4 (sign-off's gatesim, from three
   random starts and from all ones), but without delays: the netlist runs show function, not timing.
 - No run releases RX_LOCK or rst_n inside an active line, so the rule that the rest of that line starts no
   frame is not driven, at chip level or in the front end's unit bench.

@@ -32,6 +32,8 @@ release_1_2 final   1586c89  make signoff   +0.230    0        +0.044    0     0
 release_1_3 dev 1   8e494f1  make signoff   +0.300    0        +0.028    0     0              690,205 (full-motion window, one pad a supply)
 release_1_3 dev 2   ed8ff6f  make signoff   +0.316    0        +0.053    0     0              688,013 (development build)
 release_1_3         8f080a3  make signoff   +0.316    0        +0.053    0     0              688,013 (release 1.3)
+release_1_4 dev     75f41d8  make signoff   +0.168    0        +0.062    0     0              694,237 (development build)
+release_1_4         ee09e02  make signoff   +0.168    0        +0.062    0     0              694,237 (release 1.4)
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
 The second_route rows 1 to 3 are the one-stage versions of the SRAM input
@@ -54,4 +56,6 @@ cells, eco_cells.png),
 bist_span_ir.rst (the BIST-mode IR drop over BIST alone, on both levels),
 release_1_3.rst (release 1.3: the six mends, the full-motion power window,
 the two grid mends with their studies, its development builds and its
-``make signoff`` from a clean checkout).
+``make signoff`` from a clean checkout), release_1_4.rst (release 1.4: the
+front end's frame start for frames of one or two active lines, its
+development build and its ``make signoff`` from a clean checkout).

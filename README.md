@@ -14,21 +14,13 @@ The picture is the routed die at 2716 um (`make build/flow/final.png`),
 with the power grid hidden. The PHY is the empty quadrant at the lower left;
 the SRAMs line the arms of the L.
 
-**Status: release 1.3, SIGNOFF OPEN, not signed off.** Release 1.3 is
-commit 8f080a3, a new layout run from RTL that holds release 1.2's panel
-timing generator and mends six defects of its front end, SPI port, BIST
-start and frame bookkeeping. Its `make signoff` from a clean checkout
-ended with exit 0 after 5,298 s and gave SIGNOFF OPEN
-(runs/release_1_3.rst). Only the rows of signoff/pending are open, and
+**Status: release 1.4, SIGNOFF OPEN, not signed off.** Release 1.4 is
+commit ee09e02, a new layout run from RTL whose front end takes VSYNC's
+idle level from a horizontal blanking, so that frames of one or two active
+lines start whatever VSYNC does at their edges. Its `make signoff` from a
+clean checkout ended with exit 0 after RELSECONDS s and gave SIGNOFF OPEN
+(runs/release_1_4.rst). Only the rows of signoff/pending are open, and
 every project check passed.
-
-The layout also mends two faults of release 1.2's power grid: each core
-supply is now fed from all six of its pads, and the row beside each SRAM
-keeps its rail vias. The sign-off power run takes one whole frame of steady
-four-lane video with 1080p60's share of active lines and a new picture in
-every frame. Its IR drop is 0.48% at 70.6 mW, and 0.65% at 115.7 mW while
-BIST runs on all seven macros (runs/release_1_3.rst gives the faults and
-the figures before and after).
 
 Release 1.2 was a functional ECO on release 1.1's routed database. Its
 patch (eco/panel_timing.patch), ECO stages (flow/eco_*.tcl, flow/eco_*.mk)
@@ -39,7 +31,7 @@ RTL.
 
 What stays open, each a row of signoff/pending:
 
-- TDO's output budget, -3.557 ns at slow, which the design review
+- TDO's output budget, -3.505 ns at slow, which the design review
   expected: the 30 mA output pad into 10 pF alone misses by 1.5 ns.
 - The density rules over the PHY's empty black box (Activ over the die and
   the 800 um windows that overlap the quadrant). No other DRC rule fails.
@@ -48,43 +40,43 @@ What stays open, each a row of signoff/pending:
   from the specification reaches them.
 
 `signoff run --release` on the same layout, with the files of commit
-8f080a3, gave SIGNOFF FAIL, and only the groups of these rows fail
+ee09e02, gave SIGNOFF FAIL, and only the groups of these rows fail
 (slack, mutants, drc).
 
 ## Targets and results
 
-The figures come from release 1.3's `make signoff` at commit 8f080a3 and
-the project's own checks in it (runs/release_1_3.rst). Its DEF and GDS are
-byte-identical to those of the development build of commit ed8ff6f, whose
+The figures come from release 1.4's `make signoff` at commit ee09e02 and
+the project's own checks in it (runs/release_1_4.rst). Its DEF and GDS are
+byte-identical to those of the development build of commit 75f41d8, whose
 figures the run record also gives.
 
-| Target | Specification | Release 1.3 |
+| Target | Specification | Release 1.4 |
 |---|---|---|
-| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | +0.316 ns worst in every mode |
-| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.053 ns (fast) |
-| Link clock insertion | at most 2.7 ns | 2.060 / 1.393 / 1.007 ns slow / typical / fast (`make check-insertion`) |
-| Starting utilization of the L | 52% | 52.68% (`make check-floorplan-targets`) |
+| Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | +0.168 ns worst in every mode |
+| Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.062 ns (fast) |
+| Link clock insertion | at most 2.7 ns | 2.070 / 1.377 / 0.984 ns slow / typical / fast (`make check-insertion`) |
+| Starting utilization of the L | 52% | 52.79% (`make check-floorplan-targets`) |
 | Die area | at most 7,376,656 um2 | 7,376,656 um2 (2716 um square) |
-| Cells | about 32,000 planned, 64,000 ceiling | 30,182 after synthesis |
+| Cells | about 32,000 planned, 64,000 ceiling | 30,567 after synthesis |
 | SRAMs | seven | seven (LINES = 4, run lines_study) |
 | Throughput, four and two lanes | 2.0 pixels per TMDS cycle | 2.000 on both (bench runs workload4 at +0.1%, workload2 at -0.1%) |
 | Input line period at the 0.1% bound | every frame whole, in order, with a true VB-ID | 12 of 12 bench runs pass, among them workload4 (+0.1%) and tall (1,125 lines, -0.1%) |
 | BIST | under 8,000 link cycles | 5,310 in the bench and on the routed netlist (`make check-bist-cycles`, `make bist-sim`) |
-| Coverage | 90% of lines and branches | 98.95% of lines, 98.02% of branches |
+| Coverage | 90% of lines and branches | 98.96% of lines, 98.03% of branches |
 | Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, below the bar, listed), 18 of 20 |
-| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 953 to 954 flops, two lockups, 3.57% of routed signal wire (4.48% as HPWL) (`make check-scan`) |
+| Scan chains | six within 2%, a lockup at every crossing, stitching under 5% | 959 to 960 flops, two lockups, 3.71% of routed signal wire (4.79% as HPWL) (`make check-scan`) |
 | Scan shift, BIST and reset on the routed netlist | pass | six chains shift through the hand-off chain definitions; seven macros pass; no control output unknown after reset (`make scan-sim-routed`, `make bist-sim`, `make reset-sim-routed`) |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations; routing and antenna groups pass; 2.34 m of wire |
-| TDO | 16 ns output delay into 10 pF | -3.557 / -1.230 / -0.113 ns slow / typical / fast (listed) |
-| Hold buffers | under 8% of cell area | 2.14% (848 buffers, 13,877 um2) (`make check-hold-buffers`) |
-| Static IR drop | 1.6% per rail at the workload, full-motion 1080p60 on four lanes | 0.48% VDD, 0.45% VSS at 70.6 mW, over one frame of 96 active lines in 100 with a new picture |
-| IR drop while BIST runs (estimate) | 1.6% per rail, grid planned for BIST | 0.65% VDD, 0.59% VSS at 115.7 mW over the first BIST run (`make signoff-bist`) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 router violations; routing and antenna groups pass; 2.41 m of wire |
+| TDO | 16 ns output delay into 10 pF | -3.505 / -1.207 / -0.100 ns slow / typical / fast (listed) |
+| Hold buffers | under 8% of cell area | 2.26% (906 buffers, 14,795 um2) (`make check-hold-buffers`) |
+| Static IR drop | 1.6% per rail at the workload, full-motion 1080p60 on four lanes | 0.50% VDD, 0.47% VSS at 71.3 mW, over one frame of 96 active lines in 100 with a new picture |
+| IR drop while BIST runs (estimate) | 1.6% per rail, grid planned for BIST | 0.67% VDD, 0.60% VSS at 116.3 mW over the first BIST run (`make signoff-bist`) |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over at any corner (the output pads into 10 pF judged against their tables) |
-| Clock-pin slew | 150 ps at typical | 73.2 ps worst |
+| Clock-pin slew | 150 ps at typical | 80.0 ps worst |
 | Equivalence, RTL match, structure, crossings | pass | pass |
 | Gate-level simulation | every bench run on both netlists | 24 of 24 |
 | LVS | clean | 26 of 26 items pass |
-| DRC | clean, with density | only the density rules over the PHY's quadrant fail (listed); Activ 34.75% over the die; Metal1 to Metal5 reach 42.5, 39.2, 43.4, 47.9 and 48.8% |
+| DRC | clean, with density | only the density rules over the PHY's quadrant fail (listed); Activ 34.76% over the die; Metal1 to Metal5 reach 42.4, 39.2, 43.3, 47.7 and 48.7% |
 
 ## Closed and open
 
@@ -105,12 +97,14 @@ Closed:
   rule away from the PHY's quadrant.
 - The project's own checks of the targets that sign-off does not measure,
   each shown failing on a bad input (`make check-targets`, `make
-  check-targets-bad`, doc/test.rst); all pass on release 1.3's build.
+  check-targets-bad`, doc/test.rst); all pass on release 1.4's build.
 - Release 1.3's six mends (a VSYNC that ends at line 0, a BIST run started
   again by the release of rst_n, stale lines in frames of under 8 active
   lines, a source loss reported during long BIST runs, a frame taken as the
   rest of one cut by an hdmi_5v loss, and an SPI transfer cut by rst_n),
-  each with a bench case that fails on release 1.2's RTL.
+  each with a bench case that fails on release 1.2's RTL, and release 1.4's
+  frame start for frames of one or two active lines, with seven bench cases
+  that fail on release 1.3's RTL.
 
 Open (TDO, the densities and the mutant score are rows of
 signoff/pending):
@@ -118,13 +112,13 @@ signoff/pending):
   sits beside its pad on the TCK pad's own net, and the 30 mA output pad
   into 10 pF alone misses by 1.5 ns at slow.
 - Density over the PHY quadrant, which is an empty black box until the PHY's
-  own layout is merged: Activ over the die (34.75%) and the 800 um windows
+  own layout is merged: Activ over the die (34.76%) and the 800 um windows
   that overlap the quadrant.
 - The mutant score, 25 of 30 against 85%.
 
 runs/signoff.csv is sign-off's record of figures, written by `signoff run
 --only timing,layout,bench,size,power --record` on the development build of
-commit ed8ff6f, and committed as it came.
+commit 75f41d8, and committed as it came.
 
 ## Running it
 
