@@ -100,3 +100,61 @@ hold buffers                848, 2.14%                   906, 2.26%
 scan chains                 953 to 954 flops, 3.57%      959 to 960 flops, 3.71%
 Activ over the die          34.755%                      34.76%
 =========================== ============================ ============================
+
+Commit ee09e02
+--------------
+
+``make signoff`` in a clean clone of ee09e02 with an empty build folder
+started at 20:54 on the 15 cores of one machine, with the development
+build's sign-off and then a ``signoff run --release`` on that build beside
+it. The flow reached the GDS after 29 minutes, and its DEF and GDS equal
+the development build's:
+
+=========================== ================================ ================================
+build (md5sum)              final.def                        final.gds
+=========================== ================================ ================================
+development build, 75f41d8  23f29c895f104910f208fa82d2d9c328 db9d8c65a23a144d3e140d0b49e4399f
+this run, ee09e02           23f29c895f104910f208fa82d2d9c328 db9d8c65a23a144d3e140d0b49e4399f
+=========================== ================================ ================================
+
+.. code-block:: text
+
+   OPEN  slack        90 of 105 items passed, 123 s
+     fail output_setup/func/slow_1p08V_125C: -3.5052 ns (at least 0), tdo_core$_DFF_NN0_/Q to tdo
+   OPEN  mutants      1 of 2 items passed, 600 s
+     fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  ir           2 of 2 items passed, 686 s
+   PASS  lvs          26 of 26 items passed, 952 s
+   OPEN  drc          3 of 10 items passed, 2742 s
+     fail rule/AFil.g 1, AFil.g2 9, M1Fil.h 9, M2Fil.h 9, M3Fil.h 9, M4Fil.h 9, M5Fil.h 8
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN edpb_chip (not signed off): 28 passed; open: mutants, drc, slack; not applicable: frozen, levels, faults
+   SIGNOFF PARTIAL edpb_chip-bist (not signed off): 2 passed; ...
+   PHY views: PASS (0 findings)
+   stitching routed     89.41 mm, 3.71% of signal (limit 5%)
+   check_scan: six chains pass
+   hold buffer area 2.26% of 655923.7 um2 of standard cells (limit 8%)
+   check-targets: all pass
+   reset_sim: no control output is X or Z after reset
+   make signoff exit 0 after 5298.56 s
+
+Every open item is a row of signoff/pending, and every sign-off figure
+equals the development build's, the bench's own run time aside. The bench
+(17 of 17), gate-level simulation (24 of 24), coverage, equivalence,
+crossings, every timing, electrical, clock, power and IR group pass, and
+the record check passes against runs/signoff.csv.
+
+``signoff run --release`` on the development build, with the files of
+ee09e02, turns the open rows into failures and nothing else fails:
+
+.. code-block:: text
+
+   FAIL  slack        90 of 105 items passed, 1533 s
+   FAIL  drc          3 of 10 items passed, 1801 s
+   FAIL  mutants      1 of 2 items passed, 2218 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL edpb_chip (not signed off): 28 passed; failed: mutants, drc, slack; not applicable: frozen, levels, faults
+
+Not checked in these runs: a release of RX_LOCK or rst_n inside an active
+line (no run drives one), the drop at the macros' own supply pins, timing
+at the dropped voltage, and the power of the PHY, whose views carry none.

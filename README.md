@@ -17,8 +17,8 @@ the SRAMs line the arms of the L.
 **Status: release 1.4, SIGNOFF OPEN, not signed off.** Release 1.4 is
 commit ee09e02, a new layout run from RTL whose front end takes VSYNC's
 idle level from a horizontal blanking, so that frames of one or two active
-lines start whatever VSYNC does at their edges. Its `make signoff` from a
-clean checkout ended with exit 0 after RELSECONDS s and gave SIGNOFF OPEN
+lines start wherever VSYNC lies in the vertical blanking. Its `make signoff` from a
+clean checkout ended with exit 0 after 5,299 s and gave SIGNOFF OPEN
 (runs/release_1_4.rst). Only the rows of signoff/pending are open, and
 every project check passed.
 
@@ -145,9 +145,9 @@ target in the list also runs on its own.
 BIST-mode power run (`make signoff-bist`) and the project's own checks.
 Each step runs even when one before it fails, and the target then fails at
 the end. It takes hours and needs memory: each sign-off run holds up to
-7.5 GB. Release 1.3's run reached its GDS in about 27 minutes and took
-1 h 28 min on 15 cores, with a `signoff run --release` on the
-development build beside it.
+7.5 GB. Release 1.4's run reached its GDS in 29 minutes and took
+1 h 28 min on 15 cores, with the development build's sign-off and a
+`signoff run --release` beside it.
 `make handoff` writes the hand-off views into build/flow/handoff. `make
 place`, `make image` and the stage targets in flow/flow.mk and
 flow/backend.mk build the parts on their own.
