@@ -17,8 +17,8 @@ the SRAMs line the arms of the L.
 **Status: release 1.4, SIGNOFF OPEN, not signed off.** Release 1.4 is
 commit ee09e02, a new layout run from RTL whose front end takes VSYNC's
 idle level from a horizontal blanking, so that frames of one or two active
-lines start wherever VSYNC lies in the vertical blanking. Its `make signoff` from a
-clean checkout ended with exit 0 after 5,299 s and gave SIGNOFF OPEN
+lines start also when the VSYNC pulse touches their lines. Its `make
+signoff` from a clean checkout ended with exit 0 after 5,299 s and gave SIGNOFF OPEN
 (runs/release_1_4.rst). Only the rows of signoff/pending are open, and
 every project check passed.
 
