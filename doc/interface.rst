@@ -112,12 +112,13 @@ Its length must be a multiple of 8 pixels, from 16 to 1920. The first
 active line after a vertical sync starts a frame. A vertical sync is any
 control period in which VSYNC differs from its level during the last active
 line, so either polarity works. That level is taken from a horizontal
-blanking: of two control periods in a row, the shorter one, when VSYNC has
-one level all through it, is a horizontal blanking, since the vertical
+blanking. Of two control periods in a row, the shorter one is a horizontal
+blanking when VSYNC has one level all through it, since the vertical
 blanking is at least three lines long. A control period in which VSYNC shows
 both levels is a vertical sync even while no level is known. After rst_n or
-RX_LOCK low no level is known, and neither the first line after the release
-nor the rest of a line in which it falls starts a frame.
+RX_LOCK low no level is known, the control period in which the release falls
+is not used, and neither the first line after the release nor the rest of a
+line in which it falls starts a frame.
 
 The input must keep these bounds:
 
