@@ -313,10 +313,11 @@ VB-ID always announces the line that follows.
 
 The panel sees a frame of another length only when the generator moves:
 after a reset, a BIST run, the source's return, a change of the frame
-settings with CTRL.enable set, or an input outside its bounds. A move
-skips or repeats blanking lines and never touches active lines, and the
-panel frames round it can be up to about two frames long while the bridge
-waits for an input frame start in the right place.
+settings with CTRL.enable set, an input outside its bounds, or a change of
+skew in the vertical blanking. A move skips or repeats blanking lines and
+never touches active lines, and the panel frames round it can be up to about
+two frames long while the bridge waits for an input frame start in the right
+place.
 
 Choosing LAG and blanking:
 

@@ -116,9 +116,10 @@ blanking. Of two control periods in a row, the shorter one is a horizontal
 blanking when VSYNC has one level all through it, since the vertical
 blanking is at least three lines long. A control period in which VSYNC shows
 both levels is a vertical sync even while no level is known. After rst_n or
-RX_LOCK low no level is known, the control period in which the release falls
-is not used, and neither the first line after the release nor the rest of a
-line in which it falls starts a frame.
+RX_LOCK low no level is known. A release in a control period leaves that
+period unused, and the first line after it starts no frame. A release inside
+an active line leaves the rest of that line, which starts no frame, and the
+control period after it is used.
 
 The input must keep these bounds:
 
@@ -352,11 +353,12 @@ which it happens has more or fewer than V_TOTAL lines. A move is made only
 when an input frame start finds the generator unlocked or out of step: at
 the first input frame after a reset, after a BIST run or a loss of the
 source that unlocked it or moved the input's phase, after a change of
-LINE_CYCLES, V_TOTAL or LAG, and when the input breaks its bounds. While the
-input keeps its bounds and the settings stay, no move is made. When the
-move has to wait for a second input frame start it can take up to two
-frames. The generator keeps counting through self-refresh, so an exit with
-the source present needs no move. Every anchor of an input frame uses the
+LINE_CYCLES, V_TOTAL or LAG, and when the input breaks its bounds or
+changes its skew between line V_ACTIVE - 1 and the next frame's line 0.
+While the input keeps its bounds and its skew and the settings stay, no move
+is made. When the move has to wait for a second input frame start it can
+take up to two frames. The generator keeps counting through self-refresh,
+so an exit with the source present needs no move. Every anchor of an input frame uses the
 LAG that was in force at that frame's start, so a new LAG takes effect
 through a move at the next input frame start. While
 CTRL.enable is clear the lanes are idle, and every input frame start moves
@@ -648,7 +650,7 @@ and link_ready low. The TAP and SCAN_MODE keep their state.
 
 RX_LOCK low alone. The front end and both FIFO pointers are cleared. The
 FIFO writer then drops pixels until the next input frame start. Frame
-starts then follow Video input from the second line after RX_LOCK rises.
+starts then follow Video input.
 The release of rst_n behaves the same. The link side sees a source loss, and
 registers, state and SPI are untouched.
 

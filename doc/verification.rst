@@ -189,9 +189,11 @@ Where the specification leaves room, the bench reads it as follows.
 - A register listed without a bit field holds all 16 bits. H_ACTIVE, V_ACTIVE and V_TOTAL hold bits 10 to 0.
 - The entry line is the frame's first blanking line and carries the MSA.
 - After black frames, video comes back with the input frame after the first one that arrived whole, as the panel
-  timing section says. After RX_LOCK low the front end knows no VSYNC level and the first line after the release
-  starts no frame, so the frame after that may be the first one seen whole. A loss of hdmi_5v leaves the front end running, so an input frame that
-  started during the loss may count as whole.
+  timing section says. After RX_LOCK low the front end knows no VSYNC level. A release in a control period makes
+  the first line after it start no frame, so the frame after that may be the first one seen whole. After a
+  release inside an active line the control period after that line is used, so the next frame can be taken
+  whole. A loss of hdmi_5v leaves the front end running, so an input frame that started during the loss may
+  count as whole.
 - Line settings are taken in every cycle while CTRL.enable is clear. The bench still sends one long input frame
   after it changes LINE_CYCLES or LAG with the link enabled.
 - spi_miso is sampled 45 ns after the falling edge, 5 ns before the rising edge, as a mode 0 master does.
@@ -271,9 +273,9 @@ The bench holds the panel timing to the specification line by line:
   D link cycles after its input line's arrival plus LAG x LINE_CYCLES, with D between 20 and 90 and within 2
   cycles over each frame, so active lines follow their input lines and line V_TOTAL - 1 ends on the next frame's
   anchor. A locked frame has V_TOTAL lines, and every VB-ID bit 0 is held to the line that follows it.
-- With the input within its bounds no move is allowed at all. Elsewhere only the moves that the specification
-  names pass: a blanking line cut to 17 cycles or more and followed by LAG lines, or line V_TOTAL - LAG - 1
-  repeated at most V_TOTAL - 1 times.
+- With the input within its bounds and a fixed skew no move is allowed at all. Elsewhere only the moves that
+  the specification names pass: a blanking line cut to 17 cycles or more and followed by LAG lines, or line
+  V_TOTAL - LAG - 1 repeated at most V_TOTAL - 1 times.
 - The TMDS clock is set from LINE_CYCLES x 8.23 ns x (1 + offset) / H_TOTAL on an exact time grid: workload4 runs
   at +0.1%, workload2 at -0.1%, bist at +0.1% with LAG 1, sourceloss at -0.1% with LAG 3, and the runs with
   small frames at 93 ppm slow.
@@ -306,7 +308,7 @@ Known weaknesses
 - Every run passes on the synthesized and the routed netlist of release 1.4 (sign-off's gatesim, from three
   random starts and from all ones), but without delays: the netlist runs show function, not timing.
 - No run releases RX_LOCK or rst_n inside an active line, so the rule that the rest of that line starts no
-  frame is not driven, at chip level or in the front end's unit bench.
+  frame and the control period after it is used is not driven, at chip level or in the front end's unit bench.
 - The cases of VSYNC at the edges of the vertical blanking with five active lines (tmds run) use an active-high
   VSYNC only. Those with one and two active lines use both polarities, as does the front end's unit bench.
 - The short-frame cases of the sourceloss run stop the source's data at V_ACTIVE 6 and stop TMDS_CLK at
