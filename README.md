@@ -20,7 +20,10 @@ idle level from a horizontal blanking, so that frames of one or two active
 lines start also when the VSYNC pulse touches their lines. Its `make
 signoff` from a clean checkout ended with exit 0 after 5,299 s and gave SIGNOFF OPEN
 (runs/release_1_4.rst). Only the rows of signoff/pending are open, and
-every project check passed.
+every project check passed. Since ee09e02 only documents have changed. The
+interface specification now says how release 1.4 behaves after a release
+of RX_LOCK or rst_n inside an active line, and that a change of skew in the
+vertical blanking can move the panel timing generator.
 
 Release 1.2 was a functional ECO on release 1.1's routed database. Its
 patch (eco/panel_timing.patch), ECO stages (flow/eco_*.tcl, flow/eco_*.mk)
