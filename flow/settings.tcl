@@ -93,7 +93,11 @@ set macro_slots {
 # Metal5 stripes spread it under them, and each SRAM gets its own Metal5
 # straps that cross its Metal4 supply columns.
 set ring_width 10.0
-set ring_spacing 3.0
+
+# The ring's two nets lie 5 um apart on TopMetal2, which the kit's rules
+# recommend beside a line over 5 um wide that runs more than 50 um (TM2.bR).
+# TopMetal1 has no such rule and keeps 3 um.
+set ring_spacing {3.0 5.0}
 set ring_offset 4.0
 set top_width 4.0
 set top_pitch 75.6
