@@ -119,7 +119,7 @@ ci-own:
 # whatever the longest jobs wait on is made before the .WAIT, and they come
 # first after it.
 ci-checks: scan $(SCAN_CHAINS) $(SCAN_BAD)/4_1_scan.odb .WAIT ci-early scan-sim scan-sim-bad ci-dft \
-  ci-flow unit ci-reset
+  ci-flow unit ci-reset check-tm2-space-bad
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.sum $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/rotated

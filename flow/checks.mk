@@ -16,7 +16,7 @@ QUIET_LOG := grep -v "^OpenROAD \|^Features \|^This program \|^Components \|^\[I
 need = @for file in $(1); do test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
 
 CHECK_TARGETS := check-hold-buffers check-insertion check-floorplan-targets check-bist-cycles \
-  reset-sim bist-sim scan-chains scan-sim-routed
+  reset-sim bist-sim scan-chains scan-sim-routed check-tm2-space
 
 .PHONY: check-targets check-targets-bad $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS)) \
   reset-sim-routed handoff-files
@@ -185,3 +185,20 @@ scan-sim-routed-bad: $(SRAM_SLOW_LIB)
 	if [ $$status -ne 1 ]; then echo "expected the simulation to fail with status 1, got $$status"; exit 1; fi; \
 	grep -q "^FAIL: chain [0-5]" $(SCAN_ROUTED_BAD)/sim.log && \
 	echo "scan-sim-routed-bad: the simulation rejected the broken chain, as it must"
+
+# TopMetal2 space beside lines wider than 5 um (the kit's rule TM2.bR) in the
+# GDS, which the kit's deck does not find
+check-tm2-space:
+	$(call need,$(FLOW_BUILD)/final.gds)
+	$(PYTHON) scripts/check_tm2_space.py $(FLOW_BUILD)/final.gds --top edpb_chip
+
+TM2_BAD := $(CHECKS_BUILD)/tm2_bad
+check-tm2-space-bad:
+	@mkdir -p $(TM2_BAD)
+	@$(PYTHON) tests/cases/tm2_wide_space.py $(TM2_BAD)/case.gds
+	@$(PYTHON) scripts/check_tm2_space.py $(TM2_BAD)/case.gds --top tm2_case > $(TM2_BAD)/check.log 2>&1; \
+	status=$$?; cat $(TM2_BAD)/check.log; \
+	if [ $$status -ne 1 ]; then echo "expected the check to fail with status 1, got $$status"; exit 1; fi; \
+	grep -q "^FAIL: TM2.bR: 1 markers" $(TM2_BAD)/check.log && \
+	grep -q "^TM2.bR marker at (500.00, 11.50), 1000.00 x 3.00 um$$" $(TM2_BAD)/check.log && \
+	echo "check-tm2-space-bad: the check found the 3 um gap beside the 10 um lines and nothing else, as it must"
