@@ -212,18 +212,22 @@ the PHY, so it forms a C that is connected to the supply rails of every pad
 of our ring. Metal1 rails follow the rows, and TopMetal1 and TopMetal2
 stripes carry the current across the core. Metal5 stripes run midway
 between two rails: over a rail they would block that rail's via stacks up
-to TopMetal1.
+to TopMetal1. The ring's two nets lie 5 um apart on TopMetal2, the space
+that the kit's rule TM2.bR asks for beside a line over 5 um wide with a
+parallel run of more than 50 um. TopMetal1 has no such rule, so its sides
+keep 3 um.
 
-============= ============ =========== ======== =============================
+============= ============ =========== ======== =====================================
 Layer         Use          Width (um)  Pitch    Note
-============= ============ =========== ======== =============================
-TopMetal1/2   core ring    10          3 apart  4 um from the core
+============= ============ =========== ======== =====================================
+TopMetal1     core ring    10          3 apart  vertical sides, 4 um from the core
+TopMetal2     core ring    10          5 apart  horizontal sides, 4 um from the core
 TopMetal2     stripes      4           75.6     horizontal
 TopMetal1     stripes      4           75.6     vertical, vias to Metal1
 Metal5        stripes      2           75.6     VSS and VDD nine rows apart
 Metal5        SRAM straps  1.8         15       across each SRAM
 Metal1        rails        0.44        3.78     follow the rows
-============= ============ =========== ======== =============================
+============= ============ =========== ======== =====================================
 
 In BIST all seven SRAMs run at once, about 9 mW each, or 7.5 mA per SRAM at
 1.2 V. Each SRAM gets 11 VDD and 13 VSS straps, which cross its 69 VDD!

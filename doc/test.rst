@@ -251,7 +251,24 @@ all seven macros pass BIST on    bist-sim                final.v                
 the routed netlist                                                                  address 0x0F5
 six chains shift on the routed   scan-sim-routed         final.odb,                 chain 0 cut after its 100th
 netlist                                                  scan_chains.txt            flop
+TopMetal2 5 um beside a line     check-tm2-space         final.gds                  five pairs of lines, one with
+over 5 um wide (the kit's rule                                                      3 um beside 10 um over 1,000 um
+TM2.bR)
 ================================ ======================= ========================== ================================
+
+TopMetal2 space. Rule TM2.bR is one of the kit's layout rules, not a
+target of the specification, but sign-off's DRC does not show it. The
+kit's deck checks the parts wider than 5 um against the whole layer with
+shielding, so each wide line shields itself and the deck finds nothing,
+even between two 10 um lines 3 um apart over 1,000 um (``run_drc.py
+--table topmetal2`` on the bad case, with the recommended rules on).
+``scripts/check_tm2_space.py`` reads only TopMetal2's drawing layer from
+the GDS and makes the same check without shielding. It prints one marker
+for each merged gap, at the gap's centre. Its bad case
+(``tests/cases/tm2_wide_space.py``) holds one pair that breaks the rule and
+four that must pass: 10 um lines 5 um apart, a parallel run of 40 um, lines
+exactly 5 um wide, and the grid's 4 um stripes 2 um apart. The bad case
+takes a second, so CI runs it too.
 
 Hold buffers. Repair names each buffer that it inserts for hold ``hold``
 and a number, and keeps the name when it resizes the buffer, so the check
