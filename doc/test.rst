@@ -257,8 +257,8 @@ TM2.bR)
 ================================ ======================= ========================== ================================
 
 TopMetal2 space. Rule TM2.bR is one of the kit's layout rules, not a
-target of the specification, but sign-off's DRC does not show it. The
-kit's deck checks the parts wider than 5 um against the whole layer with
+target of the specification. Sign-off's DRC runs it with the kit's deck,
+but the deck checks the parts wider than 5 um against the whole layer with
 shielding, so each wide line shields itself and the deck finds nothing,
 even between two 10 um lines 3 um apart over 1,000 um (``run_drc.py
 --table topmetal2`` on the bad case, with the recommended rules on).

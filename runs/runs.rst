@@ -34,6 +34,7 @@ release_1_3 dev 2   ed8ff6f  make signoff   +0.316    0        +0.053    0     0
 release_1_3         8f080a3  make signoff   +0.316    0        +0.053    0     0              688,013 (release 1.3)
 release_1_4 dev     75f41d8  make signoff   +0.168    0        +0.062    0     0              694,237 (development build)
 release_1_4         ee09e02  make signoff   +0.168    0        +0.062    0     0              694,237 (release 1.4)
+ring_spacing        082b6bb  make signoff   +0.168    0        +0.062    0     0              694,237 (TopMetal2 ring)
 =================== ======== ============== ========= ======== ========= ===== ============== ========================
 
 The second_route rows 1 to 3 are the one-stage versions of the SRAM input
@@ -58,4 +59,7 @@ release_1_3.rst (release 1.3: the six mends, the full-motion power window,
 the two grid mends with their studies, its development builds and its
 ``make signoff`` from a clean checkout), release_1_4.rst (release 1.4: the
 front end's frame start for frames of one or two active lines, its
-development build and its ``make signoff`` from a clean checkout).
+development build and its ``make signoff`` from a clean checkout),
+ring_spacing.rst (the core ring 5 um apart on TopMetal2 for the kit's rule
+TM2.bR, the check that stands in for the kit's deck, a development build
+and a ``make signoff`` of 082b6bb from a clean clone).

@@ -14,16 +14,20 @@ The picture is the routed die at 2716 um (`make build/flow/final.png`),
 with the power grid hidden. The PHY is the empty quadrant at the lower left;
 the SRAMs line the arms of the L.
 
-**Status: release 1.4, SIGNOFF OPEN, not signed off.** Release 1.4 is
-commit ee09e02, a new layout run from RTL whose front end takes VSYNC's
-idle level from a horizontal blanking, so that frames of one or two active
-lines start also when the VSYNC pulse touches their lines. Its `make
-signoff` from a clean checkout ended with exit 0 after 5,299 s and gave SIGNOFF OPEN
-(runs/release_1_4.rst). Only the rows of signoff/pending are open, and
-every project check passed. Since ee09e02 only documents have changed. The
-interface specification now says how release 1.4 behaves after a release
-of RX_LOCK or rst_n inside an active line, and that a change of skew in the
-vertical blanking can move the panel timing generator.
+**Status: SIGNOFF OPEN, not signed off.** Commit 082b6bb is release 1.4
+(commit ee09e02) with the core ring's two nets 5 um apart on TopMetal2,
+where they lay 3 um apart beside 10 um lines against the kit's rule TM2.bR.
+Sign-off's DRC runs that rule with the kit's deck, which finds nothing
+there, so the project's `make check-tm2-space` stands in for it and passes.
+The new DEF differs from release 1.4's only in the supply nets' TopMetal1
+and TopMetal2 wiring, and every sign-off figure is release 1.4's. Its `make
+signoff` from a clean clone ended with exit 0 after 6,496 s and gave
+SIGNOFF OPEN (runs/ring_spacing.rst). Only the rows of signoff/pending are
+open, and every project check passed. The commits after 082b6bb change
+only the README and the run records. Release 1.4's front end takes
+VSYNC's idle level from a horizontal blanking, so that frames of one or two
+active lines start also when the VSYNC pulse touches their lines
+(runs/release_1_4.rst).
 
 Release 1.2 was a functional ECO on release 1.1's routed database. Its
 patch (eco/panel_timing.patch), ECO stages (flow/eco_*.tcl, flow/eco_*.mk)
@@ -42,18 +46,18 @@ What stays open, each a row of signoff/pending:
   listed in the verification plan with the reason that no test written
   from the specification reaches them.
 
-`signoff run --release` on the same layout, with the files of commit
+`signoff run --release` on release 1.4's layout, with the files of commit
 ee09e02, gave SIGNOFF FAIL, and only the groups of these rows fail
-(slack, mutants, drc).
+(slack, mutants, drc). It was not run again on 082b6bb.
 
 ## Targets and results
 
-The figures come from release 1.4's `make signoff` at commit ee09e02 and
-the project's own checks in it (runs/release_1_4.rst). Its DEF and GDS are
-byte-identical to those of the development build of commit 75f41d8, whose
-figures the run record also gives.
+The figures come from the `make signoff` of commit 082b6bb from a clean
+clone and the project's own checks in it (runs/ring_spacing.rst). Each
+equals the figure of release 1.4's `make signoff` at commit ee09e02
+(runs/release_1_4.rst).
 
-| Target | Specification | Release 1.4 |
+| Target | Specification | 082b6bb |
 |---|---|---|
 | Link clock setup, slow corner | 8.230 ns, 3% uncertainty, 5% OCV | +0.168 ns worst in every mode |
 | Hold, slow and fast | 50 ps uncertainty | passes in every mode and corner; worst +0.062 ns (fast) |
@@ -79,7 +83,7 @@ figures the run record also gives.
 | Equivalence, RTL match, structure, crossings | pass | pass |
 | Gate-level simulation | every bench run on both netlists | 24 of 24 |
 | LVS | clean | 26 of 26 items pass |
-| DRC | clean, with density | only the density rules over the PHY's quadrant fail (listed); Activ 34.76% over the die; Metal1 to Metal5 reach 42.4, 39.2, 43.3, 47.7 and 48.7% |
+| DRC | clean, with density | only the density rules over the PHY's quadrant fail (listed); Activ 34.76% over the die; Metal1 to Metal5 reach 42.4, 39.2, 43.3, 47.7 and 48.7%; TopMetal2 5 um beside every line over 5 um wide, rule TM2.bR, which the kit's deck does not find (`make check-tm2-space`) |
 
 ## Closed and open
 
@@ -100,7 +104,10 @@ Closed:
   rule away from the PHY's quadrant.
 - The project's own checks of the targets that sign-off does not measure,
   each shown failing on a bad input (`make check-targets`, `make
-  check-targets-bad`, doc/test.rst); all pass on release 1.4's build.
+  check-targets-bad`, doc/test.rst); all pass on the build of 082b6bb.
+- The kit's rule TM2.bR on the core ring, measured by the project's own
+  check, since the kit's deck shields each wide line with itself and finds
+  nothing (doc/test.rst).
 - Release 1.3's six mends (a VSYNC that ends at line 0, a BIST run started
   again by the release of rst_n, stale lines in frames of under 8 active
   lines, a source loss reported during long BIST runs, a frame taken as the
@@ -136,6 +143,7 @@ The test command is `make ci`. It runs, from a clean checkout:
 - scan stitching with the chain check and the shift simulation, each also
   shown failing on a broken chain (`make ci-dft`)
 - `signoff run --early` on the placed database (`make ci-early`)
+- the TopMetal2 space check on its bad case (`make check-tm2-space-bad`)
 
 CI uses eight threads at most and runs whatever does not wait on something
 else side by side. The two function runs of sign-off take four threads
@@ -148,9 +156,9 @@ target in the list also runs on its own.
 BIST-mode power run (`make signoff-bist`) and the project's own checks.
 Each step runs even when one before it fails, and the target then fails at
 the end. It takes hours and needs memory: each sign-off run holds up to
-7.5 GB. Release 1.4's run reached its GDS in 29 minutes and took
-1 h 28 min on 15 cores, with the development build's sign-off and a
-`signoff run --release` beside it.
+7.5 GB. The run of 082b6bb reached its GDS in 46 minutes and took
+1 h 48 min on 15 cores, with the sign-off of a development build and a
+second flow beside it.
 `make handoff` writes the hand-off views into build/flow/handoff. `make
 place`, `make image` and the stage targets in flow/flow.mk and
 flow/backend.mk build the parts on their own.
