@@ -24,7 +24,7 @@ and TopMetal2 wiring, and every sign-off figure is release 1.4's. Its `make
 signoff` from a clean clone ended with exit 0 after 6,496 s and gave
 SIGNOFF OPEN (runs/ring_spacing.rst). Only the rows of signoff/pending are
 open, and every project check passed. The commits after 082b6bb change
-only the README and the run records. Release 1.4's front end takes
+only documents and run records. Release 1.4's front end takes
 VSYNC's idle level from a horizontal blanking, so that frames of one or two
 active lines start also when the VSYNC pulse touches their lines
 (runs/release_1_4.rst).
